@@ -267,16 +267,197 @@ Power grid
 * vertical TopMetal1 straps, 3.0 um wide, a pair every 100.32 um, joined to the
   rails by via stacks. These straps are the block's supply pins;
 * over each SRAM, horizontal Metal5 straps, 2.0 um wide, one pair every 12 um,
-  which cross its Metal4 supply pins (``VDD!`` on the first 39 um from the pin
-  edge, ``VDDARRAY!`` beyond it, ``VSS!`` over the full height) and are joined to
-  them and to the TopMetal1 straps above.
+  which cross its Metal4 supply pins and are joined to them and to the TopMetal1
+  straps above. ``VDD!`` covers the first 38.83 um from the pin edge of a
+  single-port SRAM and 47.05 um of a two-port one, ``VDDARRAY!`` lies beyond it and
+  ``VSS!`` covers the full height.
 
 TopMetal2 carries nothing of the block and is left to the chip. Outside the SRAMs
-there are no Metal5 straps: there they would run parallel to the rails, carry no
+there are no Metal5 straps. There they would run parallel to the rails, carry no
 current to them, and the grid builder takes such rails as unconnected.
 
-The IR-drop limit is 2% on each rail. The chip feeds the block over its TopMetal1
-straps, which is also how sign-off feeds it.
+The figures below are for the worse of the two nets.
+
+Limit and current
+~~~~~~~~~~~~~~~~~
+
+The specification's limit is a static drop of 2% on each rail. The block's share
+is measured as sign-off measures it, with every point of every TopMetal1 strap held
+at the supply. The chip's drop to the straps and along them comes on top. The limit
+scales with the supply, and the current per volt is highest at the fast corner
+(1.5% above the typical corner at the workload), so the derivation uses the fast
+corner, where 2% is 26.4 mV.
+
+==================================  ========  ========  ===============================================
+Case                                Power     Current   Source
+==================================  ========  ========  ===============================================
+workload, typical corner (1.2 V)    58.1 mW   48.4 mA   sign-off, run route_04
+workload, fast corner (1.32 V)      71.3 mW   54.0 mA   ``report_power``, the workload's activity
+peak estimate, fast corner          474 mW    359 mA    ``report_power`` for the cells, Liberty for the
+                                                        SRAMs
+==================================  ========  ========  ===============================================
+
+Both fast-corner figures are estimates, computed with OpenROAD's ``report_power``
+on the routed layout of route_04 with its fast-corner parasitics. For the peak,
+every net toggles once per core cycle, flip-flops and clock tree included, which
+gives 387 mW for the cells. Every SRAM port is taken as accessed in every cycle at
+the Liberty's energy per access (below), which adds 87.2 mW. The peak is a loose
+bound, 6.6 times the workload's current at the same corner.
+
+Kit values
+~~~~~~~~~~
+
+The resistances and current limits are those of the platform's technology LEF
+(``RESISTANCE`` and ``DCCURRENTDENSITY``).
+
+=====================  ================  ===============  ======================  ==================
+Layer                  Resistance        Current limit    Use in the grid         Per use
+=====================  ================  ===============  ======================  ==================
+Metal1                 0.135 Ohm/sq      1 mA/um          rail, 0.44 um           0.307 Ohm/um,
+                                                                                  0.44 mA
+Via1 to Via4           20 Ohm a cut      0.4 mA a cut     stack, 7 cuts a level   2.86 Ohm, 2.8 mA
+Via4                   20 Ohm a cut      0.4 mA a cut     SRAM pin, 24 or 36      9.6 mA or more
+                                                          cuts
+Metal5                 0.103 Ohm/sq      2 mA/um          SRAM strap, 2.0 um      0.0515 Ohm/um,
+                                                                                  4.0 mA
+TopVia1                4 Ohm a cut       1.4 mA a cut     joint, 3 cuts           1.33 Ohm, 4.2 mA
+TopMetal1              0.021 Ohm/sq      15 mA/um         strap, 3.0 um           0.0070 Ohm/um,
+                                                                                  45 mA
+=====================  ================  ===============  ======================  ==================
+
+A stack from a rail to a strap has four levels of 7 cuts and one of 3, so
+:math:`R_{stack}` = 12.8 Ohm.
+
+Rails and strap pitch
+~~~~~~~~~~~~~~~~~~~~~
+
+Every rail feeds the two rows beside it and carries their current to the nearest
+stack of its net, :math:`p` = 100.32 um away at most. For an even load :math:`i`
+per um of rail:
+
+.. math::
+
+   \Delta V_{rail} = \frac{i\,r\,p^2}{8} + i\,p\,R_{stack}, \qquad
+   I_{rail} = \frac{i\,p}{2}, \qquad I_{stack} = i\,p
+
+At the peak estimate the mean load is 0.69 uA/um (293 mA of cell current over
+428 mm of rail), which gives 0.26 mV along the rail, 0.88 mV in the stack and
+34 uA in the rail. The cells are far from even, so the table gives the results of
+a model of the routed layout instead. In it every cell draws its ``report_power``
+current at its place on its two rails, the rails are resistors between the cells,
+and every stack is :math:`R_{stack}` to an ideal strap. For the workload at the
+typical corner the model gives 0.97 mV where sign-off read 0.72 mV (0.060%), so it
+errs on the safe side.
+
+==========================  ==========  ==============  ========  ======================
+Worst on any rail           Workload    Peak estimate   Limit     Peak at 200.64 um
+==========================  ==========  ==============  ========  ======================
+drop, rail and stack        1.09 mV     3.22 mV         26.4 mV   9.94 mV
+rail current                122 uA      271 uA          440 uA    597 uA
+stack current               57 uA       181 uA          2.8 mA    381 uA
+==========================  ==========  ==============  ========  ======================
+
+The current density of the rails sets the pitch. The worst rail current grows
+about in proportion to the pitch (the last column is the model with every second
+strap removed), so the limit is reached near 160 um, and 100.32 um keeps the peak
+at 62% of it. The drop would allow far more (1.5% at 300.96 um). A denser grid
+costs routing, because every stack has 3.0 x 0.44 um pads on Metal2 to Metal5.
+These cut about seven vertical tracks of Metal2 and Metal4 under the strap at every
+rail of its net, so the two straps of a pitch take about 14 of its 209 vertical
+tracks (7%). The pitch is 209 sites and 44 TopMetal1 pitches, so every strap and
+its stacks stand at the same place relative to the sites and tracks.
+
+Strap width
+~~~~~~~~~~~
+
+A strap carries the current of its rails, and of the SRAM straps that it crosses,
+to the points where the chip joins it. That is at most 3.4 mA at the workload and
+16.7 mA at the peak estimate. Three bounds apply to its width :math:`w`:
+
+* Current density. Even if all of the current left at one joint,
+  :math:`w \ge I_s / J_{TM1}` = 16.7 mA / 15 mA/um = 1.1 um.
+* Cuts. Three TopVia1 cuts side by side need 2.94 um of TopMetal1 (three cuts and
+  two spaces of 0.42 um, and 0.42 um of enclosure each side), where the minimum
+  width of 1.64 um takes one. Three cuts give every joint 4.2 mA and 1.33 Ohm, which
+  the SRAM straps need.
+* Drop along the strap. Between joints :math:`s` apart, with the strap's current
+  :math:`I_s` spread over its length :math:`L` = 1,610 um, the drop is given below.
+  It counts to the chip's share.
+
+.. math::
+
+   \Delta V_{strap} = \frac{\rho_{TM1}\, I_s\, s^2}{8\, w\, L}
+
+3.0 um is the narrowest width that takes three cuts, with 2.7 times the current
+that the straps carry at the peak estimate. The same model gives the drop along
+the worst strap:
+
+=============================================  ==========  ==============
+Drop along a 3.0 um strap                      Workload    Peak estimate
+=============================================  ==========  ==============
+joined at the north and south edges only       5.0 mV      26.6 mV
+joined at both edges and at mid-height         1.5 mV      6.8 mV
+=============================================  ==========  ==============
+
+A strap that is joined only at its ends drops about the whole limit at the peak
+estimate. You must therefore join every strap from TopMetal2 at least once between
+the north and south edges, as any TopMetal2 grid across the block does. A strap of
+the minimum width would drop 1.8 times as much.
+
+SRAM grid
+~~~~~~~~~
+
+An SRAM draws its current through its Metal4 pins, which the Metal5 straps join to
+the TopMetal1 straps at 4 to 7 joints a strap. Its current is the Liberty's energy
+per access at the fast corner, on every port in every cycle at 115 MHz, divided by
+1.32 V.
+
+=====================================  =====  ==========  =========  ================  =====================
+Shape                                  Ports  Energy per  Current    ``VDD!`` height   ``VDD`` straps across
+                                              access                                   ``VDD!``
+=====================================  =====  ==========  =========  ================  =====================
+``RM_IHPSG13_2P_512x32_c2_bm_bist``    2      56.61 pJ    9.86 mA    47.05 um          4
+``RM_IHPSG13_2P_256x32_c2_bm_bist``    2      46.53 pJ    8.11 mA    47.05 um          4
+``RM_IHPSG13_1P_512x32_c2_bm_bist``    1      56.61 pJ    4.93 mA    38.83 um          3
+``RM_IHPSG13_1P_256x32_c2_bm_bist``    1      46.53 pJ    4.05 mA    38.83 um          3
+=====================================  =====  ==========  =========  ================  =====================
+
+To be safe, the whole current is taken to enter the short ``VDD!`` pins at the pin
+edge, although the full-height ``VDD!`` pins and ``VDDARRAY!`` take part of it over
+the other straps. Each of the :math:`n` straps across that band then carries
+:math:`I/n`, at most 2.47 mA (two-port 512x32), against 4.0 mA for 2.0 um of
+Metal5. The width must be at least 1.23 um. The band must hold
+:math:`\lceil I / (J_{M5}\, w) \rceil` straps, which is three for the two-port
+shapes and two for the single-port ones, so the pitch must stay below
+47.05 / 3 = 15.7 um and 38.83 / 2 = 19.4 um. At 12 um every single-port band is
+crossed by three straps of each net and every two-port band by four. Even if a
+strap's whole current left at one joint, 2.47 mA stays within the 4.2 mA of three
+TopVia1 cuts. A model like that of the rails gives at most 0.36 mA in any Metal5
+segment and 1.5 mV of drop at the peak estimate.
+
+Margins
+~~~~~~~
+
+=======================================  ==========  ========  ======  =================================
+Bound at the peak estimate               Value       Limit     Margin  What it bounds
+=======================================  ==========  ========  ======  =================================
+drop, rails and stacks                   3.2 mV      26.4 mV   8.2     strap pitch, above 300 um
+Metal1 rail current                      271 uA      440 uA    1.6     strap pitch, about 160 um
+stack current, Via1 to Via4              181 uA      2.8 mA    15
+TopMetal1 strap current                  16.7 mA     45 mA     2.7     strap width, 1.1 um
+TopVia1 cuts at a joint                  3           3                 strap width, 2.94 um
+Metal5 current, SRAM strap               2.47 mA     4.0 mA    1.6     SRAM strap width, 1.23 um
+``VDD`` straps across ``VDD!``           4 and 3     3 and 2   1.3     SRAM strap pitch, 15.7 um
+drop, SRAM grid                          1.5 mV      26.4 mV   17
+=======================================  ==========  ========  ======  =================================
+
+Dynamic drop and the chip's share were not checked here.
+
+The figures of this section come from ``scripts/grid/power.tcl`` (OpenROAD's
+``report_power`` and the power of every instance) and ``scripts/grid/rails.py``
+(the rail, stack and strap model). Both were run by hand on the layout of run
+route_04, in a folder that held its DEF, its typical and fast SPEF and the sign-off
+command's workload activity. They are not part of ``make``.
 
 Scan and clock gating
 ---------------------
