@@ -6,6 +6,11 @@ export OPENROAD_EXE := /usr/local/bin/laypnr
 PICTURE_EXE := openroad
 SYNTH_THREADS := 4
 
+# The tree builder spends skew on timing unless its -max_skew bounds it. At 100 ps
+# its own reserve for legalization and routing (111 ps) takes the whole bound, so
+# it spends none on purpose.
+export CTS_SKEW_ARGS := -max_skew 0.100
+
 # synthesis: $(call synthesize,OUT,SDC) writes OUT/avignon_aec.v, OUT/stages and reports
 define synthesize
 	mkdir -p $(1)
