@@ -37,7 +37,7 @@ FLOW_SCRIPTS := flow/config.mk flow/srams.mk flow/sdc_guard.tcl flow/endpoint_ch
 FLOORPLAN_SCRIPTS := flow/outline.tcl flow/floorplan.tcl flow/tracks.tcl flow/fastroute.tcl \
   flow/scan_swap.tcl flow/pdn.tcl flow/supply_check.tcl
 PLACE_SCRIPTS := flow/scan_stitch.tcl
-CTS_SCRIPTS := flow/cts.tcl
+CTS_SCRIPTS := flow/cts.tcl tools/tools.mk
 ROUTE_SCRIPTS := flow/fastroute.tcl
 
 .PHONY: all memory synth floorplan place timing prove cts route gds views picture picture-final test signoff clean FORCE
@@ -238,11 +238,13 @@ own-scan-fails:
 
 # clock tree balance: $(call clock_balance,CORNER,LIBRARIES,SPEF,LIMIT,LOG)
 CLOCK_BALANCE_LIMIT := 0.150
+CLOCK_SKEW_TARGET_slow := 0.250
+CLOCK_SKEW_TARGET_fast := 0.150
 SLOW_CORNER_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_SLOW_LIBS)
 FAST_CORNER_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_FAST_LIBS)
 PARASITICS := $(BUILD)/signoff/parasitics
 clock_balance = LEF_FILES="$(SYNTH_LEFS) $(SRAM_LEFS)" LIB_FILES="$(2)" DEF_FILE=$(BUILD)/final/$(TOP).def \
-  SDC_FILE=constraints/func.sdc SPEF_FILE=$(3) CORNER=$(1) BALANCE_LIMIT=$(4) \
+  SDC_FILE=constraints/func.sdc SPEF_FILE=$(3) CORNER=$(1) BALANCE_LIMIT=$(4) SKEW_LIMIT=$(CLOCK_SKEW_TARGET_$(1)) \
   timeout 1800 openroad -exit -no_init -threads 2 flow/clock_balance.tcl > $(5) 2>&1
 own-clocks:
 	mkdir -p $(OWN)
@@ -256,7 +258,12 @@ own-clocks-fails:
 	! $(call clock_balance,slow,$(SLOW_CORNER_LIBS),$(OWN)/delayed_clock.spef,$(CLOCK_BALANCE_LIMIT),$(OWN)/clocks_delayed.log)
 	grep "^clock balance" $(OWN)/clocks_delayed.log
 	grep -q "clock balance: FAIL: slow axi_clk to core_clk" $(OWN)/clocks_delayed.log
-	@echo "own-clocks-fails: the clock balance failed on a delayed axi_clk root, as it must"
+	python3 scripts/delay_clock_spef.py $(PARASITICS)/slow_1p08V_125C.spef $(OWN)/delayed_leaf.spef \
+	  --net $$(grep -m1 -o "clknet_leaf_[0-9]*_clk\b" $(PARASITICS)/slow_1p08V_125C.spef) --ohms 20000
+	! $(call clock_balance,slow,$(SLOW_CORNER_LIBS),$(OWN)/delayed_leaf.spef,$(CLOCK_BALANCE_LIMIT),$(OWN)/clocks_leaf.log)
+	grep "^clock balance" $(OWN)/clocks_leaf.log
+	grep -q "clock balance: FAIL: slow core_clk skew" $(OWN)/clocks_leaf.log
+	@echo "own-clocks-fails: the clock balance failed on a delayed axi_clk root and on a delayed core_clk leaf, as it must"
 
 # no control output unknown after reset, in a four-state simulation of the RTL
 NO_X_FILES = $(RTL_FILES) tests/unit/infra/tb_top_reset.sv $(CELL_MODELS)

@@ -518,9 +518,54 @@ the skew allowed between the rising edges at the ``clk`` and ``axi_clk`` pins,
 0.20 ns, to 0.46 ns for setup and 0.25 ns for hold. Cell and net delays take 5%
 derates, early and late.
 
-The clock tree builder makes one tree for each clock. The flow then delays the
-root of the earlier tree with buffers until the mean latencies of the two trees,
-at the slow corner, lie within 75 ps of each other (150 ps is the limit).
+Clock tree
+~~~~~~~~~~
+
+The clock tree builder makes one tree for each clock, from the settings of the
+clock-tree stage in ``flow/config.mk``:
+
+=============================  ==============================================================
+Item                           Plan
+=============================  ==============================================================
+cells                          ``sg13g2_buf_4``, ``sg13g2_buf_8`` and ``sg13g2_buf_16``; no
+                               inverters, so every branch keeps the polarity of the root
+sink clusters                  8 sinks at most, the Liberty's fanout limit, which binds the
+                               tree as well as the logic
+root buffer distance           left to the builder, which buffers the trunk where the wire
+                               needs it (a bound of 200 um made the tree 22 to 25 levels deep)
+skew bound                     100 ps for the tree as built, which the builder fills with its
+                               reserve for legalization and routing (111 ps), so no skew is
+                               spent on purpose
+clock gates                    placed by the global placer among their registers, each with
+                               its own subtree, balanced against the free branches
+SRAM clock pins                sinks like the flip-flops, with the same target insertion delay
+skew target at the registers   250 ps at the slow corner and 150 ps at the fast corner,
+                               routed and extracted
+=============================  ==============================================================
+
+The skew target follows from the builder's own report. It balances ``core_clk`` to
+135 ps as built and states that it keeps 111 ps back for what cells, legalization
+and routing add. The sum, rounded up, is the target at the slow corner. The fast
+corner scales every delay by about 0.45, so 150 ps holds there.
+
+The SRAMs' Liberty views give no clock insertion delay, so the builder times their
+clock pins like those of the flip-flops. Without a skew bound it spent skew on
+timing instead: it clocked the SRAMs 0.70 to 2.23 ns after the root while the
+flip-flops saw 2.03 to 2.29 ns, and the flip-flops in the far south-west corner
+came last (run route_04). With the bound the SRAM pins lie inside the spread of the
+flip-flops.
+
+The 46 clock gates stand a median of 18 um from the centre of their registers.
+Gated registers are clocked 36 ps later than free ones on average, since the gate
+adds a stage that the builder balances only in part, and the latest registers of
+the tree sit behind the context unit's gates. The earliest are in the bit aligner.
+
+After the tree is built, the flow delays the root of the earlier tree with buffers
+until the mean latencies of the two trees, at the slow corner, lie within 75 ps of
+each other (150 ps is the limit). The clock-balance check (``make own-clocks``)
+reports insertion delay and skew per clock at the slow and fast corners from the
+routed layout and fails when ``core_clk`` misses its skew target or the two trees
+differ by more than 150 ps.
 
 Constraint files
 ~~~~~~~~~~~~~~~~

@@ -60,6 +60,7 @@ foreach clock {core_clk axi_clk} {
   set latest [lindex $flops end]
   set mean [expr {[tcl::mathop::+ {*}[lmap entry $flops {lindex $entry 0}]] / [llength $flops]}]
   set mean_latency($clock) $mean
+  set skew($clock) [expr {[lindex $latest 0] - [lindex $earliest 0]}]
   puts [format "clock balance: %s %s, %d flip-flops, insertion %.3f to %.3f ns, mean %.3f ns, skew %.3f ns" \
     $corner $clock [llength $flops] [lindex $earliest 0] [lindex $latest 0] $mean \
     [expr {[lindex $latest 0] - [lindex $earliest 0]}]]
@@ -69,6 +70,14 @@ foreach clock {core_clk axi_clk} {
   }
 }
 report_clock_skew -digits 3
+
+# hold core_clk to the skew target of the clock-tree plan
+set skew_limit $::env(SKEW_LIMIT)
+if {$skew(core_clk) > $skew_limit} {
+  puts [format "clock balance: FAIL: %s core_clk skew %.3f ns, over the target of %.3f ns" $corner $skew(core_clk) $skew_limit]
+  exit 1
+}
+puts [format "clock balance: %s core_clk skew %.3f ns, within %.3f ns" $corner $skew(core_clk) $skew_limit]
 
 # compare the two trees
 set limit $::env(BALANCE_LIMIT)

@@ -56,7 +56,11 @@ export SCAN_ASYNC_INPUTS = rst_n axi_rst_n
 export SCAN_PORT_BUFFER = sg13g2_buf_2
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 
-# clock tree: the constraints are read again once the tree is built, then timing is repaired
+# clock tree: buffers only, sink clusters at the fanout limit, skew bounded (tools.mk);
+# the constraints are read again once the tree is built, then timing is repaired
+export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export CTS_CLUSTER_SIZE = 8
+export CTS_ARGS = -buf_list "$(CTS_BUF_LIST)" -sink_clustering_size $(CTS_CLUSTER_SIZE) $(CTS_SKEW_ARGS)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts.tcl
 export HOLD_SLACK_MARGIN = 0.1

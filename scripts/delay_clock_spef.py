@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""SPEF copy with a delayed clock root"""
+"""SPEF copy with a delayed clock net"""
 
 import argparse
 import re
@@ -10,7 +10,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("spef")
     parser.add_argument("copy")
-    parser.add_argument("--port", default="axi_clk")
+    parser.add_argument("--port", "--net", dest="port", default="axi_clk")
     parser.add_argument("--ohms", type=float, default=100000.0)
     args = parser.parse_args()
 
