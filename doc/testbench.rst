@@ -38,7 +38,8 @@ Coefficient parser           takes each grant, checks ``binrsp_cu`` against ``gr
                              RELEASE.
 AXI4-Lite master             plays ``regs.hex`` (writes, and polls of CTRL until GO reads 0),
                              one access at a time, and drops an access when ``axi_rst_n``
-                             falls, as a master in reset does.
+                             falls, as a master in reset does. Two tests place accesses
+                             otherwise (see Errors and Resets).
 ===========================  =================================================================
 
 Several cases can be played in one run. The streams of a case are appended to those
@@ -79,6 +80,9 @@ AXI responses                          OKAY, or SLVERR where the register file s
 Counters                               after a clean run of a case, ``PERF_BINS``, ``PERF_CUS`` and
                                        ``PERF_COEF_BINS`` equal the case's counts, and
                                        ``PERF_CMD_LAT_MAX`` is at most 13
+Counters through an AXI reset          a CLEAR that the AXI reset drops leaves ``PERF_BINS``,
+                                       ``PERF_CYCLES`` and ``PERF_CUS`` as they were, and one that
+                                       took effect before the reset window clears them
 Progress                               a run fails after 20,000 cycles without a transfer on the
                                        bitstream, collocated, command or bin port, and after two
                                        million cycles in all
@@ -153,17 +157,17 @@ Runs
      - 1.3
    * - ``+test=reset_axi +verilator+rand+reset+2``
      - ``reset_axi``
-     - The same with AXI resets alone.
+     - The same with AXI resets alone, then a CLEAR offered 0 to 5 core cycles after ``axi_rst_n`` falls.
      - R7, S1
-     - 0.5
+     - 0.6
    * - ``+test=reset_both +verilator+rand+reset+2``
      - ``reset_both``
      - The same with both resets together.
      - R7
      - 0.5
    * - ``+test=derived``
-     - ``derived``
-     - 2NxN and Nx2N symmetric B and dual-hypothesis F CUs, second PU with zero MVD.
+     - ``derived``, ``neighbours``
+     - 2NxN and Nx2N symmetric B and dual-hypothesis F CUs, second PU with zero MVD. Then neighbours scaled from twice the target distance, and top CUs of every CTU whose write-back covers the neighbour store's upper diagonals.
      - R1
      - 0.1
    * - ``+test=sao_alf``
@@ -172,8 +176,8 @@ Runs
      - R3
      - 0.1
    * - ``+test=short_slices``
-     - ``short_slices``
-     - Eight one-CTU slices back to back.
+     - ``short_slices``, ``decoder_limits``
+     - Eight one-CTU slices back to back. Then bypass zero runs that take the renormalization close to the valueS bound, bypass pairs whose second bin is an LPS, and slices cut after their last bit read.
      - R4
      - 0.1
    * - ``+test=wide_skip``
@@ -183,7 +187,7 @@ Runs
      - 0.1
    * - ``+test=errors``
      - ``truncated``, ``col_mismatch``, ``abort``
-     - Truncation in the parser's syntax and in a grant, collocated counts of 15 and 17, an abort early in a slice and one during a grant, an abort while idle.
+     - Truncation in the parser's syntax and in a grant, collocated counts of 15 and 17, an abort early in a slice, one during a grant and one written right behind GO, an abort while idle.
      - R8, S3, S4
      - 0.2
    * - ``+test=edges``
@@ -224,6 +228,16 @@ testbench then reads ``PERF_CUS`` back to back and asserts the reset 0 to 11 cor
 cycles after the first read, and every read must return the old snapshot or 0. This
 places the first reset edge at each phase of the read.
 
+The ``reset_axi`` run ends with six AXI resets under a CLEAR of the counters. After
+the case has given the counters values, ``axi_rst_n`` falls, and the master offers
+the CLEAR 0 to 5 core cycles later and holds it until it is taken, as a master that
+is not reset with the AXI domain does. The slave takes a transfer until its reset
+window opens, and a write takes effect at the next edge. A CLEAR that takes effect
+inside the window is dropped, so the counters must keep their values, and one that
+takes effect before or after the window must clear them. The testbench judges each
+CLEAR at the edge after the handshake with the same window that the port checks use,
+and the run fails when no phase of the sweep gave a dropped CLEAR.
+
 The reset runs add ``+verilator+rand+reset+2``, so that Verilator starts every
 variable of the design from a random value and the first reset acts on a random
 state.
@@ -236,9 +250,14 @@ COL_MISMATCH and ABORTED onto ``irq``. After each case it checks that only the
 expected status bit is set, that ``irq`` is high, and that writing the bits back
 clears both. For ``truncated`` and ``col_mismatch`` the counters must equal the
 case's counts, and the truncation inside a grant must revoke it while the request
-that the case lists without a response is outstanding. ``abort`` is played twice:
-as written, where ABORT follows the poll of GO, and with the ABORT held until a
-grant has had at least one response.
+that the case lists without a response is outstanding. ``abort`` is played three
+times: as written, where ABORT follows the poll of GO, with the ABORT held until a
+grant has had at least one response, and with the ABORT written right behind the
+GO. In the third, the master offers the ABORT write while the GO write still waits for
+its response, in place of the poll, so that the slave takes it at the earliest edge.
+The abort then reaches the core between its start of the slice and its decoder start.
+The slice must end with its END command alone, and the next slice must decode in
+full.
 
 Limits
 ------
@@ -251,6 +270,38 @@ which the specification allows. The random start state of the reset runs comes f
 Verilator's own option, so another simulator starts those runs from its own initial
 values. The scan ports are held inactive, since the scan chains exist only in the
 netlist.
+
+Mutants that no test can catch
+------------------------------
+
+Two mutants of the sign-off draw (default seed) change no output under any input
+sequence from reset, so no test can catch them. They are listed here with the reason.
+In the sign-off command's mutants check on this testbench (``--only
+bench,coverage,mutants``), the runs caught 29 of the 30 mutants of the draw "all" and
+19 of the 20 of the draw "control", and these two were the survivors.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - Mutant
+     - Change
+     - Reason
+   * - 3 (all)
+     - found flag of the MVD search stuck at 1 after its first two steps (list 0 of
+       PU 0 and PU 1), ``rtl/parser_step.sv`` line 155, in ``g_step[1]``
+     - The net belongs to the search of state ``S_BD1``, the direction of PU 1 of a
+       two-PU B CU. ``S_BD1`` is reached only through ``S_BD0`` and ``S_BDSAME``, so
+       the CU has two PUs, and PU 1 takes a direction code that skips the code of
+       PU 0, so ``d1`` never equals ``d0``. Only ``DIR_BWD`` leaves list 0 unused,
+       so at least one of the two PUs uses list 0 and the flag is already 1 at that
+       point.
+   * - 110 (control)
+     - ``inflight`` loaded with 0 instead of kept when an immediate request
+       (RELEASE, reserved operation or a request under revoke) is taken,
+       ``rtl/bin_port.sv`` line 169
+     - A request is taken only with ``binreq_ready`` high, which requires
+       ``inflight`` low, so the value kept in that branch is always 0.
 
 Running it
 ----------

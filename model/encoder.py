@@ -187,6 +187,8 @@ class Planner:
     # quadtree and CU type
 
     def choose_split(self, walk, x8, y8, size):
+        if "split_at" in self.forced:
+            return self.forced["split_at"](x8, y8, size)
         if "split" in self.forced:
             return self.forced["split"](size)
         return int(self.rng.random() < self.mix["split"][size])
@@ -350,6 +352,10 @@ class Planner:
     # residual
 
     def residual(self, walk, descriptor):
+        if "residual" in self.forced:
+            ops = self.forced["residual"](descriptor)
+            if ops is not None:
+                return ops
         low, high = self.mix["coef_bins"]
         target = self.rng.randint(low, high)
         ops = []

@@ -10,7 +10,7 @@ import avignon_model
 import encoder
 import motion
 import syntax
-from syntax import PIC_I, PIC_P, PIC_F, PIC_B
+from syntax import PIC_I, PIC_P, PIC_F, PIC_B, CU_2NXN, CU_2NXNU, CU_2NXND, CU_NLX2N, CU_NRX2N
 
 # register byte addresses
 REG_CTRL = 0x004
@@ -58,7 +58,7 @@ class SliceSpec:
     """One slice of a case and how to produce it."""
 
     def __init__(self, params, ctu_count, mix=None, forced=None, cut=None, abort=False,
-                 col_edit=None, min_grants=0):
+                 col_edit=None, min_grants=0, tight=False):
         self.params = params
         self.ctu_count = ctu_count
         self.mix = mix
@@ -67,6 +67,7 @@ class SliceSpec:
         self.abort = abort
         self.col_edit = col_edit
         self.min_grants = min_grants
+        self.tight = tight
 
 
 def truncation_point(params, data, residual, rng, in_grant):
@@ -77,6 +78,20 @@ def truncation_point(params, data, residual, rng, in_grant):
         if walk.end_reason == syntax.END_TRUNCATED and (walk.in_grant is not None) == in_grant:
             return length
     raise RuntimeError("no truncation point found")
+
+
+def tight_end(params, data, residual):
+    """Cut the slice after the last bit that the decoder reads, with the rest of that byte 0."""
+    full = syntax.decode_slice(params, data, residual)
+    bits = full.coder.engine.decoder.position
+    cut = bytearray(data[:(bits + 7) // 8])
+    if bits % 8:
+        cut[-1] &= (0xFF << (8 - bits % 8)) & 0xFF
+    cut = bytes(cut)
+    walk = syntax.decode_slice(params, cut, residual)
+    if walk.end_reason != syntax.END_NORMAL or walk.records != full.records:
+        raise RuntimeError("the cut slice decodes differently")
+    return cut
 
 
 class CaseWriter:
@@ -112,6 +127,8 @@ class CaseWriter:
         if spec.cut is not None:
             data = data[:truncation_point(params, data, residual, self.rng,
                                           spec.cut == "grant")]
+        if spec.tight:
+            data = tight_end(params, data, residual)
         ctus = range(params["slice_ctu"], written.ctu + 1)
         words = motion.make_collocated(params, ctus, self.rng)
         if spec.col_edit is not None:
@@ -221,6 +238,87 @@ def long_slice_forced(rng, plain, mix):
     return {"split": split, "cu_type": cu_type}
 
 
+def corner_forced(rng, mix, weights, mvd_limit):
+    """Top 32x32 CUs of every CTU shaped for the neighbour store's diagonal ranges.
+
+    The top-right CU is 2NxN, 2NxnU, Nx2N or nRx2N, so that one PU writes back a
+    range of diagonals from 21, 22 or 23 to 31. The top-left CU is 2NxN, so that its
+    PU 1 takes the left neighbour of the CTU's fourth cell row as its corner. MVDs
+    stay within mvd_limit, which keeps the vectors small.
+    """
+    def top_quadrant(cu):
+        return cu["size"] == 32 and cu["y8"] % 8 == 0
+
+    def split_at(x8, y8, size):
+        if size == 64:
+            return 1
+        if size == 32 and y8 % 8 == 0:
+            return 0
+        return int(rng.random() < mix[size])
+
+    def cu_type(cu):
+        if top_quadrant(cu):
+            return 3 if cu["x8"] % 8 == 0 else rng.choice((3, 4))
+        return rng.choices(range(len(weights)), weights=weights)[0]
+
+    def amp(cu, family):
+        if top_quadrant(cu):
+            if cu["x8"] % 8 == 0:
+                return family
+            return rng.choice((family, CU_2NXNU if family == CU_2NXN else CU_NRX2N))
+        if rng.random() < 0.5:
+            return family
+        if family == CU_2NXN:
+            return rng.choice((CU_2NXNU, CU_2NXND))
+        return rng.choice((CU_NLX2N, CU_NRX2N))
+
+    def mvd(cu, pu, lst, comp):
+        return rng.randint(-mvd_limit, mvd_limit)
+
+    return {"split_at": split_at, "cu_type": cu_type, "amp": amp, "mvd": mvd}
+
+
+def bypass_run(ctx, value, count):
+    """Bin port ops for count bypass bins of one value, at most eight a request."""
+    ops = []
+    while count > 0:
+        bins = min(count, 8)
+        ops.append((syntax.OP_BYPASS, ctx, bins, ((1 << bins) - 1) if value else 0))
+        count -= bins
+    return ops
+
+
+def long_run_forced(rng, zeros):
+    """The first grants hold bypass zero runs after an LPS, of the lengths in zeros.
+
+    Runs of 213 to 253 zeros bring the decoder's renormalization past valueS 212
+    and stop it before the bound of 254. Short runs after a pair whose second bin
+    is the LPS renormalize that pair within the bit window. Later grants are random.
+    """
+    turn = [0]
+
+    def residual(descriptor):
+        if turn[0] >= len(zeros):
+            return None
+        length = zeros[turn[0]]
+        turn[0] += 1
+        ctx = rng.randint(0, 180)
+        ops = [(syntax.OP_DECODE, rng.randint(0, 180), 0, rng.randint(0, 1))
+               for _ in range(rng.randint(0, 3))]
+
+        # A short run follows the pair (0, 1), a long one a single LPS bin
+        if length < 64:
+            ops.append((syntax.OP_BYPASS, ctx, 2, 1))
+        else:
+            ops.append((syntax.OP_BYPASS, ctx, 1, 1))
+        ops += bypass_run(ctx, 0, length)
+        ops.append((syntax.OP_BYPASS, ctx, 8, rng.randint(1, 255)))
+        ops.append((syntax.OP_RELEASE, 0, 0, 0))
+        return ops
+
+    return {"residual": residual}
+
+
 def drop_word(words, ctu_index):
     """Remove the last word of one CTU and mark the word before it last."""
     position = 16 * ctu_index + 15
@@ -327,6 +425,28 @@ def build_cases():
     case.specs.append(SliceSpec(params_for(PIC_P, 0, num_ref_minus1=1), 263,
                                 forced=long_slice_forced(case.rng, 225,
                                                          {64: 0.8, 32: 0.4, 16: 0.2})))
+    cases.append(case)
+
+    # Neighbour scaling from twice the target distance puts every odd vector on the
+    # rounding boundary, and the top CUs of each CTU cover the store's diagonal ranges
+    case = CaseWriter("neighbours", 1424)
+    case.specs = [SliceSpec(params_for(PIC_P, 3 * HD_CTUS_WIDE + 4, num_ref_minus1=3,
+                                       ref_dist=(3, 6, 12, 24)), 6,
+                            forced=corner_forced(case.rng, {64: 0.9, 32: 0.5, 16: 0.4},
+                                                 (0, 0, 60, 15, 15, 10), 5))]
+    cases.append(case)
+
+    # Zero runs that take the renormalization near the valueS bound, and pairs whose
+    # second bin is an LPS followed by zeros. Both slices end at the last bit read,
+    # and the second ends at the picture's last CTU with end_of_slice 0, so its last
+    # bins read no bits.
+    case = CaseWriter("decoder_limits", 1515)
+    runs = [244, 248, 252] + list(range(14, 21))
+    case.specs = [
+        SliceSpec(params_for(PIC_P, 100), 2, forced=long_run_forced(case.rng, runs),
+                  tight=True),
+        SliceSpec(params_for(PIC_B, 16 * HD_CTUS_WIDE + 29, sao_luma=1), 2, tight=True),
+    ]
     cases.append(case)
 
     case = CaseWriter("truncated", 1010)
