@@ -63,6 +63,7 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_ARGS = -buf_list "$(CTS_BUF_LIST)" -sink_clustering_size $(CTS_CLUSTER_SIZE) $(CTS_SKEW_ARGS)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts.tcl
+export SETUP_SLACK_MARGIN = 0.15
 export HOLD_SLACK_MARGIN = 0.1
 export CLOCK_DELAY_BUFFER = sg13g2_buf_4
 

@@ -6,6 +6,11 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 
+# Hold at the SRAM inputs reads about 70 ps worse at sign-off than in the flow's
+# estimates, so repair there with a wider margin. The later stages keep it, since
+# it is written with the constraints.
+set_clock_uncertainty -hold 0.12 [get_pins -of_objects [get_cells -hierarchical *u_macro] -filter "direction == input && name =~ *_CLK"]
+
 # Balance the two trees within 150 ps at the slow corner: every path between
 # core_clk and axi_clk is timed as synchronous, and the shift clock drives both.
 # Buffers at the root of the earlier tree delay it.
