@@ -38,7 +38,7 @@ FLOORPLAN_SCRIPTS := flow/outline.tcl flow/floorplan.tcl flow/tracks.tcl flow/fa
   flow/scan_swap.tcl flow/pdn.tcl flow/supply_check.tcl
 PLACE_SCRIPTS := flow/scan_stitch.tcl
 CTS_SCRIPTS := flow/cts.tcl tools/tools.mk
-ROUTE_SCRIPTS := flow/fastroute.tcl
+ROUTE_SCRIPTS := flow/fastroute.tcl flow/decap.tcl
 
 .PHONY: all memory synth floorplan place timing prove cts route gds views picture picture-final test signoff clean FORCE
 all: place

@@ -459,6 +459,41 @@ The figures of this section come from ``scripts/grid/power.tcl`` (OpenROAD's
 route_04, in a folder that held its DEF, its typical and fast SPEF and the sign-off
 command's workload activity. They are not part of ``make``.
 
+Decoupling
+~~~~~~~~~~
+
+Decap cells (``sg13g2_decap_8``, and ``sg13g2_decap_4`` where only four sites are
+free) are placed by ``flow/decap.tcl`` after global routing and before detailed
+routing, so that the router sees their Metal1 shapes. Placed after routing, as
+fill, they broke the Metal1 spacing rule. The script fills the free sites by three
+rules, in this order:
+
+#. one cell beside every clock buffer and clock gate, in its own row, within 20 um;
+#. half of the free sites of the densest tiles, the quarter of the 100 um tiles
+   with the most cell area;
+#. a quarter of the free sites of every other tile.
+
+One free site is kept between a decap cell and any other cell, so that the
+router keeps its access to the pins. Fill cells take the rest. A decap cell's
+capacitance is estimated from its gate area in the kit's netlist (2.84 um\ :sup:`2`
+for ``sg13g2_decap_8``) and the oxide thickness of the kit's low-voltage devices
+(2.24 nm, 15.4 fF/um\ :sup:`2`), which gives about 44 fF, an upper estimate.
+
+========================================  ==========================
+Quantity                                  Value
+========================================  ==========================
+``sg13g2_decap_8`` placed                 28,386
+``sg13g2_decap_4`` placed                 252
+of them beside clock cells                1,477
+area                                      0.362 mm\ :sup:`2`
+capacitance, estimate                     1.25 nF
+switched capacitance per cycle, workload  351 pF
+========================================  ==========================
+
+The switched capacitance is the workload power over :math:`V^2 f` (58.1 mW, 1.2 V,
+115 MHz, run route_04), so the decap cells hold about 3.5 times the charge that
+the block draws in a cycle. The counts are those of run route_06.
+
 Scan and clock gating
 ---------------------
 

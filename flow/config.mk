@@ -72,6 +72,7 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export FASTROUTE_TCL = $(PROJECT_DIR)/flow/fastroute.tcl
 
-# finishing: fill cells only, since the decap cells break Metal1 spacing
+# decap cells before detailed routing, then fill cells in the rest
+export PRE_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/decap.tcl
 export USE_FILL = 1
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
