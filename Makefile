@@ -38,9 +38,10 @@ FLOORPLAN_SCRIPTS := flow/outline.tcl flow/floorplan.tcl flow/tracks.tcl flow/fa
   flow/scan_swap.tcl flow/pdn.tcl flow/supply_check.tcl
 PLACE_SCRIPTS := flow/scan_stitch.tcl
 CTS_SCRIPTS := flow/cts.tcl tools/tools.mk
-ROUTE_SCRIPTS := flow/fastroute.tcl flow/decap.tcl
+ROUTE_SCRIPTS := flow/fastroute.tcl flow/decap.tcl flow/port_diodes.tcl
+FINISH_SCRIPTS := flow/top_fill.tcl
 
-.PHONY: all memory synth floorplan place timing prove cts route gds views picture picture-final test signoff clean FORCE
+.PHONY: all memory synth floorplan place timing prove cts route gds views views-update picture picture-final test signoff clean FORCE
 all: place
 
 # Record a stage's inputs by content. The record is rewritten, and so the stage
@@ -115,7 +116,7 @@ $(RESULTS)/5_route.odb: $(STAMPS)/route.inputs
 
 gds: $(BUILD)/final/$(TOP).gds
 $(STAMPS)/gds.inputs: $(RESULTS)/5_route.odb FORCE
-	$(call record_inputs,$(RESULTS)/5_route.odb $(FLOW_SCRIPTS) $(SRAM_GDS))
+	$(call record_inputs,$(RESULTS)/5_route.odb $(FLOW_SCRIPTS) $(FINISH_SCRIPTS) $(SRAM_GDS))
 $(RESULTS)/6_final.gds: $(STAMPS)/gds.inputs
 	$(ORFS) do-finish do-gds
 $(BUILD)/final/$(TOP).gds: $(RESULTS)/6_final.gds
@@ -124,23 +125,75 @@ $(BUILD)/final/$(TOP).gds: $(RESULTS)/6_final.gds
 	cp $(RESULTS)/6_final.v $(@D)/$(TOP).v
 	cp $< $@
 
-# Hand-off views: GDS, LEF, Liberty by corner, netlist, SPEF and SDC. Each corner's
-# Liberty comes from a session with that corner alone, since with several loaded
-# every view takes the slow corner's clock-to-output, and from constraints without
-# the driving cells, which name the slow library.
-VIEW_CORNERS := slow typ fast
-views: $(BUILD)/final/$(TOP).gds
-	cp $(RESULTS)/6_final.odb $(RESULTS)/6_views.odb
-	cp $(RESULTS)/6_final.spef $(RESULTS)/6_views.spef
-	grep -v "^set_driving_cell" $(RESULTS)/6_final.sdc > $(RESULTS)/6_views.sdc
-	$(foreach corner,$(VIEW_CORNERS),$(ORFS) do-generate_abstract ABSTRACT_SOURCE=6_views CORNERS=$(corner) &&) true
-	mkdir -p $(BUILD)/views
-	cp $(BUILD)/final/$(TOP).gds $(BUILD)/final/$(TOP).v $(BUILD)/views/
-	cp $(RESULTS)/6_final.sdc $(BUILD)/views/$(TOP).sdc
-	cp $(RESULTS)/6_final.spef $(BUILD)/views/$(TOP).spef
-	cp $(RESULTS)/$(TOP).lef $(BUILD)/views/
-	cp $(foreach corner,$(VIEW_CORNERS),$(RESULTS)/$(TOP)_$(corner).lib) $(BUILD)/views/
-	ls $(BUILD)/views
+# Hand-off views: GDS, abstract, Liberty and SPEF by corner, netlists and SDC by mode.
+# The abstract and the Liberty files are committed under views/ (make views-update).
+VIEWS := $(BUILD)/views
+VIEW_WORK := $(VIEWS)/work
+VIEW_LEF := $(VIEWS)/$(TOP).lef
+VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib)
+VIEW_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).spef)
+VIEW_SDCS := $(VIEWS)/$(TOP)_func.sdc $(VIEWS)/$(TOP)_shift.sdc
+VIEW_LAYOUT := $(BUILD)/final/$(TOP).gds
+VIEW_RUN = $(OPENROAD_EXE) -exit -no_init -threads 4
+
+# The kit has no SRAM view at -40 C: the fast corner takes the SRAMs at -55 C.
+CORNER_LIBS_slow_1p08V_125C := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_SLOW_LIBS)
+CORNER_LIBS_typ_1p20V_25C := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_TYP_LIBS)
+CORNER_LIBS_fast_1p32V_m40C := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_FAST_LIBS)
+
+# The flow extracts with the kit's nominal rules. The slow and fast corners scale
+# every capacitance by the spread of the kit's maximum and minimum rule sets.
+CAPACITANCE_SCALE_slow_1p08V_125C := 1.12
+CAPACITANCE_SCALE_typ_1p20V_25C := 1
+CAPACITANCE_SCALE_fast_1p32V_m40C := 0.88
+
+views: $(VIEWS)/$(TOP).gds $(VIEW_LEF) $(VIEW_LIBS) $(VIEW_SPEFS) $(VIEW_SDCS)
+	ls -l $(VIEWS)
+
+$(VIEWS)/$(TOP).gds: $(VIEW_LAYOUT)
+	mkdir -p $(@D)
+	cp $< $@
+
+# abstract, antenna areas by pin and both netlists
+$(VIEW_LEF): $(VIEW_LAYOUT) flow/view_abstract.tcl scripts/finish_views.py
+	mkdir -p $(VIEW_WORK)
+	ODB_FILE=$(RESULTS)/6_final.odb LEF_FILE=$(VIEW_WORK)/abstract.lef ANTENNA_FILE=$(VIEW_WORK)/antenna.txt \
+	  NETLIST_FILE=$(VIEWS)/$(TOP).v POWER_NETLIST_FILE=$(VIEWS)/$(TOP)_pg.v \
+	  $(VIEW_RUN) flow/view_abstract.tcl > $(VIEW_WORK)/abstract.log 2>&1 || { tail $(VIEW_WORK)/abstract.log; exit 1; }
+	grep "^views:" $(VIEW_WORK)/abstract.log
+	python3 scripts/finish_views.py lef $(VIEW_WORK)/abstract.lef $(VIEW_WORK)/antenna.txt $@ \
+	  --obstruction-layers Metal1 Metal2 Metal3 Metal4 Metal5
+
+$(VIEWS)/$(TOP)_%.spef: $(VIEW_LAYOUT)
+	mkdir -p $(@D)
+	sed '0,/^\*C_UNIT 1 PF$$/s//*C_UNIT $(CAPACITANCE_SCALE_$*) PF/' $(RESULTS)/6_final.spef > $@
+	grep -q "^\*C_UNIT $(CAPACITANCE_SCALE_$*) PF$$" $@
+
+# Liberty, one corner a session, from the flow's constraints without driving cells
+# and uncertainty, which the chip sets itself and which would count into every arc
+$(VIEW_WORK)/timing.sdc: $(VIEW_LAYOUT)
+	mkdir -p $(@D)
+	grep -v -E "^set_(driving_cell|clock_uncertainty) " $(RESULTS)/6_final.sdc > $@
+$(VIEWS)/$(TOP)_%.lib: $(VIEWS)/$(TOP)_%.spef $(VIEW_WORK)/timing.sdc flow/view_timing.tcl scripts/finish_views.py
+	LIB_FILES="$(CORNER_LIBS_$*)" ODB_FILE=$(RESULTS)/6_final.odb SDC_FILE=$(VIEW_WORK)/timing.sdc SPEF_FILE=$< \
+	  LIBRARY_NAME=$(TOP)_$* LIBERTY_FILE=$(VIEW_WORK)/$(TOP)_$*.lib \
+	  $(VIEW_RUN) flow/view_timing.tcl > $(VIEW_WORK)/timing_$*.log 2>&1 || { tail $(VIEW_WORK)/timing_$*.log; exit 1; }
+	grep "^views:\|unannotated" $(VIEW_WORK)/timing_$*.log
+	python3 scripts/finish_views.py liberty $(VIEW_WORK)/$(TOP)_$*.lib $@ --corner $*
+
+# sign-off constraints of each mode, with the reference registers of the built tree
+$(VIEWS)/$(TOP)_%.sdc: constraints/%.sdc $(CONSTRAINTS) $(VIEW_SPEFS) flow/view_constraints.tcl
+	mkdir -p $(VIEW_WORK)
+	CORNERS="$(VIEW_CORNERS)" ODB_FILE=$(RESULTS)/6_final.odb MODE_SDC=$< SDC_OUT=$@ \
+	  $(foreach corner,$(VIEW_CORNERS),LIB_FILES_$(corner)="$(CORNER_LIBS_$(corner))" SPEF_FILE_$(corner)=$(VIEWS)/$(TOP)_$(corner).spef) \
+	  $(VIEW_RUN) flow/view_constraints.tcl > $(VIEW_WORK)/constraints_$*.log 2>&1 || { tail $(VIEW_WORK)/constraints_$*.log; exit 1; }
+	grep "^views:" $(VIEW_WORK)/constraints_$*.log
+
+# take the abstract and the Liberty files into views/ after a change of the layout
+views-update: views
+	mkdir -p views
+	cp $(VIEW_LEF) $(VIEW_LIBS) views/
 
 # the layout picture, drawn from the DEF
 picture: $(BUILD)/placed/$(TOP).def
@@ -204,8 +257,8 @@ test:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# sign-off: the whole flow to GDS, the sign-off command, then the own checks
-signoff: gds
+# sign-off: the whole flow to GDS and the views, the sign-off command, then the own checks
+signoff: views
 	signoff run signoff/$(TOP).toml -j 4 --out $(BUILD)/signoff
 	$(MAKE) --no-print-directory own-checks
 
@@ -218,8 +271,8 @@ CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdc
   $(foreach sram,$(SRAMS),$(SRAM_DIR)/verilog/$(sram).v) \
   $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
   $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
-OWN_CHECKS := own-scan own-clocks own-no-x test-layout
-OWN_FAILS := own-scan-fails own-clocks-fails own-no-x-fails
+OWN_CHECKS := own-scan own-clocks own-no-x test-layout test-views
+OWN_FAILS := own-scan-fails own-clocks-fails own-no-x-fails test-views-fails
 .PHONY: own-checks own-fails $(OWN_CHECKS) $(OWN_FAILS)
 own-checks: $(OWN_CHECKS)
 own-fails: $(OWN_FAILS)
@@ -264,6 +317,26 @@ own-clocks-fails:
 	grep "^clock balance" $(OWN)/clocks_leaf.log
 	grep -q "clock balance: FAIL: slow core_clk skew" $(OWN)/clocks_leaf.log
 	@echo "own-clocks-fails: the clock balance failed on a delayed axi_clk root and on a delayed core_clk leaf, as it must"
+
+# Hand-off views: the abstract against the pin table, grid and antenna rule, the
+# timing views in the order of their corners, and all four read back in OpenROAD
+VIEWS_CHECK = python3 scripts/check_views.py --tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+test-views: views
+	$(VIEWS_CHECK) --lef $(VIEW_LEF) --liberty $(VIEW_LIBS)
+	TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef ABSTRACT_LEF=$(VIEW_LEF) LIBERTY_FILES="$(VIEW_LIBS)" \
+	  timeout 600 openroad -exit -no_init flow/views_load.tcl > $(VIEW_WORK)/load.log 2>&1 || { tail $(VIEW_WORK)/load.log; exit 1; }
+	grep "^views:" $(VIEW_WORK)/load.log
+test-views-fails: views
+	python3 scripts/bad_views.py $(VIEW_LEF) $(VIEW_WORK)/bad.lef
+	! $(VIEWS_CHECK) --lef $(VIEW_WORK)/bad.lef --liberty $(word 1,$(VIEW_LIBS)) $(word 2,$(VIEW_LIBS)) $(word 1,$(VIEW_LIBS)) \
+	  > $(VIEW_WORK)/bad.log
+	grep -q "bs_valid is on the north edge, not the west" $(VIEW_WORK)/bad.log
+	grep -q "cmd_ready has no gate area" $(VIEW_WORK)/bad.log
+	grep -q "bs_data\[0\] has 0.[0-9]* um2 of gate and no diode" $(VIEW_WORK)/bad.log
+	grep -q "supply pin VDD has [0-9]* shapes on Metal5" $(VIEW_WORK)/bad.log
+	grep -q "an obstruction on TopMetal2" $(VIEW_WORK)/bad.log
+	grep -q "clock-to-output arcs are out of the order fast, typical, slow" $(VIEW_WORK)/bad.log
+	@echo "test-views-fails: the views check failed on the damaged abstract and on the slow view as the fast one, as it must"
 
 # no control output unknown after reset, in a four-state simulation of the RTL
 NO_X_FILES = $(RTL_FILES) tests/unit/infra/tb_top_reset.sv $(CELL_MODELS)

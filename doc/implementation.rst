@@ -12,22 +12,23 @@ Flow
 You build the block with ``make`` from the top of the repository. Each target
 builds what it needs of the targets before it.
 
-==============  ==================================================================
-Target          What it builds
-==============  ==================================================================
-``synth``       netlist from the RTL, reports of cells and flip-flops by unit
-``floorplan``   outline, macros, halos, pins, scan flops and the power grid
-``place``       global placement and the stitched scan chains, as DEF and netlist
-``timing``      timing at the first placement, slow and fast corners
-``prove``       equivalence of the placed netlist with the RTL, scan held off
-``cts``         resizing, detailed placement, clock trees, timing repair
-``route``       global and detailed routing
-``gds``         fill, final reports and the merged GDS
-``views``       GDS, LEF, Liberty by corner, netlist, SPEF and SDC for hand-off
-``picture``     a picture of the placed layout, drawn from its DEF
-``test``        what CI runs, see below
-``signoff``     the whole flow to GDS, every sign-off check, then the own checks
-==============  ==================================================================
+================  ==================================================================
+Target            What it builds
+================  ==================================================================
+``synth``         netlist from the RTL, reports of cells and flip-flops by unit
+``floorplan``     outline, macros, halos, pins, scan flops and the power grid
+``place``         global placement and the stitched scan chains, as DEF and netlist
+``timing``        timing at the first placement, slow and fast corners
+``prove``         equivalence of the placed netlist with the RTL, scan held off
+``cts``           resizing, detailed placement, clock trees, timing repair
+``route``         global and detailed routing
+``gds``           fill, final reports and the merged GDS
+``views``         GDS, LEF, Liberty and SPEF by corner, netlists and SDC by mode
+``views-update``  the built LEF and Liberty files copied into ``views/``
+``picture``       a picture of the placed layout, drawn from its DEF
+``test``          what CI runs, see below
+``signoff``       the whole flow to the views, every sign-off check, then the own checks
+================  ==================================================================
 
 Every stage saves its database under ``build/flow/avignon_aec/orfs/results``. A
 stage is built again only when the content of one of its inputs changes (the
@@ -115,6 +116,9 @@ Target               What it checks                          Bad input (``own-fa
 ``own-no-x``         no control output is unknown after      ``+fault=top_no_x``, which never
                      reset, in a four-state simulation       asserts ``rst_n``
                      of the RTL                              (``own-no-x-fails``)
+``test-views``       the abstract and the timing views,      a damaged abstract, and the slow
+                     see Hand-off views                      view in place of the fast one
+                                                             (``test-views-fails``)
 ===================  ======================================  ================================
 
 The scan shift (``scripts/scan_shift.py``) reads the chains and their lengths from
@@ -272,8 +276,10 @@ Power grid
   single-port SRAM and 47.05 um of a two-port one, ``VDDARRAY!`` lies beyond it and
   ``VSS!`` covers the full height.
 
-TopMetal2 carries nothing of the block and is left to the chip. Outside the SRAMs
-there are no Metal5 straps. There they would run parallel to the rails, carry no
+TopMetal2 carries nothing of the block and is left to the chip. The density fill
+covers Metal1 to Metal5 only, because the flow takes it off TopMetal1 and TopMetal2
+again (``flow/top_fill.tcl``). The chip fills both layers over the block. Outside the SRAMs
+there are no Metal5 straps: there they would run parallel to the rails, carry no
 current to them, and the grid builder takes such rails as unconnected.
 
 The figures below are for the worse of the two nets.
@@ -659,12 +665,143 @@ Exception                           Where                                      R
 
 There is no other false path, multicycle path or clock group.
 
+Hand-off views
+--------------
+
+``make views`` writes the views of the routed block into
+``build/flow/avignon_aec/views``. It reads the final layout of ``make gds`` and
+changes nothing in it. The abstract and the three Liberty files are also committed
+in ``views/``, and sign-off proves them equal to the built ones (its ``rebuilt``
+check). The GDS, the netlists, the SPEF and the SDC files are never committed.
+
+==========================================  ===============================================================
+File                                        Content
+==========================================  ===============================================================
+``avignon_aec.gds``                         final layout with the ten SRAMs merged
+``avignon_aec.lef``                         abstract: pins, supply straps, obstructions, antenna data
+``avignon_aec_<corner>.lib``                timing view of the routed block at one corner
+``avignon_aec_<corner>.spef``               parasitics of the routed layout at one corner
+``avignon_aec.v``                           routed netlist without supply pins
+``avignon_aec_pg.v``                        routed netlist with ``VDD`` and ``VSS`` on every cell
+``avignon_aec_func.sdc``                    sign-off constraints, functional mode
+``avignon_aec_shift.sdc``                   sign-off constraints, scan shift mode
+==========================================  ===============================================================
+
+Both netlists leave out the fill cells, which hold no devices, and keep the antenna
+diodes. The SDC files are ``constraints/func.sdc`` and ``constraints/shift.sdc`` as
+the timer reads them on the routed block with all three corners loaded, so every
+budget names the register nearest the mean clock arrival at each corner as its
+reference pin. They need no helper script.
+
+Corners
+~~~~~~~
+
+=====================  ======================  ======================  ===========
+Corner                 Standard cells          SRAMs                   Capacitance
+=====================  ======================  ======================  ===========
+``slow_1p08V_125C``    1.08 V, 125 C           1.08 V, 125 C           x 1.12
+``typ_1p20V_25C``      1.20 V, 25 C            1.20 V, 25 C            x 1
+``fast_1p32V_m40C``    1.32 V, -40 C           1.32 V, -55 C           x 0.88
+=====================  ======================  ======================  ===========
+
+The kit has no SRAM view at -40 C, so the fast corner takes the SRAMs at -55 C, as
+the flow does. The flow extracts the routed layout once, with the kit's nominal
+rules. The slow and fast SPEF files scale every capacitance by 1.12 and 0.88 in
+their ``*C_UNIT`` line, which is the spread of the kit's maximum and minimum rule
+sets and the one that sign-off's timing applies. Resistance is not scaled.
+
+Timing views
+~~~~~~~~~~~~
+
+Each Liberty file is written by ``write_timing_model`` in a session of its own that
+loads that corner's libraries alone (``flow/view_timing.tcl``). With several
+corners in one session, the timer can give the fast view the slow corner's
+clock-to-output, which hides hold misses at the chip. The session reads the routed
+database, the corner's SPEF and the flow's final constraints, and propagates the
+clocks, so every arc includes the latency of the routed clock tree.
+
+The constraints are the flow's final SDC without its ``set_driving_cell`` and
+``set_clock_uncertainty`` lines. A driving cell on the clock ports would be counted
+into every arc, and the chip applies its own uncertainty to the paths that end at
+the block. The 5% derates stay in, so the arcs already carry the block's on-chip
+variation. Give the block's instance no further derate at the chip. The port
+budgets do not change the views.
+
+``make test-views`` fails unless every clock-to-output arc is shorter in the fast
+view than in the typical one, and shorter there than in the slow one. In the views
+of the frozen RTL's layout with the input diodes, the early rising arc of
+``cmd_valid`` from ``clk`` is 2.708 ns (slow), 1.689 ns (typical) and 1.119 ns
+(fast) at the least slew and load. Of the late arcs, the falling one of
+``cmd_data[60]`` comes closest to its slow value, at 2.402, 1.510 and 1.015 ns.
+
+Each session reports 235 unannotated drivers. They are unused read-data bits of the
+SRAMs (``A_DOUT``), which drive no net.
+
+Abstract
+~~~~~~~~
+
+``flow/view_abstract.tcl`` writes the abstract with ``write_abstract_lef
+-bloat_occupied_layers``, and ``scripts/finish_views.py`` completes it.
+
+* The signal pins lie on the edges and layers of the pin table (see Pins).
+* ``VDD`` and ``VSS`` are the 27 TopMetal1 straps of each net.
+* Metal1 to Metal5 are obstructed over the whole die. TopMetal1 holds the supply
+  pins alone and TopMetal2 holds nothing, so the chip can route across the block on
+  both.
+* Each input carries the gate area that its net reaches (``ANTENNAGATEAREA``), and
+  each output and each input with a diode carries the diffusion area
+  (``ANTENNADIFFAREA``). Both are sums over the cells on the pin's net in the routed
+  layout, from the antenna data of the standard-cell and SRAM LEF files.
+
+The session stops with an error if any fill, wire, pin or obstruction other than the
+supply straps lies on TopMetal1 or TopMetal2. The 27 inputs that reach no gate
+(``col_data[63:41]``, ``s_axi_awaddr[1:0]`` and ``s_axi_araddr[1:0]``) carry a gate
+area of 0. Where the abstract writer gives antenna figures of its own, the script
+compares them with its sums and stops on any difference.
+
+Input diodes
+~~~~~~~~~~~~
+
+The kit's antenna rule Ant.b allows a net at most 200 times as much cumulative
+metal area, from Metal1 up, as the gate area that it connects to. A diode of more
+than 0.16 um\ :sup:`2` on the net raises the limit to 20,000. The chip can route a net of
+2 mm to an input, which at the 0.20 um minimum width of Metal2 to Metal5 holds
+400 um\ :sup:`2` of metal and therefore needs more than 2.0 um\ :sup:`2` of gate.
+
+Before global routing, ``flow/port_diodes.tcl`` adds up the gate area on the net of
+every input and places an ``sg13g2_antennanp`` (2.0154 um\ :sup:`2` of diffusion)
+beside the input's nearest cell where the sum is 2.0 um\ :sup:`2` or less. It reads
+the ratio and the widths from the technology LEF. Detailed placement then
+legalizes the diodes, and they are routed and checked with the rest of the layout.
+In the frozen RTL's layout every input that reaches a gate has between 0.109 and
+1.934 um\ :sup:`2`, so all 223 of them have a diode (``port_diode_<port>``).
+
+Rebuilding
+~~~~~~~~~~
+
+``make views`` rebuilds what is out of date when the layout or a view script
+changes, in about a minute. The LEF and Liberty files depend on the layout alone,
+and the same layout gives the same files byte for byte. After a change of the
+layout, run ``make views-update`` and commit ``views/`` together with the change.
+``make signoff`` builds the views before it runs the sign-off command, whose
+``rebuilt`` check compares ``views/`` with the build (Liberty figures within 1% or
+0.5 ps).
+
+``make test-views`` runs ``scripts/check_views.py``, which holds the abstract to the
+pin table, the grid and the antenna rule and compares the clock-to-output of the
+three corners, and then reads the abstract and the three Liberty files back in
+OpenROAD (``flow/views_load.tcl``). ``make test-views-fails`` runs the same check
+on a copy of the abstract with ``bs_valid`` on the north edge, ``cmd_ready`` without
+antenna data, ``bs_data[0]`` without its diode, ``VDD`` on Metal5 and an obstruction
+on TopMetal2, with the slow view in place of the fast one. It passes only when each
+fault is reported.
+
 Integration notes
 -----------------
 
 * The block's supply pins are the TopMetal1 straps (vertical, 3.0 um wide, every
   100.32 um for each net). Join them from TopMetal2 of the chip. The block uses no
-  TopMetal2.
+  TopMetal2 and has no fill on TopMetal1 or TopMetal2, so fill both at the chip.
 * Signal pins are on Metal2 (south) and Metal3 (west and east), at the edges that
   the pin table gives.
 * The rising edges of ``clk`` and ``axi_clk`` must reach the block's pins within
@@ -673,4 +810,6 @@ Integration notes
   own domain. ``test_mode`` may change only while both domains are in reset.
 * Port budgets count from the mean clock arrival at the block's registers. The
   hand-off SDC states them, and the Liberty views of ``make views`` carry the
-  timing of the routed block at each corner.
+  timing of the routed block at each corner, with the block's 5% derates.
+* Every input that reaches a gate has an antenna diode, and the abstract gives the
+  gate and diffusion area of every signal pin for the chip's antenna repair.

@@ -801,6 +801,23 @@ rail, fed at its TopMetal1 straps, and the chip's own drop to those straps adds 
 The positions of the pins and straps are given in Implementation, Floorplan and Power
 grid.
 
+The block has no fill on TopMetal1 or TopMetal2, so fill both layers at the chip, over
+the block too. Every input that reaches a gate has an antenna diode beside its first
+cell, which covers a chip net of 2 mm at minimum width. The abstract gives the gate
+area of every input and the diffusion area of every output and diode, so the chip's
+antenna repair can count the block's side of each net.
+
+Views
+~~~~~
+
+``make views`` writes the block's GDS, abstract, netlists with and without supply
+pins, Liberty and SPEF at the slow, typical and fast corners, and the sign-off
+constraints of the functional and scan shift modes. The abstract and the Liberty
+files are also committed in ``views/``. Their arcs include the routed clock tree and
+the block's 5% derates, but no uncertainty and no driving cell, so give the block's
+instance no further derate and time its ports with the chip's own uncertainty. How
+each view is made is described in Implementation, Hand-off views.
+
 Scan
 ~~~~
 

@@ -71,8 +71,10 @@ export CLOCK_DELAY_BUFFER = sg13g2_buf_4
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export FASTROUTE_TCL = $(PROJECT_DIR)/flow/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/port_diodes.tcl
 
 # decap cells before detailed routing, then fill cells in the rest
 export PRE_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/decap.tcl
 export USE_FILL = 1
+export POST_DENSITY_FILL_TCL = $(PROJECT_DIR)/flow/top_fill.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
