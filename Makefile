@@ -350,6 +350,19 @@ own-no-x-fails:
 	grep -q "^FAIL top_no_x " $(OWN)/no_x_fault.log
 	@echo "own-no-x-fails: the reset run found unknown outputs with a reset left out, as it must"
 
+# Known misses: directed cases that the frozen RTL fails. They stay out of make test
+# and the own checks, and the target fails until the RTL is fixed.
+MISSES := $(BUILD)/misses
+BENCH_FILES = $(RTL_FILES) tb/avignon_aec_tb.sv $(CELL_MODELS)
+CORE_PERIOD := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN)"))["clocks"][0]["period_ns"])')
+.PHONY: known-misses
+known-misses:
+	mkdir -p $(MISSES)
+	@echo "left_2nxn: bench run derived on the case left_2nxn"
+	status=0; timeout 300 $(call four_state,avignon_aec_tb,$(BENCH_FILES) +test=derived +case=left_2nxn \
+	  +period_ns=$(CORE_PERIOD)) > $(MISSES)/left_2nxn.log 2>&1 || status=$$?; \
+	  python3 scripts/known_miss.py --case left_2nxn --log $(MISSES)/left_2nxn.log --status $$status
+
 clean:
 	rm -rf $(BUILD)
 

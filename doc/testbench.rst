@@ -303,6 +303,62 @@ bench,coverage,mutants``), the runs caught 29 of the 30 mutants of the draw "all
      - A request is taken only with ``binreq_ready`` high, which requires
        ``inflight`` low, so the value kept in that branch is always 0.
 
+Known misses
+------------
+
+A known miss is a legal input on which the RTL and the reference model disagree and
+the RTL is at fault. Its case is kept out of the sign-off runs, ``make test`` and the
+own checks. You can play it with ``make known-misses``, which runs this testbench in
+the event-driven simulator in four states (``+test=derived +case=NAME``). The target
+prints every PU command that differs from the model, with its CU and expected and
+received vectors, and ends with a count line. It fails while the miss stands, and
+also when the run stops early or reports any other error. Once the RTL is fixed, the
+count reads 0 and the target passes, and the case can then join a run of the
+sign-off list.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - Case
+     - Input
+     - Result on the frozen RTL (``make known-misses``)
+   * - ``left_2nxn``
+     - PU 1 of an 8x8 2NxN CU in the bottom-left 8x8 of a CTU, cells (0, 14) to
+       (1, 15), whose left CTU is in the same slice, in P, F and B slices
+     - ``known miss: left_2nxn: 5 of 345 PU vectors differ``
+
+The left neighbour of that PU is cell (−1, 15), which the specification makes
+available and the model uses. The neighbour store keeps it in entry 0, and the line
+store's step 0 overwrites that entry with a copy of entry 32 (the cell above the
+CTU's last column). The specification lets step 0 go only after bottom-row cell 0 has
+been decoded, which is after this PU. In ``rtl/motion_predictor.sv`` line 1483,
+however, ``dead_level`` is 16 whenever the state is ``ST_CTU``. When the CTU's loads
+are done before its second CTU command has been taken, ``ctu_enter`` comes while the
+state is ``ST_CTU``, and the state stays there for at least one more cycle. The
+loader has restarted for the next CTU by then, so it runs step 0 at once, and PU 1
+later reads the copied cell in place of (−1, 15). Where that cell is intra, the
+result is the same as with the left neighbour unavailable. ``corner_dead`` on line
+1484 has the same form and would let steps 2 and 3 go early as well if the sink held
+the second CTU command back. No run has shown that.
+
+A trace of the case found the early step 0 at 4 of the 6 CTU starts that are exposed
+(a left CTU in the slice, and not the last CTU of a row, whose loader skips step 0).
+Those four give four of the differing vectors: one in the P slice, two in the F slice
+and one in the B slice. The fifth is PU 0 of a 32x32 2NxnD CU in the next CTU row of
+the B slice, whose above neighbour is a wrong PU 1 passed on by the line store. PU 1
+of a 16x16 2NxnD CU at (0, 12) lies on row 15 too and reads the same entry. A
+separate trial case showed it failing the same way, but ``left_2nxn`` holds none.
+
+The case starts with an I slice over the whole picture, which writes every column of
+the line store. The wrong cell then comes from a written macro word and has the same
+value in every simulator. Without it, the first slice copies an unwritten word, which
+reads as unknown in four states.
+
+With both conditions also requiring ``ctu_entered`` low, in a copy of the RTL outside
+the repository, ``left_2nxn`` and the twelve runs of the sign-off list all passed in
+the four-state simulator. The RTL itself has not been changed.
+
 Running it
 ----------
 

@@ -278,6 +278,35 @@ def corner_forced(rng, mix, weights, mvd_limit):
     return {"split_at": split_at, "cu_type": cu_type, "amp": amp, "mvd": mvd}
 
 
+def left_2nxn_forced(rng):
+    """8x8 CUs in the bottom-left and bottom-right 16x16 blocks of every CTU.
+
+    The bottom-left 8x8 CU is 2NxN, so that its PU 1 takes cell (-1, 15) of the left
+    CTU as its left neighbour. The bottom-right one is 2Nx2N, so that this cell is
+    inter for the next CTU. The other CUs are random.
+    """
+    def split_at(x8, y8, size):
+        x_in, y_in = x8 % 8, y8 % 8
+        if size == 64:
+            return 1
+        if size == 32:
+            return int(y_in == 4)
+        if size == 16:
+            return int((x_in, y_in) in ((0, 6), (6, 6)))
+        return 0
+
+    def cu_type(cu):
+        corner = (cu["x8"] % 8, cu["y8"] % 8)
+        if cu["size"] == 8 and corner == (0, 7):
+            return 3
+        if cu["size"] == 8 and corner == (7, 7):
+            return 2
+        return rng.choices(range(len(encoder.WORKLOAD["cu_type"])),
+                           weights=encoder.WORKLOAD["cu_type"])[0]
+
+    return {"split_at": split_at, "cu_type": cu_type}
+
+
 def bypass_run(ctx, value, count):
     """Bin port ops for count bypass bins of one value, at most eight a request."""
     ops = []
@@ -469,6 +498,17 @@ def build_cases():
         SliceSpec(params_for(PIC_P, 270), 2, col_edit=lambda words: drop_word(words, 0)),
         SliceSpec(params_for(PIC_B, 272), 2, col_edit=lambda words: extra_word(words, 1)),
     ]
+    cases.append(case)
+
+    # PU 1 of a 2NxN CU at the bottom-left 8x8 of a CTU whose left CTU is in the
+    # slice, in P, F and B slices of a picture three CTUs wide and two high. The I
+    # slice goes first and writes every column of the line store, so that a wrong
+    # read of it returns the same written cell in every simulator.
+    case = CaseWriter("left_2nxn", 1616)
+    small = {"width8": 24, "height8": 16}
+    case.specs = [SliceSpec(params_for(PIC_I, 0, **small), 6, forced={"split": lambda size: 0})]
+    case.specs += [SliceSpec(params_for(pic, 0, **small), 6, forced=left_2nxn_forced(case.rng))
+                   for pic in (PIC_P, PIC_F, PIC_B)]
     cases.append(case)
     return cases
 
