@@ -41,6 +41,16 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
+# hand-off views: the committed abstract and timing views equal those that make views
+# writes from the layout
+[[rebuilt]]
+committed = "views/avignon_aec.lef"
+built = "$build/views/avignon_aec.lef"
+
+[[rebuilt]]
+committed = "views/avignon_aec_*.lib"
+built = "$build/views/avignon_aec_*.lib"
+
 # scan
 [[inserted]]
 hold = { scan_en = 0 }
