@@ -488,17 +488,17 @@ for ``sg13g2_decap_8``) and the oxide thickness of the kit's low-voltage devices
 ========================================  ==========================
 Quantity                                  Value
 ========================================  ==========================
-``sg13g2_decap_8`` placed                 28,386
-``sg13g2_decap_4`` placed                 252
-of them beside clock cells                1,477
+``sg13g2_decap_8`` placed                 28,379
+``sg13g2_decap_4`` placed                 253
+of them beside clock cells                1,475
 area                                      0.362 mm\ :sup:`2`
 capacitance, estimate                     1.25 nF
-switched capacitance per cycle, workload  351 pF
+switched capacitance per cycle, workload  355 pF
 ========================================  ==========================
 
-The switched capacitance is the workload power over :math:`V^2 f` (58.1 mW, 1.2 V,
-115 MHz, run route_04), so the decap cells hold about 3.5 times the charge that
-the block draws in a cycle. The counts are those of run route_06.
+The switched capacitance is the workload power over :math:`V^2 f` (58.8 mW, 1.2 V,
+115 MHz), so the decap cells hold about 3.5 times the charge that the block draws
+in a cycle. The counts and the power are those of run route_06.
 
 Scan and clock gating
 ---------------------
@@ -607,6 +607,22 @@ each other (150 ps is the limit). The clock-balance check (``make own-clocks``)
 reports insertion delay and skew per clock at the slow and fast corners from the
 routed layout and fails when ``core_clk`` misses its skew target or the two trees
 differ by more than 150 ps.
+
+The tree of the final layout (run route_06) has 1,490 buffers on ``core_clk`` and
+42 on ``axi_clk``, at most 10 levels deep. Routed and extracted, the clock-balance
+check gives:
+
+===========  ==========  ============  ===================  =========  ============
+Corner       Clock       Flip-flops    Insertion (ns)       Skew (ps)  Target (ps)
+===========  ==========  ============  ===================  =========  ============
+slow         core_clk    9,204         1.473 to 1.698       225        250
+slow         axi_clk     175           1.511 to 1.543       32         -
+fast         core_clk    9,204         0.658 to 0.773       116        150
+fast         axi_clk     175           0.628 to 0.646       17         -
+===========  ==========  ============  ===================  =========  ============
+
+The mean insertion delays of the two trees differ by 67 ps at the slow corner and
+71 ps at the fast corner, within the 150 ps limit.
 
 Constraint files
 ~~~~~~~~~~~~~~~~
