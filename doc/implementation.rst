@@ -760,7 +760,8 @@ Abstract
 -bloat_occupied_layers``, and ``scripts/finish_views.py`` completes it.
 
 * The signal pins lie on the edges and layers of the pin table (see Pins).
-* ``VDD`` and ``VSS`` are the 27 TopMetal1 straps of each net.
+* ``VDD`` and ``VSS`` are the TopMetal1 straps of each net, 26 full-height straps and
+  one short strap between macros.
 * Metal1 to Metal5 are obstructed over the whole die. TopMetal1 holds the supply
   pins alone and TopMetal2 holds nothing, so the chip can route across the block on
   both.

@@ -78,25 +78,29 @@ withdrawn 512x64 macro. Four 512x32 macros take 0.32 mm2 against 0.37 mm2 for fo
 256x64, and each is 417 um wide against 784 um, which lets the motion pairs sandwich
 the predictor in the floorplan.
 
-Every macro is wrapped. The wrapper ties the BIST inputs inactive, the bit masks to
-all ones, and ``A_DLY`` and ``B_DLY`` to 1. Macro contents are not reset. The
-contexts are initialized at every slice start through their valid bits, and the
-stores are written before they are read in every picture.
+Every macro is wrapped, and the macro itself is ``u_macro`` inside the instance of the
+table. The wrapper ties the BIST inputs inactive, the bit masks to all ones, and
+``A_DLY`` and ``B_DLY`` to 1. Macro contents are not reset. The contexts are
+initialized at every slice start through their valid bits, and the stores are written
+before they are read in every picture.
 
 Latencies
 ---------
 
 The rebanked motion store adds no cycle to the command path, so both bounds are those
-of the 512x64 plan. The measured figures come from the top-level testbench, run
-``workload``, at ``MV_SCALERS`` = 4 with the behavioural SRAM models of the PDK.
+of the 512x64 plan. The measured figures are those of the final whole sign-off run,
+from the top-level testbench's ``workload`` run at ``MV_SCALERS`` = 4 with the
+behavioural SRAM models of the PDK, run route_06.
 
-==========================================  =====  ==============  ========
-Figure                                      Bound  Design target   Measured
-==========================================  =====  ==============  ========
+==========================================  =====  ==============  =========
+Figure                                      Bound  Design target   Final run
+==========================================  =====  ==============  =========
 Command latency (counted cycles)            13     11              11
 Bin latency to an idle decoder (cycles)     5      4               5
-==========================================  =====  ==============  ========
+==========================================  =====  ==============  =========
 
-The bin latency was 4 for 1,271 of the 1,333 requests of the run and 5 for the rest.
-The command latency is ``PERF_CMD_LAT_MAX`` read over AXI. How both are counted is
-given in Avignon-AEC interface, Latency and throughput.
+Both figures are within their bounds. The command latency is two cycles inside its
+bound and meets the design target. The bin latency equals its bound. It was 4 for
+1,271 of the 1,333 requests of the run and 5 for the other 62, so the design target of
+4 is missed. The command latency is ``PERF_CMD_LAT_MAX`` read over AXI. How both are
+counted is given in Avignon-AEC interface, Latency and throughput.
