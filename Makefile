@@ -180,7 +180,7 @@ $(VIEWS)/$(TOP)_%.lib: $(VIEWS)/$(TOP)_%.spef $(VIEW_WORK)/timing.sdc flow/view_
 	  LIBRARY_NAME=$(TOP)_$* LIBERTY_FILE=$(VIEW_WORK)/$(TOP)_$*.lib \
 	  $(VIEW_RUN) flow/view_timing.tcl > $(VIEW_WORK)/timing_$*.log 2>&1 || { tail $(VIEW_WORK)/timing_$*.log; exit 1; }
 	grep "^views:\|unannotated" $(VIEW_WORK)/timing_$*.log
-	python3 scripts/finish_views.py liberty $(VIEW_WORK)/$(TOP)_$*.lib $@ --corner $*
+	python3 scripts/finish_views.py liberty $(VIEW_WORK)/$(TOP)_$*.lib $@ --corner $* --sdc $(VIEW_WORK)/timing.sdc
 
 # sign-off constraints of each mode, with the reference registers of the built tree
 $(VIEWS)/$(TOP)_%.sdc: constraints/%.sdc $(CONSTRAINTS) $(VIEW_SPEFS) flow/view_constraints.tcl
@@ -271,8 +271,8 @@ CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdc
   $(foreach sram,$(SRAMS),$(SRAM_DIR)/verilog/$(sram).v) \
   $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
   $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
-OWN_CHECKS := own-scan own-clocks own-no-x test-layout test-views
-OWN_FAILS := own-scan-fails own-clocks-fails own-no-x-fails test-views-fails
+OWN_CHECKS := own-scan own-clocks own-no-x test-layout test-views own-liberty
+OWN_FAILS := own-scan-fails own-clocks-fails own-no-x-fails test-views-fails own-liberty-fails
 .PHONY: own-checks own-fails $(OWN_CHECKS) $(OWN_FAILS)
 own-checks: $(OWN_CHECKS)
 own-fails: $(OWN_FAILS)
@@ -337,6 +337,33 @@ test-views-fails: views
 	grep -q "an obstruction on TopMetal2" $(VIEW_WORK)/bad.log
 	grep -q "clock-to-output arcs are out of the order fast, typical, slow" $(VIEW_WORK)/bad.log
 	@echo "test-views-fails: the views check failed on the damaged abstract and on the slow view as the fast one, as it must"
+
+# Liberty views against the routed block, port by port: $(call liberty_check,CORNER,LIBERTY,WORK)
+# The view may show up to 2 ps more slack than the block and 10 ps less.
+LIBERTY_OPTIMISM := 0.002
+LIBERTY_PESSIMISM := 0.010
+liberty_check = mkdir -p $(3) && \
+  SESSION=block CORNER=$(1) LIB_FILES="$(CORNER_LIBS_$(1))" ODB_FILE=$(RESULTS)/6_final.odb SDC_FILE=$(VIEW_WORK)/timing.sdc \
+  SPEF_FILE=$(VIEWS)/$(TOP)_$(1).spef SLACK_FILE=$(3)/block.txt WRAPPER_FILE=$(3)/wrapper.v WRAPPER_SDC=$(3)/wrapper.sdc \
+  timeout 900 $(VIEW_RUN) flow/liberty_check.tcl > $(3)/block.log 2>&1 || { tail $(3)/block.log; false; } && grep "^liberty check:" $(3)/block.log && \
+  SESSION=wrapper CORNER=$(1) LIBERTY_FILE=$(2) SLACK_FILE=$(3)/wrapper.txt WRAPPER_FILE=$(3)/wrapper.v WRAPPER_SDC=$(3)/wrapper.sdc \
+  timeout 300 $(VIEW_RUN) flow/liberty_check.tcl > $(3)/wrapper.log 2>&1 || { tail $(3)/wrapper.log; false; } && grep "^liberty check:" $(3)/wrapper.log && \
+  python3 scripts/compare_liberty.py $(3)/block.txt $(3)/wrapper.txt --corner $(1) --table $(3)/table.txt \
+    --optimism $(LIBERTY_OPTIMISM) --pessimism $(LIBERTY_PESSIMISM)
+LIBERTY_CHECKS := $(foreach corner,$(VIEW_CORNERS),own-liberty-$(corner))
+.PHONY: $(LIBERTY_CHECKS)
+own-liberty: $(LIBERTY_CHECKS)
+$(LIBERTY_CHECKS): own-liberty-%: views
+	$(call liberty_check,$*,$(VIEWS)/$(TOP)_$*.lib,$(OWN)/liberty/$*)
+own-liberty-fails: views
+	rm -rf $(OWN)/liberty/bad
+	mkdir -p $(OWN)/liberty
+	python3 scripts/bad_liberty.py $(VIEWS)/$(TOP)_slow_1p08V_125C.lib $(OWN)/liberty/bad.lib \
+	  --pin bs_valid --related-pin clk --timing-type setup_rising --scale 1.1
+	! { $(call liberty_check,slow_1p08V_125C,$(OWN)/liberty/bad.lib,$(OWN)/liberty/bad); } > $(OWN)/liberty/bad.log 2>&1
+	grep "liberty check: slow_1p08V_125C: [0-9]* ports" $(OWN)/liberty/bad.log
+	grep "^bs_valid  *input  *setup .* -[0-9.]*  FAIL$$" $(OWN)/liberty/bad/table.txt
+	@echo "own-liberty-fails: the Liberty check failed on bs_valid with its setup arc scaled, as it must"
 
 # no control output unknown after reset, in a four-state simulation of the RTL
 NO_X_FILES = $(RTL_FILES) tests/unit/infra/tb_top_reset.sv $(CELL_MODELS)

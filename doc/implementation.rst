@@ -119,6 +119,9 @@ Target               What it checks                          Bad input (``own-fa
 ``test-views``       the abstract and the timing views,      a damaged abstract, and the slow
                      see Hand-off views                      view in place of the fast one
                                                              (``test-views-fails``)
+``own-liberty``      the port slacks of each Liberty view    the slow view with the setup arc
+                     against those of the routed block, see  of ``bs_valid`` scaled by 1.1
+                     Liberty check                           (``own-liberty-fails``)
 ===================  ======================================  ================================
 
 The scan shift (``scripts/scan_shift.py``) reads the chains and their lengths from
@@ -739,16 +742,21 @@ clocks, so every arc includes the latency of the routed clock tree.
 The constraints are the flow's final SDC without its ``set_driving_cell`` and
 ``set_clock_uncertainty`` lines. A driving cell on the clock ports would be counted
 into every arc, and the chip applies its own uncertainty to the paths that end at
-the block. The 5% derates stay in, so the arcs already carry the block's on-chip
-variation. Give the block's instance no further derate at the chip. The port
+the block. The 5% derates stay in, and the timing-model writer applies them to the
+setup and hold arcs of the inputs. It leaves them out of the delay arcs, so
+``scripts/finish_views.py`` scales the delay tables of every clock-to-output and
+combinational arc by the SDC's derates, 1.05 for the late arcs and 0.95 for the
+early ones (the groups with an ``sdf_cond``), and leaves the transition tables
+as written. The arcs then carry the block's on-chip variation, so give the block's
+instance no further derate at the chip. The clock-tree path groups
+(``max_clock_tree_path``, ``min_clock_tree_path``) are left unscaled. The port
 budgets do not change the views.
 
 ``make test-views`` fails unless every clock-to-output arc is shorter in the fast
 view than in the typical one, and shorter there than in the slow one. In the views
-of the frozen RTL's layout with the input diodes, the early rising arc of
-``cmd_valid`` from ``clk`` is 2.708 ns (slow), 1.689 ns (typical) and 1.119 ns
-(fast) at the least slew and load. Of the late arcs, the falling one of
-``cmd_data[60]`` comes closest to its slow value, at 2.402, 1.510 and 1.015 ns.
+of release 1.0 (run route_06), the late arc that comes closest to its slow value is
+the falling one of ``binrsp_value[7]`` from ``clk``, at 2.099 ns (slow), 1.311 ns
+(typical) and 0.869 ns (fast) at the least slew and load.
 
 Each session reports 235 unannotated drivers. They are unused read-data bits of the
 SRAMs (``A_DOUT``), which drive no net.
@@ -812,6 +820,92 @@ on a copy of the abstract with ``bs_valid`` on the north edge, ``cmd_ready`` wit
 antenna data, ``bs_data[0]`` without its diode, ``VDD`` on Metal5 and an obstruction
 on TopMetal2, with the slow view in place of the fast one. It passes only when each
 fault is reported.
+
+Liberty check
+~~~~~~~~~~~~~
+
+``make own-liberty`` compares each Liberty view with the routed block it was
+written from, one corner at a time (``flow/liberty_check.tcl`` and
+``scripts/compare_liberty.py``). Each corner takes two timing sessions.
+
+1. The block session loads the corner's cell and SRAM libraries, the routed
+   database, the corner's SPEF and the same ``timing.sdc`` as the view, with
+   propagated clocks. For every signal port it records the worst setup and hold
+   slack of the paths that start or end there, and the port budget as the timer
+   applies it: the early and late arrival at an input, and the setup and hold
+   required time at an output, relative to the ideal clock edge. Both include the
+   latency of the reference register that the budgets count from.
+2. The wrapper session reads the view alone and a small netlist, written by the
+   block session, in which ``u_block`` of cell ``avignon_aec`` has every pin tied to
+   a top port of the same name. The same clocks, loads and port exceptions apply,
+   and the input and output delays are the absolute budgets from the block
+   session. The session records the same worst slacks.
+
+The comparer pairs the slacks port by port and writes every pair, largest
+difference first, to ``build/flow/avignon_aec/own/liberty/<corner>/table.txt``. A
+port with a constrained path on one side must have one on the other. The check
+fails on a missing port, a slack on one side alone, an unparsed line, a session
+that did not finish, or a difference outside the tolerance below.
+
+==============================  ===========
+Difference, view minus block    Tolerance
+==============================  ===========
+view shows more slack           2 ps
+view shows less slack           10 ps
+==============================  ===========
+
+The view keeps one setup table per input and clock. Where an input reaches
+registers with different clock arrivals, that table is up to 9.6 ps more
+pessimistic than the worst path itself (``bs_keep[0]`` at the slow corner), so
+10 ps covers it. An optimistic view hides misses at the chip, so only rounding and
+table interpolation are allowed there.
+
+The wrapper's clocks are propagated. It has no tree, so each edge reaches the
+block's clock pin at its ideal time, and the arcs add the routed tree's latency
+themselves. With ideal clocks the timer instead takes the view's own insertion
+delay (``max_clock_tree_path``, 1.51 ns at the slow corner) off the clock pin, and
+every arc comes out short by the tree's latency.
+
+The exceptions are handled as follows.
+
+* ``set_max_delay -ignore_clock_latency`` from ``rst_n``, ``axi_rst_n`` and
+  ``test_mode`` is copied. The block measures a bounded path to an output against
+  the output delay as written, without the reference register's latency, which
+  the wrapper's absolute output delay contains. The wrapper therefore bounds each
+  of the 10 outputs that these inputs reach with its own ``set_max_delay -from
+  -to``, set so that the required time equals the block's.
+* ``set_false_path -hold`` from the same inputs is copied, so none of the three
+  has a hold slack on either side. Their input delays have no early value.
+* The derates are left out of the wrapper, because the view carries them.
+* ``s_axi_bresp[0]`` and ``s_axi_rresp[0]`` are driven by tie cells and have no
+  path. They get an output delay of 0 in the wrapper, so that any arc of the view
+  to them would show as a slack on the view side alone.
+
+The first run of the check, on views written without the scaling of the delay
+arcs, failed at every corner: all 159 outputs and the three bounded inputs showed
+81 to 247 ps more setup slack and 95 to 151 ps more hold slack in the slow view
+than in the routed block, because the view's clock-to-output times were the
+block's divided by 1.05 (late) or 0.95 (early). The scaling in
+``scripts/finish_views.py`` follows from that run. Results of ``make own-liberty``
+on the views of release 1.0 (run route_06):
+
+===================  =====  ======  ==========================  =======  =======
+Corner               Ports  Slacks  Largest difference          Outside  Verdict
+===================  =====  ======  ==========================  =======  =======
+``slow_1p08V_125C``  409    757     -9.6 ps, ``bs_keep[0]``     0        PASS
+``typ_1p20V_25C``    409    757     -8.3 ps, ``bs_keep[0]``     0        PASS
+``fast_1p32V_m40C``  409    757     -6.7 ps, ``bs_keep[0]``     0        PASS
+===================  =====  ======  ==========================  =======  =======
+
+Each corner has 409 signal ports (the clock ports ``clk`` and ``axi_clk`` are not
+compared). The largest difference is at setup, and the view never shows more than
+0.2 ps more slack than the block. The clock pins' own arcs and the clock-tree path
+groups are not compared.
+
+``make own-liberty-fails`` scales the setup constraint of ``bs_valid`` to ``clk``
+by 1.1 in a copy of the slow view (``scripts/bad_liberty.py``) and requires the
+check to fail with ``bs_valid`` flagged. On the views of release 1.0 it failed
+with a difference of -236.8 ps for ``bs_valid`` at setup.
 
 Integration notes
 -----------------

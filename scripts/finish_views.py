@@ -121,14 +121,76 @@ def finish_lef(args):
         print(f"finish_views: obstructions left out on {' '.join(dropped)}, where the block has its supply pins alone")
 
 
+def read_derates(path):
+    """Early and late derate of the constraints, the same on cell and net delays."""
+    found = {}
+    for line in open(path):
+        words = line.split()
+        if words[:1] != ["set_timing_derate"]:
+            continue
+        kinds = [word for word in words if word in ("-early", "-late")]
+        delays = [word for word in words if word in ("-cell_delay", "-net_delay")]
+        values = [word for word in words[1:] if re.fullmatch(r"[\d.]+", word)]
+        if len(kinds) != 1 or len(delays) > 1 or len(values) != 1 or len(words) != 3 + len(delays):
+            sys.exit(f"finish_views: {path}: cannot read the derate line: {line.strip()}")
+        # without a type the derate covers cell and net delays
+        for delay in delays or ["-cell_delay", "-net_delay"]:
+            found[(kinds[0], delay)] = float(values[0])
+    derates = {}
+    for kind in ("-early", "-late"):
+        cell, net = found.get((kind, "-cell_delay")), found.get((kind, "-net_delay"))
+        if cell is None or cell != net:
+            sys.exit(f"finish_views: {path}: {kind[1:]} derates on cells ({cell}) and nets ({net}) differ or are missing")
+        derates[kind[1:]] = cell
+    return derates
+
+
+def scale_values(table, factor):
+    def one(match):
+        return ",".join(f"{float(value) * factor:.6g}" for value in match.group(1).split(","))
+    return re.sub(r'(?<=")([-\d.e,]+)(?=")', one, table)
+
+
+DELAY_TYPES = {"rising_edge", "falling_edge", "combinational"}
+DELAY_TABLE = re.compile(r"^(\s*)(cell_rise|cell_fall)\(\S*\) \{\n.*?^\1\}\n", re.M | re.S)
+
+
+def derate_delay_arcs(body, derates):
+    """Scale the delay tables of every delay arc by the early or late derate.
+
+    The timing-model writer applies the constraints' derates to the setup and hold
+    arcs but not to the delay arcs, so each clock-to-output and combinational table
+    takes the derate here. Early arcs are the groups with an sdf_cond.
+    """
+    groups = {"early": 0, "late": 0}
+
+    def one_group(match):
+        group = match.group(0)
+        kind = re.search(r"timing_type : (\w+);", group)
+        if not kind or kind.group(1) not in DELAY_TYPES:
+            return group
+        edge = "early" if re.search(r"^\s*sdf_cond :", group, re.M) else "late"
+        groups[edge] += 1
+        return DELAY_TABLE.sub(lambda table: scale_values(table.group(0), derates[edge]), group)
+
+    text = re.sub(r"^(\s*)timing\(\) \{\n.*?^\1\}\n", one_group, body, flags=re.M | re.S)
+    if not groups["early"] or not groups["late"]:
+        sys.exit(f"finish_views: found {groups['early']} early and {groups['late']} late delay arcs, expected both")
+    return text, groups
+
+
 def finish_liberty(args):
     lines = open(args.raw).read().splitlines(keepends=True)
     body = without_leading_comments(lines, re.compile(r"\s*/\*.*\*/\s*$"))
     if not body or not body[0].startswith("library"):
         sys.exit(f"finish_views: {args.raw} does not start with a library group")
-    open(args.out, "w").write(LIBERTY_HEADER.format(corner=args.corner) + "".join(body))
+    derates = read_derates(args.sdc)
+    text, groups = derate_delay_arcs("".join(body), derates)
+    open(args.out, "w").write(LIBERTY_HEADER.format(corner=args.corner) + text)
     library = body[0].split("{")[0].strip()
     print(f"finish_views: {args.out}: {library}, corner {args.corner}")
+    print(f"finish_views: {groups['late']} late delay arcs scaled by {derates['late']} and "
+          f"{groups['early']} early ones by {derates['early']}")
 
 
 def main():
@@ -143,6 +205,7 @@ def main():
     liberty.add_argument("raw")
     liberty.add_argument("out")
     liberty.add_argument("--corner", required=True)
+    liberty.add_argument("--sdc", required=True, help="constraints that the view was written from")
     args = parser.parse_args()
     finish_lef(args) if args.view == "lef" else finish_liberty(args)
 
