@@ -9,7 +9,7 @@ avignon_aec,bench_wide_skip_bin_rate,0.2184
 avignon_aec,cell_area_um2,1.35239e+06
 avignon_aec,core_area_um2,4.17153e+06
 avignon_aec,die_area_um2,4.26017e+06
-avignon_aec,excepted_endpoints,14060
+avignon_aec,excepted_endpoints,14068
 avignon_aec,exceptions,6
 avignon_aec,hold_slack_ns,0.053538
 avignon_aec,max_delays_ns,57.39
@@ -18,5 +18,5 @@ avignon_aec,period_ns,8.695
 avignon_aec,power_mw,58.8103
 avignon_aec,setup_slack_ns,0.101282
 avignon_aec,synth_cells,80195
-avignon_aec,timed_endpoints,38660
+avignon_aec,timed_endpoints,38664
 avignon_aec,wire_length_um,5.15587e+06
