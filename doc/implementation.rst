@@ -355,8 +355,9 @@ At the peak estimate the mean load is 0.69 uA/um (293 mA of cell current over
 a model of the routed layout instead. In it every cell draws its ``report_power``
 current at its place on its two rails, the rails are resistors between the cells,
 and every stack is :math:`R_{stack}` to an ideal strap. For the workload at the
-typical corner the model gives 0.97 mV where sign-off read 0.72 mV (0.060%), so it
-errs on the safe side.
+typical corner the model gives 0.97 mV where sign-off read 0.72 mV (0.060%) on the
+same layout (run route_04), so it errs on the safe side. On the release layout, with
+its higher workload power, sign-off reads 0.86 mV (0.072%, run route_06).
 
 ==========================  ==========  ==============  ========  ======================
 Worst on any rail           Workload    Peak estimate   Limit     Peak at 200.64 um

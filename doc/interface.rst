@@ -883,7 +883,7 @@ model of the routed layout of run route_04 at the fast corner, where 2% is 26.4 
 ================================================  ================  ==============
 Drop                                              Workload          Peak estimate
 ================================================  ================  ==============
-block's own, sign-off, run route_04               0.72 mV (0.060%)
+block's own, sign-off, run route_06               0.86 mV (0.072%)
 block's own, model, rails and stacks              1.09 mV           3.22 mV
 along a strap joined at the north and south ends  5.0 mV            26.6 mV
 along a strap also joined at mid-height           1.5 mV            6.8 mV

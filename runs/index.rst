@@ -6,20 +6,23 @@ column. Slack is the worst over the modes and corners that the run timed (setup 
 slow corner, hold at the fast one); a dash marks a figure that the stage does not give.
 Area is the standard-cell area without the macros.
 
-=========  ===================  ==========  ========  =========  ========  ===  ==========  =============================================
-Run        Stage reached        WNS (ns)    TNS (ns)  Hold (ns)  Overflow  DRC  Area (mm2)  Decided
-=========  ===================  ==========  ========  =========  ========  ===  ==========  =============================================
-synth_01   synthesis            -1.93 est   -         -          -         -    1.73        restructure the motion units
-place_01   global placement     -5.16       -18,218   -          -         -    1.19        pipeline the factor table and scaler operands
-route_01   GDS, whole sign-off  -1.213      -707.9    +0.042     0         0    1.45        restructure the motion units, hold the parser
-synth_02   synthesis            +0.009 est  -         -          -         -    1.12        size accepted, planned size corrected
-sizing_01  synthesis, 5 values  +0.004 est  -         -          -         -    1.08        MV_SCALERS stays 4
-route_02   GDS, whole sign-off  +0.046      0         +0.067     0         0    1.35        fix the crossing and mutation failures
-ci_01      global placement     +0.07       0         -          -         -    1.19        the 5% placed-timing target is met
-place_02   global placement     -0.038      -0.072    -0.510     -         -    1.19        no RTL change for the placed timing
-route_04   GDS, whole sign-off  +0.017      0         +0.052     0         0    1.34        RTL freeze; every check but record passes
-route_05   GDS, whole sign-off  +0.017      0         +0.052     0         0    1.34        SIGNOFF PASS
-=========  ===================  ==========  ========  =========  ========  ===  ==========  =============================================
+==========  ===================  ==========  ========  =========  ========  ===  ==========  =============================================
+Run         Stage reached        WNS (ns)    TNS (ns)  Hold (ns)  Overflow  DRC  Area (mm2)  Decided
+==========  ===================  ==========  ========  =========  ========  ===  ==========  =============================================
+synth_01    synthesis            -1.93 est   -         -          -         -    1.73        restructure the motion units
+place_01    global placement     -5.16       -18,218   -          -         -    1.19        pipeline the factor table and scaler operands
+route_01    GDS, whole sign-off  -1.213      -707.9    +0.042     0         0    1.45        restructure the motion units, hold the parser
+synth_02    synthesis            +0.009 est  -         -          -         -    1.12        size accepted, planned size corrected
+sizing_01   synthesis, 5 values  +0.004 est  -         -          -         -    1.08        MV_SCALERS stays 4
+route_02    GDS, whole sign-off  +0.046      0         +0.067     0         0    1.35        fix the crossing and mutation failures
+ci_01       global placement     +0.07       0         -          -         -    1.19        the 5% placed-timing target is met
+place_02    global placement     -0.038      -0.072    -0.510     -         -    1.19        no RTL change for the placed timing
+route_04    GDS, whole sign-off  +0.017      0         +0.052     0         0    1.34        RTL freeze; every check but record passes
+route_05    GDS, whole sign-off  +0.017      0         +0.052     0         0    1.34        SIGNOFF PASS
+cts_01      GDS, slack, trials   +0.153      0         +0.056     0         0    -           clock-tree plan, decap cells and margins
+binlat_01   none                 -           -         -          -         -    -           bin-latency target not attempted
+release_01  whole sign-off       +0.101      0         +0.054     0         0    1.35        signoff --release: SIGNOFF PASS
+==========  ===================  ==========  ========  =========  ========  ===  ==========  =============================================
 
 "est" marks the synthesis tool's estimate of the layout. The global-route overflow
 is zero in every routed run, and the router's checker found no violation.
