@@ -21,6 +21,7 @@ route_04    GDS, whole sign-off  +0.017      0         +0.052     0         0   
 route_05    GDS, whole sign-off  +0.017      0         +0.052     0         0    1.34        SIGNOFF PASS
 cts_01      GDS, slack, trials   +0.153      0         +0.056     0         0    -           clock-tree plan, decap cells and margins
 binlat_01   none                 -           -         -          -         -    -           bin-latency target not attempted
+route_06    GDS, whole sign-off  +0.101      0         +0.054     0         0    1.35        SIGNOFF PASS of release 1.0 (574ce48)
 release_01  whole sign-off       +0.101      0         +0.054     0         0    1.35        signoff --release: SIGNOFF PASS
 ==========  ===================  ==========  ========  =========  ========  ===  ==========  =============================================
 

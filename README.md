@@ -10,57 +10,100 @@ is one flat level, `avignon_aec`, on IHP SG13G2 at 115 MHz, with ten SRAM macros
 
 ![Routed layout of avignon_aec](doc/images/avignon_aec_routed.png)
 
-The picture shows the routed block of run route_04 (route_05 is the same layout), drawn by `make picture-final`:
-the bitstream buffer, context banks and CU store in the north row, the motion line
-store and the command FIFO halves in the wall and the south row, and the two logic
-bands between them.
+The picture shows the routed block of release 1.0 (run route_06), drawn by
+`make picture-final`: the bitstream buffer, context banks and CU store in the north
+row, the motion line store and the command FIFO halves in the wall and the south row,
+the two logic bands between them, and the vertical TopMetal1 supply straps.
+
+## Release 1.0
+
+Release 1.0 is commit 574ce48. `make views` and then `make signoff` on a clean clone
+of it, in an empty home, gave SIGNOFF PASS with the project's own checks passing
+(run route_06), and the views' abstract and Liberty files equal the committed ones in
+`views/`. The commit after it adds only this README, the release note and the run
+records. The release note in `doc/` lists the views with their checksums and the runs
+behind them.
+
+`signoff run --release` on a second clean clone of commit 574ce48 gave SIGNOFF PASS,
+31 checks passed, in 62 minutes (run release_01). At a release of over 10,000 cells
+its DRC leaves out the kit's extra rules, which route_06 ran. Neither run checks the
+kit's density rules.
 
 ## Targets and results
 
-| Target | Specification | Measured (run route_04, commit 86999ea) |
+Every figure is from run route_06 (`make signoff` on a clean clone of commit 574ce48)
+unless the row names another run.
+
+| Target | Specification | Measured |
 |---|---|---|
-| Core clock, setup at the slow corner (1.08 V, 125 C), 5% OCV, 260 ps | slack at least 0 at 8.695 ns | 0.017 ns |
-| Hold at the slow and fast corners, 50 ps | slack at least 0 | slow 0.187 ns, fast 0.052 ns |
+| Core clock, setup at the slow corner (1.08 V, 125 C), 5% OCV, 260 ps uncertainty | slack at least 0 at 8.695 ns | +0.101 ns |
+| Hold at the slow and fast corners, 50 ps | slack at least 0 | slow +0.280 ns, fast +0.054 ns |
 | AXI4-Lite clock 57.5 MHz, synchronous to the core | timed with the core | in the slack above |
-| Scan shift at 25 MHz (shift mode) | slack at least 0 | setup 27.019 ns, hold 0.052 ns |
+| Scan shift at 25 MHz (shift mode) | slack at least 0 | setup +27.087 ns, hold +0.054 ns |
 | Port budgets, drivers and loads | as the limits give them | sdc check pass |
-| Outline | 1.6:1, 1.584 to 1.616 | 1.600 (die 2610.80 x 1631.75 um) |
-| Utilization at the first placement | 53% | 53% by the outline, 53.7% in the final layout |
-| Static IR drop per rail | at most 2% | 0.060% (block's own) |
+| Clock skew at the registers (own check) | core_clk within 250 ps slow, 150 ps fast; the two trees within 150 ps | core_clk 225 ps slow, 116 ps fast; trees 67 and 71 ps apart |
+| Outline | 1.6:1, 1.584 to 1.616; die area goal 4,259,000 to 4,261,500 um2 | 1.600, die 2,610.80 x 1,631.75 um (4,260,173 um2) |
+| Utilization at the first placement | 53% | 53% by the outline, 54.1% in the final layout |
+| Static IR drop per rail | at most 2% | 0.072% (0.86 mV), the block's own |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | routing check pass, nothing on TopMetal2 |
-| Cells | about 31,000 | 80,195 in synthesis (miss) |
-| Bin rate, workload | at least 0.85 | 1.0468 |
+| Cells | about 31,000 | 80,195 in synthesis, 93,256 placed without fill and decap cells (miss, pending) |
+| Bin rate, workload | at least 0.85 | 1.0468: the parser's own bins over the cycles in which the decoder is not granted. Over every cycle with a slice open, counting every bin, the coefficient parser's included, it is 0.7404; the testbench's coefficient parser sends each bin-port request after the response to the last one |
 | Command latency | at most 13 cycles | 11 |
-| Bin latency to an idle decoder | at most 5 cycles | 5 |
-| DRC and LVS | clean | drc pass (0 markers), lvs pass |
-| Coverage | 90% of lines and branches | 97.7% and 97.2% |
-| Mutants | 85% of 30 and 70% of 20 | 86.7% and 75.0% |
-| Power, workload | reported | 58.1 mW |
+| Bin latency to an idle decoder | at most 5 cycles, design target 4 | 5; 4 for 1,271 of 1,333 requests (target missed, pending) |
+| DRC and LVS | clean | drc pass (0 markers, main and extra rules; density rules not run), lvs pass |
+| Coverage | 90% of lines and branches | 97.9% of lines and 97.2% of branches |
+| Mutants | 85% of 30 and 70% of 20 | 96.7% (29 of 30) and 95.0% (19 of 20) |
+| Power, workload, typical corner | reported | 58.8 mW |
+| Hand-off views (own checks) | abstract, Liberty, SPEF, SDC, netlists | test-views pass, Liberty check pass at the three corners (largest difference -9.6 ps, view against block) |
 
-The design is **signed off**: `make signoff` on a clean clone of commit 075a07a (the
-frozen RTL) gave SIGNOFF PASS, 30 checks passed, both modes, all corners (run route_05
-in `runs/`), and the own checks passed on that layout: the scan shift through all eight
-chains, the clock balance (70 ps slow, 115 ps fast, within 150 ps), the four-state
-reset run and the floorplan and scan check. What stays open is listed in
-`signoff/pending` under the project's own keys:
+The static IR drop is the block's own share, with every TopMetal1 pin held as an
+ideal source, so the chip's drop to the straps and along them comes on top. The
+chip must join every strap from TopMetal2 at least once between the north and south
+edges (Avignon-AEC interface, Integration notes).
 
-- The cell count is 2.6 times the estimate of about 31,000, because about half of the
-  motion units hold state that the function needs; the specification corrects the
-  planned size.
-- The bin-latency target of 4 cycles is missed by 62 of 1,333 requests (the bound of 5
-  holds).
+## What is closed and what is open
 
-The static IR drop counts only the block's own share, with every TopMetal1 pin an
-ideal source, and the hand-off views of `make views` have not been built yet.
+Closed in this release: the clock-tree plan and the skew targets, decap cells
+before detailed routing (28,379 `sg13g2_decap_8` and 253 `sg13g2_decap_4`, about
+1.25 nF by estimate), the power-grid derivation, the surviving mutants, antenna
+diodes at the inputs, and the hand-off views with their own checks. Two clean
+builds of the release gave the same layout, netlists and views byte for byte, and
+GDS files that differ only in their header dates (clean clones of commit 9f06e79, whose layout inputs are those of the release; run route_06 compares its layout with theirs).
+
+Open, listed in `signoff/pending` under the project's own keys:
+
+- The cell count is 2.6 times the estimate of about 31,000 in synthesis, because about
+  half of the motion units hold state that the function needs; the specification
+  corrects the planned size.
+- The bin-latency design target of 4 cycles is missed by 62 of 1,333 requests (the
+  bound of 5 holds). The change was not attempted (run binlat_01).
+- The directed case `left_2nxn` finds 5 of its 345 PU vectors different from the
+  model: PU 1 of an 8x8 2NxN CU at the bottom-left of a CTU can read the cell above in
+  place of its left neighbour. `make known-misses` shows it; the RTL is frozen and the
+  fix is not made. Document "Testbench", section Known misses, gives the cause.
+
+Also known and not checked: no mode times a scan capture cycle with `test_mode` high,
+a scan load changes the SRAM contents, and dynamic IR drop was not analysed
+(Avignon-AEC interface, Integration notes).
 
 **RTL freeze** is declared at commit 86999ea: die 2,610.80 x 1,631.75 um
-(4.26 mm2), 53% utilization at the first placement. A later RTL change needs a
-reason from a report, a review or a failing test.
+(4.26 mm2), 53% utilization at the first placement.
 
 The flow is flat, so there is no timing across a hierarchy to run. `signoff` is the
 sign-off; the project adds only the checks it does not make, listed in the
 document "Implementation", section Own checks. The tools behind each step and their
 versions are listed in `tools/`.
+
+## Hand-off views
+
+`make views` builds the layout if needed and writes the views into
+`build/flow/avignon_aec/views`: the GDS with the SRAMs merged, the LEF abstract with
+antenna data, Liberty and SPEF at the slow, typical and fast corners, the routed
+netlist with and without supply pins, and the SDC of the functional and shift modes.
+The LEF and the three Liberty files are also committed in `views/` as generated
+files, and sign-off proves them equal to a rebuild. Document "Implementation",
+section Hand-off views, says how each view is made, and "Avignon-AEC interface",
+section Integration notes, what the chip team needs.
 
 ## Using the repository
 
@@ -73,8 +116,10 @@ Python 3 and the machine's `signoff` command, which is the project's sign-off.
 |---|---|
 | `make test` | what CI runs: the RTL checks of `signoff` (lock, design, bench, coverage, mutants), the flow through global placement, the equivalence proof of the placed netlist, `signoff --early` on the placed DEF, and the floorplan, scan and synchronous-reset checks with their failing inputs |
 | `make gds` | the whole flow to GDS, each stage saved and redone only when its inputs change |
-| `make signoff` | the flow to GDS and then every check of `signoff` |
-| `make views` | GDS, LEF, Liberty for each corner, netlist, SPEF and SDC for hand-off |
+| `make signoff` | the flow to GDS and the views, every check of `signoff`, then the own checks |
+| `make views` | GDS, LEF, Liberty and SPEF for each corner, netlists and SDC by mode for hand-off |
+| `make views-update` | copies the built LEF and Liberty files into `views/` after a layout change |
+| `make known-misses` | plays the directed cases that the frozen RTL fails; it fails while a miss stands |
 | `python3 model/make_cases.py` | writes the test cases of `tests/cases/` from the reference model |
 
 `build/` holds every result and is never committed. Make it a link to a folder of
@@ -91,6 +136,7 @@ your own if you want the results outside the checkout.
 | `constraints/` | the constraints by mode, arranged by clock and interface |
 | `flow/`, `scripts/` | the flow settings, floorplan, grid, scan and clock-tree scripts, and the checks |
 | `tools/` | everything that names the team's tools, with their versions |
+| `views/` | the committed LEF abstract and Liberty views, generated by `make views` |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `doc/` | the specification, the interface, the memory plan, the review table, the implementation, testbench and clock-gating notes |
 | `runs/` | the table of runs and a record of each run that decided something |
