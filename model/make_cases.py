@@ -307,6 +307,129 @@ def left_2nxn_forced(rng):
     return {"split_at": split_at, "cu_type": cu_type}
 
 
+def left_2nxnd_forced(rng):
+    """A 16x16 2NxnD CU in the bottom-left 16x16 block of every CTU.
+
+    PU 1 of that CU covers cells (0, 15) to (3, 15) and takes cell (-1, 15) of the
+    left CTU as its left neighbour. The bottom-right 16x16 block is split, and its
+    last 8x8 CU is 2Nx2N, so that this cell is inter for the next CTU. The other CUs
+    are random.
+    """
+    def split_at(x8, y8, size):
+        x_in, y_in = x8 % 8, y8 % 8
+        if size == 64:
+            return 1
+        if size == 32:
+            return int(y_in == 4)
+        if size == 16:
+            return int((x_in, y_in) == (6, 6))
+        return 0
+
+    def place(cu):
+        return cu["size"], cu["x8"] % 8, cu["y8"] % 8
+
+    def cu_type(cu):
+        if place(cu) == (16, 0, 6):
+            return 3
+        if place(cu) == (8, 7, 7):
+            return 2
+        return rng.choices(range(len(encoder.WORKLOAD["cu_type"])),
+                           weights=encoder.WORKLOAD["cu_type"])[0]
+
+    def amp(cu, family):
+        if place(cu) == (16, 0, 6):
+            return CU_2NXND
+        if rng.random() < 0.5:
+            return family
+        if family == CU_2NXN:
+            return rng.choice((CU_2NXNU, CU_2NXND))
+        return rng.choice((CU_NLX2N, CU_NRX2N))
+
+    return {"split_at": split_at, "cu_type": cu_type, "amp": amp}
+
+
+def corner_dead_forced(rng):
+    """Distinct inter cells above the right edge of every CTU of the second CTU row.
+
+    In the first CTU row the bottom row is made of 8x8 2Nx2N CUs with large MVDs, so
+    that the cells above and above right of each right CTU edge (entries 32 and 33 of
+    the CTU below) differ from those of the next CTU. In the second row the top-right
+    8x8 CU is Nx2N with zero MVDs and an intra CU on its left. Its PU 0 takes entry 32
+    as its corner, and PU 1 takes entry 32 as its above neighbour and entry 33 as its
+    corner, so that the vectors of both PUs are their predictors. Both rows use list 0
+    alone in those CUs. No PU starts on the last cell row at x = 0, so that the early
+    step 0 of left_2nxn does not show here.
+    """
+    def split_at(x8, y8, size):
+        x_in, y_in, row = x8 % 8, y8 % 8, y8 // 8
+        if size == 64:
+            return 1
+        if size == 32:
+            if row == 0:
+                return int(y_in == 4 or rng.random() < 0.5)
+            return int((x_in, y_in) == (4, 0) or rng.random() < 0.5)
+        if size == 16:
+            if row == 0:
+                return int(y_in == 6 or rng.random() < 0.4)
+            return int((x_in, y_in) == (6, 0) or rng.random() < 0.4)
+        return 0
+
+    def place(cu):
+        return cu["size"], cu["x8"] % 8, cu["y8"] % 8, cu["y8"] // 8
+
+    def edge_cell(cu):
+        size, _, y_in, row = place(cu)
+        return (size == 8 and row == 0 and y_in == 7) or place(cu) == (8, 7, 0, 1)
+
+    def cu_type(cu):
+        size, x_in, y_in, row = place(cu)
+        if size == 8 and row == 0 and y_in == 7:
+            return 2
+        if place(cu) == (8, 7, 0, 1):
+            return 4
+        if place(cu) == (8, 6, 0, 1):
+            return 5
+        choice = rng.choices(range(len(encoder.WORKLOAD["cu_type"])),
+                             weights=encoder.WORKLOAD["cu_type"])[0]
+        if x_in == 0 and y_in + size // 8 == 8 and choice == 3:
+            return 2
+        return choice
+
+    def amp(cu, family):
+        if rng.random() < 0.5:
+            return family
+        if family == CU_2NXN:
+            return rng.choice((CU_2NXNU, CU_2NXND))
+        return rng.choice((CU_NLX2N, CU_NRX2N))
+
+    def b_dir(cu):
+        count = syntax.pu_count(cu["cu_type"])
+        if edge_cell(cu):
+            return [syntax.DIR_FWD] * count
+        if count == 2 and cu["size"] == 8:
+            return [rng.choice((syntax.DIR_FWD, syntax.DIR_BWD)) for _ in range(2)]
+        return [rng.choice((syntax.DIR_FWD, syntax.DIR_BWD, syntax.DIR_SYM, syntax.DIR_BI))
+                for _ in range(count)]
+
+    def f_dir(cu):
+        count = syntax.pu_count(cu["cu_type"])
+        if edge_cell(cu):
+            return [syntax.DIR_FWD] * count
+        return [rng.choice((syntax.DIR_FWD, syntax.DIR_BI)) for _ in range(count)]
+
+    def mvd(cu, pu, lst, comp):
+        if place(cu) == (8, 7, 0, 1):
+            return 0
+        if edge_cell(cu):
+            return rng.choice((-1, 1)) * rng.randint(40, 400)
+        if rng.random() < 0.25:
+            return 0
+        return rng.choice((-1, 1)) * min(int(rng.expovariate(1 / 12.0)), 2000)
+
+    return {"split_at": split_at, "cu_type": cu_type, "amp": amp, "b_dir": b_dir,
+            "f_dir": f_dir, "mvd": mvd}
+
+
 def bypass_run(ctx, value, count):
     """Bin port ops for count bypass bins of one value, at most eight a request."""
     ops = []
@@ -508,6 +631,23 @@ def build_cases():
     small = {"width8": 24, "height8": 16}
     case.specs = [SliceSpec(params_for(PIC_I, 0, **small), 6, forced={"split": lambda size: 0})]
     case.specs += [SliceSpec(params_for(pic, 0, **small), 6, forced=left_2nxn_forced(case.rng))
+                   for pic in (PIC_P, PIC_F, PIC_B)]
+    cases.append(case)
+
+    # PU 1 of a 16x16 2NxnD CU at the bottom left of a CTU, on the same row 15 as in
+    # left_2nxn and in the same picture
+    case = CaseWriter("left_2nxnd", 1717)
+    case.specs = [SliceSpec(params_for(PIC_I, 0, **small), 6, forced={"split": lambda size: 0})]
+    case.specs += [SliceSpec(params_for(pic, 0, **small), 6, forced=left_2nxnd_forced(case.rng))
+                   for pic in (PIC_P, PIC_F, PIC_B)]
+    cases.append(case)
+
+    # Top-right CUs of the second CTU row that read entries 32 and 33, below distinct
+    # inter cells of the first row, for the predictor hold
+    case = CaseWriter("corner_dead", 1818)
+    wide = {"width8": 40, "height8": 16}
+    case.specs = [SliceSpec(params_for(PIC_I, 0, **wide), 10, forced={"split": lambda size: 0})]
+    case.specs += [SliceSpec(params_for(pic, 0, **wide), 10, forced=corner_dead_forced(case.rng))
                    for pic in (PIC_P, PIC_F, PIC_B)]
     cases.append(case)
     return cases
