@@ -127,6 +127,11 @@ $(BUILD)/final/$(TOP).gds: $(RESULTS)/6_final.gds
 
 # Hand-off views: GDS, abstract, Liberty and SPEF by corner, netlists and SDC by mode.
 # The abstract and the Liberty files are committed under views/ (make views-update).
+# The views and own checks read one level's layout: the frozen one by default, the
+# ECO's when make eco-views or eco-own-checks sets these four
+LAYOUT_RESULTS := $(RESULTS)
+LAYOUT := $(BUILD)/final
+SIGNOFF_OUT := $(BUILD)/signoff
 VIEWS := $(BUILD)/views
 VIEW_WORK := $(VIEWS)/work
 VIEW_LEF := $(VIEWS)/$(TOP).lef
@@ -134,7 +139,7 @@ VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib)
 VIEW_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).spef)
 VIEW_SDCS := $(VIEWS)/$(TOP)_func.sdc $(VIEWS)/$(TOP)_shift.sdc
-VIEW_LAYOUT := $(BUILD)/final/$(TOP).gds
+VIEW_LAYOUT := $(LAYOUT)/$(TOP).gds
 VIEW_RUN = $(OPENROAD_EXE) -exit -no_init -threads 4
 
 # The kit has no SRAM view at -40 C: the fast corner takes the SRAMs at -55 C.
@@ -158,7 +163,7 @@ $(VIEWS)/$(TOP).gds: $(VIEW_LAYOUT)
 # abstract, antenna areas by pin and both netlists
 $(VIEW_LEF): $(VIEW_LAYOUT) flow/view_abstract.tcl scripts/finish_views.py
 	mkdir -p $(VIEW_WORK)
-	ODB_FILE=$(RESULTS)/6_final.odb LEF_FILE=$(VIEW_WORK)/abstract.lef ANTENNA_FILE=$(VIEW_WORK)/antenna.txt \
+	ODB_FILE=$(LAYOUT_RESULTS)/6_final.odb LEF_FILE=$(VIEW_WORK)/abstract.lef ANTENNA_FILE=$(VIEW_WORK)/antenna.txt \
 	  NETLIST_FILE=$(VIEWS)/$(TOP).v POWER_NETLIST_FILE=$(VIEWS)/$(TOP)_pg.v \
 	  $(VIEW_RUN) flow/view_abstract.tcl > $(VIEW_WORK)/abstract.log 2>&1 || { tail $(VIEW_WORK)/abstract.log; exit 1; }
 	grep "^views:" $(VIEW_WORK)/abstract.log
@@ -167,16 +172,16 @@ $(VIEW_LEF): $(VIEW_LAYOUT) flow/view_abstract.tcl scripts/finish_views.py
 
 $(VIEWS)/$(TOP)_%.spef: $(VIEW_LAYOUT)
 	mkdir -p $(@D)
-	sed '0,/^\*C_UNIT 1 PF$$/s//*C_UNIT $(CAPACITANCE_SCALE_$*) PF/' $(RESULTS)/6_final.spef > $@
+	sed '0,/^\*C_UNIT 1 PF$$/s//*C_UNIT $(CAPACITANCE_SCALE_$*) PF/' $(LAYOUT_RESULTS)/6_final.spef > $@
 	grep -q "^\*C_UNIT $(CAPACITANCE_SCALE_$*) PF$$" $@
 
 # Liberty, one corner a session, from the flow's constraints without driving cells
 # and uncertainty, which the chip sets itself and which would count into every arc
 $(VIEW_WORK)/timing.sdc: $(VIEW_LAYOUT)
 	mkdir -p $(@D)
-	grep -v -E "^set_(driving_cell|clock_uncertainty) " $(RESULTS)/6_final.sdc > $@
+	grep -v -E "^set_(driving_cell|clock_uncertainty) " $(LAYOUT_RESULTS)/6_final.sdc > $@
 $(VIEWS)/$(TOP)_%.lib: $(VIEWS)/$(TOP)_%.spef $(VIEW_WORK)/timing.sdc flow/view_timing.tcl scripts/finish_views.py
-	LIB_FILES="$(CORNER_LIBS_$*)" ODB_FILE=$(RESULTS)/6_final.odb SDC_FILE=$(VIEW_WORK)/timing.sdc SPEF_FILE=$< \
+	LIB_FILES="$(CORNER_LIBS_$*)" ODB_FILE=$(LAYOUT_RESULTS)/6_final.odb SDC_FILE=$(VIEW_WORK)/timing.sdc SPEF_FILE=$< \
 	  LIBRARY_NAME=$(TOP)_$* LIBERTY_FILE=$(VIEW_WORK)/$(TOP)_$*.lib \
 	  $(VIEW_RUN) flow/view_timing.tcl > $(VIEW_WORK)/timing_$*.log 2>&1 || { tail $(VIEW_WORK)/timing_$*.log; exit 1; }
 	grep "^views:\|unannotated" $(VIEW_WORK)/timing_$*.log
@@ -185,7 +190,7 @@ $(VIEWS)/$(TOP)_%.lib: $(VIEWS)/$(TOP)_%.spef $(VIEW_WORK)/timing.sdc flow/view_
 # sign-off constraints of each mode, with the reference registers of the built tree
 $(VIEWS)/$(TOP)_%.sdc: constraints/%.sdc $(CONSTRAINTS) $(VIEW_SPEFS) flow/view_constraints.tcl
 	mkdir -p $(VIEW_WORK)
-	CORNERS="$(VIEW_CORNERS)" ODB_FILE=$(RESULTS)/6_final.odb MODE_SDC=$< SDC_OUT=$@ \
+	CORNERS="$(VIEW_CORNERS)" ODB_FILE=$(LAYOUT_RESULTS)/6_final.odb MODE_SDC=$< SDC_OUT=$@ \
 	  $(foreach corner,$(VIEW_CORNERS),LIB_FILES_$(corner)="$(CORNER_LIBS_$(corner))" SPEF_FILE_$(corner)=$(VIEWS)/$(TOP)_$(corner).spef) \
 	  $(VIEW_RUN) flow/view_constraints.tcl > $(VIEW_WORK)/constraints_$*.log 2>&1 || { tail $(VIEW_WORK)/constraints_$*.log; exit 1; }
 	grep "^views:" $(VIEW_WORK)/constraints_$*.log
@@ -211,12 +216,16 @@ picture-final: $(BUILD)/final/$(TOP).gds
 # sign-off run and the layout check, and the own checks seen to fail on bad inputs
 LAYOUT_CHECK = python3 scripts/check_layout.py --config flow/config.mk \
   --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_LEFS)
-TEST_STEPS := test-rtl test-place test-prove test-early test-layout test-layout-fails test-memory-fails \
+TEST_STEPS := test-rtl test-eco-rtl test-place test-prove test-early test-layout test-layout-fails test-memory-fails \
   test-resets test-resets-fails own-no-x own-no-x-fails
 .PHONY: $(TEST_STEPS)
 
 test-rtl:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD)/signoff-rtl
+# the ECO level's patched copy: lock, design and bench; its coverage and mutants run
+# in make signoff
+test-eco-rtl: $(ECO_DESIGN)
+	signoff run signoff/$(TOP)_eco.toml --only lock,design,bench -j 6 --out $(ECO)/signoff-rtl
 test-place: place
 test-prove: prove
 test-early: place
@@ -257,10 +266,12 @@ test:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# sign-off: the whole flow to GDS and the views, the sign-off command, then the own checks
+# sign-off of both levels: the whole flow to GDS and the views, the sign-off command and
+# the own checks, then the same for the functional ECO on the frozen level's database
 signoff: views
 	signoff run signoff/$(TOP).toml -j 4 --out $(BUILD)/signoff
 	$(MAKE) --no-print-directory own-checks
+	$(MAKE) --no-print-directory eco-signoff
 
 # Own checks on the final layout: scan shift through every chain, clock tree balance
 # at the slow and fast corners, and the four-state reset run. Each has a target
@@ -280,10 +291,10 @@ own-fails: $(OWN_FAILS)
 # scan shift through every chain of the final netlist
 SCAN_SHIFT = python3 scripts/scan_shift.py --chains $(REPORTS)/scan_chains.rpt $(CELL_MODELS)
 own-scan:
-	$(SCAN_SHIFT) --netlist $(BUILD)/final/$(TOP).v --work $(OWN)/scan
+	$(SCAN_SHIFT) --netlist $(LAYOUT)/$(TOP).v --work $(OWN)/scan
 own-scan-fails:
 	mkdir -p $(OWN)
-	python3 scripts/cut_scan_chain.py $(BUILD)/final/$(TOP).v $(OWN)/cut_chain.v --chains $(REPORTS)/scan_chains.rpt --chain 3
+	python3 scripts/cut_scan_chain.py $(LAYOUT)/$(TOP).v $(OWN)/cut_chain.v --chains $(REPORTS)/scan_chains.rpt --chain 3
 	! $(SCAN_SHIFT) --netlist $(OWN)/cut_chain.v --work $(OWN)/scan_cut > $(OWN)/scan_cut.log
 	grep -q "scan shift: chain 3 bit" $(OWN)/scan_cut.log
 	! grep -q "scan shift: chain [0124-7] bit" $(OWN)/scan_cut.log
@@ -295,8 +306,8 @@ CLOCK_SKEW_TARGET_slow := 0.250
 CLOCK_SKEW_TARGET_fast := 0.150
 SLOW_CORNER_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_SLOW_LIBS)
 FAST_CORNER_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_FAST_LIBS)
-PARASITICS := $(BUILD)/signoff/parasitics
-clock_balance = LEF_FILES="$(SYNTH_LEFS) $(SRAM_LEFS)" LIB_FILES="$(2)" DEF_FILE=$(BUILD)/final/$(TOP).def \
+PARASITICS := $(SIGNOFF_OUT)/parasitics
+clock_balance = LEF_FILES="$(SYNTH_LEFS) $(SRAM_LEFS)" LIB_FILES="$(2)" DEF_FILE=$(LAYOUT)/$(TOP).def \
   SDC_FILE=constraints/func.sdc SPEF_FILE=$(3) CORNER=$(1) BALANCE_LIMIT=$(4) SKEW_LIMIT=$(CLOCK_SKEW_TARGET_$(1)) \
   timeout 1800 openroad -exit -no_init -threads 2 flow/clock_balance.tcl > $(5) 2>&1
 own-clocks:
@@ -343,7 +354,7 @@ test-views-fails: views
 LIBERTY_OPTIMISM := 0.002
 LIBERTY_PESSIMISM := 0.010
 liberty_check = mkdir -p $(3) && \
-  SESSION=block CORNER=$(1) LIB_FILES="$(CORNER_LIBS_$(1))" ODB_FILE=$(RESULTS)/6_final.odb SDC_FILE=$(VIEW_WORK)/timing.sdc \
+  SESSION=block CORNER=$(1) LIB_FILES="$(CORNER_LIBS_$(1))" ODB_FILE=$(LAYOUT_RESULTS)/6_final.odb SDC_FILE=$(VIEW_WORK)/timing.sdc \
   SPEF_FILE=$(VIEWS)/$(TOP)_$(1).spef SLACK_FILE=$(3)/block.txt WRAPPER_FILE=$(3)/wrapper.v WRAPPER_SDC=$(3)/wrapper.sdc \
   timeout 900 $(VIEW_RUN) flow/liberty_check.tcl > $(3)/block.log 2>&1 || { tail $(3)/block.log; false; } && grep "^liberty check:" $(3)/block.log && \
   SESSION=wrapper CORNER=$(1) LIBERTY_FILE=$(2) SLACK_FILE=$(3)/wrapper.txt WRAPPER_FILE=$(3)/wrapper.v WRAPPER_SDC=$(3)/wrapper.sdc \
@@ -366,7 +377,8 @@ own-liberty-fails: views
 	@echo "own-liberty-fails: the Liberty check failed on bs_valid with its setup arc scaled, as it must"
 
 # no control output unknown after reset, in a four-state simulation of the RTL
-NO_X_FILES = $(RTL_FILES) tests/unit/infra/tb_top_reset.sv $(CELL_MODELS)
+NO_X_RTL = $(RTL_FILES)
+NO_X_FILES = $(NO_X_RTL) tests/unit/infra/tb_top_reset.sv $(CELL_MODELS)
 own-no-x:
 	mkdir -p $(OWN)
 	$(call four_state,tb_top_reset,$(NO_X_FILES) +test=no_x) > $(OWN)/no_x.log 2>&1 || { tail -20 $(OWN)/no_x.log; exit 1; }
@@ -382,15 +394,146 @@ own-no-x-fails:
 MISSES := $(BUILD)/misses
 BENCH_FILES = $(RTL_FILES) tb/avignon_aec_tb.sv $(CELL_MODELS)
 CORE_PERIOD := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN)"))["clocks"][0]["period_ns"])')
-.PHONY: known-misses
+# The case corner_dead can fail only where the predictor's own sink holds the second CTU
+# command, which the command queue never does: a white-box module beside the testbench
+# holds it there. Every case is played on the frozen RTL, and each target goes on after a
+# miss so that all are shown.
+KNOWN_MISSES := left_2nxn left_2nxnd corner_dead
+MISS_FILES_left_2nxn := $(BENCH_FILES)
+MISS_FILES_left_2nxnd := $(BENCH_FILES)
+MISS_FILES_corner_dead := $(BENCH_FILES) tests/unit/eco/predictor_hold.sv
+MISS_TOPS_corner_dead := predictor_hold
+.PHONY: known-misses $(addprefix known-miss-,$(KNOWN_MISSES))
 known-misses:
+	@failed=0; for name in $(KNOWN_MISSES); do \
+	  $(MAKE) --no-print-directory known-miss-$$name || failed=$$((failed + 1)); done; \
+	  echo "known misses: $$failed of $(words $(KNOWN_MISSES)) cases differ from the model"; [ $$failed -eq 0 ]
+$(addprefix known-miss-,$(KNOWN_MISSES)): known-miss-%:
 	mkdir -p $(MISSES)
-	@echo "left_2nxn: bench run derived on the case left_2nxn"
-	status=0; timeout 300 $(call four_state,avignon_aec_tb,$(BENCH_FILES) +test=derived +case=left_2nxn \
-	  +period_ns=$(CORE_PERIOD)) > $(MISSES)/left_2nxn.log 2>&1 || status=$$?; \
-	  python3 scripts/known_miss.py --case left_2nxn --log $(MISSES)/left_2nxn.log --status $$status
+	@echo "$*: bench run derived on the case $*"
+	status=0; timeout 300 $(call four_state,avignon_aec_tb $(addprefix --top ,$(MISS_TOPS_$*)),$(MISS_FILES_$*) \
+	  +test=derived +case=$* +period_ns=$(CORE_PERIOD)) > $(MISSES)/$*.log 2>&1 || status=$$?; \
+	  python3 scripts/known_miss.py --case $* --log $(MISSES)/$*.log --status $$status
+
+# The ECO level plays the same cases on the patched RTL, where each must pass
+ECO_MISS_FILES = $(ECO_RTL_FILES) $(ECO_SOURCE)/tb/avignon_aec_tb.sv $(CELL_MODELS)
+.PHONY: eco-cases
+eco-cases: $(ECO_DESIGN)
+	mkdir -p $(ECO)/cases
+	@failed=0; for name in $(KNOWN_MISSES); do \
+	  tops=; extra=; [ $$name = corner_dead ] && { tops="--top predictor_hold"; extra=tests/unit/eco/predictor_hold.sv; }; \
+	  status=0; timeout 300 $(call four_state,avignon_aec_tb $$tops,$(ECO_MISS_FILES) $$extra +test=derived +case=$$name \
+	    +period_ns=$(CORE_PERIOD)) > $(ECO)/cases/$$name.log 2>&1 || status=$$?; \
+	  python3 scripts/known_miss.py --case $$name --log $(ECO)/cases/$$name.log --status $$status || failed=$$((failed + 1)); \
+	done; echo "eco cases: $$failed of $(words $(KNOWN_MISSES)) cases differ from the model"; [ $$failed -eq 0 ]
+
+# Functional ECO 1: a copy of the RTL, the testbench and the design description with
+# the patches of eco/ applied, and its synthesis with the frozen settings
+ECO := build/eco
+ECO_SOURCE := $(ECO)/source
+ECO_DESIGN := $(ECO_SOURCE)/design.json
+ECO_PATCHES := eco/rtl.patch eco/tb.patch
+ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
+ECO_SYNTH := $(ECO)/synth
+
+.PHONY: eco-source eco-synth
+eco-source: $(ECO_DESIGN)
+$(ECO)/stamps/source.inputs: FORCE
+	$(call record_inputs,$(DESIGN) $(wildcard rtl/*.sv tb/*.sv) $(ECO_PATCHES) scripts/eco_design.py)
+$(ECO_DESIGN): $(ECO)/stamps/source.inputs
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp -r rtl tb $(ECO_SOURCE)/
+	for patch in $(ECO_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(ECO_SOURCE) < $$patch || exit 1; done
+	python3 scripts/eco_design.py $(DESIGN) $@ --source $(ECO_SOURCE)
+
+eco-synth: $(ECO_SYNTH)/$(TOP).v
+$(ECO)/stamps/synth.inputs: $(ECO_DESIGN) FORCE
+	$(call record_inputs,$(ECO_RTL_FILES) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk $(SYNTH_LIBS),$(SYNTH_DONT_USE) $(SYNTH_THREADS))
+$(ECO_SYNTH)/$(TOP).v: RTL_FILES = $(ECO_RTL_FILES)
+$(ECO_SYNTH)/$(TOP).v: $(ECO)/stamps/synth.inputs
+	$(call synthesize,$(ECO_SYNTH),$(CURDIR)/constraints/avignon_aec.sdc)
+	cat $(ECO_SYNTH)/units.rpt
+
+# ECO layout: the patch from the routed netlist to the resynthesized one, applied to
+# the routed database of the frozen level, then the flow's fill, report and GDS steps
+ECO_ORFS = $(ORFS) FLOW_VARIANT=eco
+ECO_RESULTS := $(ORFS_DIR)/results/ihp-sg13g2/$(TOP)/eco
+ECO_LOGS := $(ORFS_DIR)/logs/ihp-sg13g2/$(TOP)/eco
+ECO_PATCH := $(ECO)/patch
+ECO_FINAL := $(ECO)/final
+FROZEN_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(TOP)_$(corner).spef)
+
+.PHONY: eco-patch eco-route eco-gds
+eco-patch: $(ECO_PATCH)/patch.tcl
+$(ECO)/stamps/patch.inputs: $(ECO_SYNTH)/$(TOP).v $(BUILD)/final/$(TOP).gds FORCE
+	$(call record_inputs,$(ECO_SYNTH)/$(TOP).v $(BUILD)/final/$(TOP).v scripts/eco_patch.py $(word 1,$(SYNTH_LIBS)))
+$(ECO_PATCH)/patch.tcl: $(ECO)/stamps/patch.inputs
+	mkdir -p $(@D)
+	python3 scripts/eco_patch.py --old $(BUILD)/final/$(TOP).v --new $(ECO_SYNTH)/$(TOP).v \
+	  --liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib --out $(@D)/patch.json --tcl $@.new \
+	  > $(@D)/patch.log 2>&1 || { tail -20 $(@D)/patch.log; exit 1; }
+	grep "^eco patch:" $(@D)/patch.log
+	mv $@.new $@
+
+eco-route: $(ECO_RESULTS)/5_route.odb
+$(ECO)/stamps/route.inputs: $(ECO_PATCH)/patch.tcl $(RESULTS)/6_final.gds $(FROZEN_SPEFS) FORCE
+	$(call record_inputs,$(ECO_PATCH)/patch.tcl $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(FROZEN_SPEFS) \
+	  flow/eco.tcl $(FLOW_SCRIPTS) $(ROUTE_SCRIPTS) $(FINISH_SCRIPTS))
+$(ECO_RESULTS)/5_route.odb: $(ECO)/stamps/route.inputs
+	mkdir -p $(@D)
+	cp $(RESULTS)/5_route.odb $(@D)/5_0_start.odb
+	cp $(RESULTS)/5_route.sdc $(@D)/5_0_start.sdc
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_eco \
+	  ECO_PATCH=$(abspath $(ECO_PATCH)/patch.tcl) ECO_GUIDES=$(abspath $(RESULTS)/route.guide) \
+	  SPEF_SLOW=$(abspath $(word 1,$(FROZEN_SPEFS))) SPEF_FAST=$(abspath $(word 3,$(FROZEN_SPEFS))) \
+	  > $(ECO_PATCH)/route.log 2>&1
+	grep "^eco:" $(ECO_PATCH)/route.log | grep -v "^eco: placed"
+	grep -q "^eco: done" $(ECO_PATCH)/route.log
+
+eco-gds: $(ECO_FINAL)/$(TOP).gds
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb
+	$(ECO_ORFS) do-finish do-gds
+$(ECO_FINAL)/$(TOP).gds: $(ECO_RESULTS)/6_final.gds
+	mkdir -p $(@D)
+	cp $(ECO_RESULTS)/6_final.def $(@D)/$(TOP).def
+	cp $(ECO_RESULTS)/6_final.v $(@D)/$(TOP).v
+	cp $< $@
+
+# The ECO's sign-off configuration lists the gates that the patch removes and the
+# planned cell and net counts; make eco-config writes them, eco-config-check compares
+.PHONY: eco-config eco-config-check eco-config-check-fails
+ECO_CONFIG_LIST = python3 scripts/eco_frozen_list.py $(ECO_PATCH)/patch.json --route-log $(ECO_PATCH)/route.log
+eco-config: $(ECO_RESULTS)/5_route.odb
+	$(ECO_CONFIG_LIST) signoff/$(TOP)_eco.toml
+eco-config-check: $(ECO_RESULTS)/5_route.odb
+	$(ECO_CONFIG_LIST) signoff/$(TOP)_eco.toml --check
+eco-config-check-fails: $(ECO_RESULTS)/5_route.odb
+	sed 's/^max = \([0-9]*\)$$/max = 1\1/' signoff/$(TOP)_eco.toml > $(ECO_PATCH)/bad_config.toml
+	! $(ECO_CONFIG_LIST) $(ECO_PATCH)/bad_config.toml --check > $(ECO_PATCH)/bad_config.log
+	grep -q "differs from the patch" $(ECO_PATCH)/bad_config.log
+	@echo "eco-config-check-fails: the configuration check failed on changed targets, as it must"
+
+# Views, sign-off and own checks of the ECO level: the targets of the frozen level,
+# run on the ECO layout. Its abstract and Liberty files are committed under views/eco1/.
+ECO_LEVEL = LAYOUT_RESULTS=$(ECO_RESULTS) LAYOUT=$(ECO_FINAL) SIGNOFF_OUT=$(ECO)/signoff OWN=$(ECO)/own \
+  VIEWS=$(ECO)/views NO_X_RTL="$(ECO_RTL_FILES)"
+.PHONY: eco-views eco-views-update eco-signoff eco-own-checks eco-own-fails
+eco-views: $(ECO_DESIGN)
+	$(MAKE) --no-print-directory views $(ECO_LEVEL)
+eco-views-update: eco-views
+	mkdir -p views/eco1
+	cp $(ECO)/views/$(TOP).lef $(ECO)/views/$(TOP)_*.lib views/eco1/
+eco-signoff: eco-views eco-config-check
+	signoff run signoff/$(TOP)_eco.toml -j 4 --out $(ECO)/signoff
+	$(MAKE) --no-print-directory eco-own-checks
+	$(MAKE) --no-print-directory eco-cases
+eco-own-checks: $(ECO_DESIGN)
+	$(MAKE) --no-print-directory own-checks $(ECO_LEVEL)
+eco-own-fails: $(ECO_DESIGN)
+	$(MAKE) --no-print-directory own-fails $(ECO_LEVEL)
 
 clean:
-	rm -rf $(BUILD)
+	rm -rf $(BUILD) $(ECO)
 
 FORCE:
