@@ -149,8 +149,8 @@ detailed_placement
 check_placement -verbose
 
 # Repair the new logic alone. Every old net that the patch leaves as it is, and every
-# old cell but the drivers of the changed nets, is held, so repairs can only size the
-# new cells and those drivers, and buffer the changed nets.
+# old cell but the drivers of nets that new cells read, is held, so repairs can only
+# size the new cells and those drivers up, and buffer the changed nets.
 # The old cells are unlocked for the repair, since it buffers no net of a locked
 # driver, and their places are compared afterwards. Unchanged nets keep the released
 # layout's parasitics and the others are estimated.
@@ -158,17 +158,26 @@ set touched_names [dict create]
 foreach name $patch_touched {
   dict set touched_names $name 1
 }
+set loaded_names [dict create]
+foreach inst $new_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal] && $net ne "NULL"} {
+      dict set loaded_names [$net getName] 1
+    }
+  }
+}
 set old_places [dict create]
 set sized_drivers 0
 foreach inst $locked {
-  set driver_of_touched 0
+  set driver_of_loaded 0
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {[$iterm isOutputSignal] && $net ne "NULL" && [dict exists $touched_names [$net getName]]} {
-      set driver_of_touched 1
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [dict exists $loaded_names [$net getName]]} {
+      set driver_of_loaded 1
     }
   }
-  if {$driver_of_touched && ![[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
+  if {$driver_of_loaded && ![[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
     incr sized_drivers
   } else {
     $inst setDoNotTouch 1
@@ -176,7 +185,7 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
   dict set old_places [$inst getName] [list [$inst getLocation] [$inst getMaster] [$inst getOrient]]
 }
-puts "eco: $sized_drivers old drivers of changed nets may be sized in place"
+puts "eco: $sized_drivers old drivers of nets that new cells read may be sized in place"
 set held_nets {}
 foreach net [$block getNets] {
   if {[$net getSigType] eq "SIGNAL" && ![dict exists $touched_names [$net getName]] && ![$net isDoNotTouch]} {
@@ -215,7 +224,7 @@ proc overlaps {block inst} {
 }
 set ever_shifted [dict create]
 for {set round 1} {$round <= 3} {incr round} {
-  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -remap
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -remap -skip_size_down
   set shifted {}
   foreach inst $locked {
     lassign [dict get $old_places [$inst getName]] place master orient

@@ -200,8 +200,8 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 241
+max = 221
 
 [[goal]]
 figure = "nets_rerouted"
-max = 609
+max = 569
