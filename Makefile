@@ -516,10 +516,11 @@ eco-config-check-fails: $(ECO_RESULTS)/5_route.odb
 
 # Views, sign-off and own checks of the ECO level: the targets of the frozen level,
 # run on the ECO layout. Its abstract and Liberty files are committed under views/eco1/.
+# The frozen level's views come first, since the ECO stage reads their parasitics.
 ECO_LEVEL = LAYOUT_RESULTS=$(ECO_RESULTS) LAYOUT=$(ECO_FINAL) SIGNOFF_OUT=$(ECO)/signoff OWN=$(ECO)/own \
   VIEWS=$(ECO)/views NO_X_RTL="$(ECO_RTL_FILES)"
 .PHONY: eco-views eco-views-update eco-signoff eco-own-checks eco-own-fails
-eco-views: $(ECO_DESIGN)
+eco-views: $(ECO_DESIGN) views
 	$(MAKE) --no-print-directory views $(ECO_LEVEL)
 eco-views-update: eco-views
 	mkdir -p views/eco1
@@ -528,9 +529,9 @@ eco-signoff: eco-views eco-config-check
 	signoff run signoff/$(TOP)_eco.toml -j 4 --out $(ECO)/signoff
 	$(MAKE) --no-print-directory eco-own-checks
 	$(MAKE) --no-print-directory eco-cases
-eco-own-checks: $(ECO_DESIGN)
+eco-own-checks: $(ECO_DESIGN) views
 	$(MAKE) --no-print-directory own-checks $(ECO_LEVEL)
-eco-own-fails: $(ECO_DESIGN)
+eco-own-fails: $(ECO_DESIGN) views
 	$(MAKE) --no-print-directory own-fails $(ECO_LEVEL)
 
 clean:
