@@ -28,16 +28,23 @@ Views
 ``make views`` writes every view into ``build/flow/avignon_aec/views``. The abstract
 and the Liberty files are also committed in ``views/``, and the ``rebuilt`` check of
 sign-off found them equal to those of a fresh build in run route_06. Their SHA-256
-checksums:
+checksums, as ``python3 scripts/release_checksums.py 574ce48 views`` reads them from
+the release commit:
 
-===================================  ================================================================
+===================================  ====================================================================
 File                                 SHA-256
-===================================  ================================================================
+===================================  ====================================================================
 ``avignon_aec.lef``                  ``146389682ede510d7139ed8ee66306aa21e77a57d1c7b8182b0bb3a567ab7a07``
-``avignon_aec_slow_1p08V_125C.lib``  ``355c1bff20746448f7c4a36ef6184db6557ab6a82104e9753751ceaa4f691594``
-``avignon_aec_typ_1p20V_25C.lib``    ``eb15fa874b946278c3b4b0349a16c13b60abb80507aaba05618bbf4258eb00b2``
-``avignon_aec_fast_1p32V_m40C.lib``  ``b2f815d9bfee8e9bcb0a8b8affda1f044aa9520c22d4b645f17ce36b6896635a``
-===================================  ================================================================
+``avignon_aec_fast_1p32V_m40C.lib``  ``b140b9a437e5ca1cfdb026b4c06cee880b0dccd8382b5603e7065e19c6ea141b``
+``avignon_aec_slow_1p08V_125C.lib``  ``32791f7474e3e70122e69650d15e038d5b2a14bb69c125568dbe38b78aee3fd2``
+``avignon_aec_typ_1p20V_25C.lib``    ``2ac983f9e4f4fad560618a7658dba1783272aee2036a8e455ba9042ab8a44a62``
+===================================  ====================================================================
+
+An earlier version of this note gave the checksums of the Liberty files of commit
+9f06e79, before commit 39e810a scaled their delay arcs by the constraints' derates.
+The files of the release commit are the ones above. A build of commit 8494efc from an
+empty build folder wrote the same four files and the same routed DEF, byte for byte,
+on 2026-12-23.
 
 The GDS, the netlists, the SPEF and the SDC files are build products and are not
 committed. The routed DEF of the release has the SHA-256 checksum
@@ -61,6 +68,9 @@ Row                     Figure and cause
 ``left_2nxn_vector``    5 of 345 PU vectors of the directed case ``left_2nxn`` differ
                         from the model; the RTL is frozen and the fix is not made
 ======================  ===========================================================
+
+Release 1.1 closes ``left_2nxn_vector`` with a functional ECO on this release's
+database (document "Avignon-AEC release 1.1").
 
 Not checked in this release: a scan capture cycle with ``test_mode`` high, dynamic IR
 drop, and the chip's own drop to the supply straps.
