@@ -782,6 +782,40 @@ of the release are also committed in ``views/``, and ``make views-update`` renew
 after a change of the layout. How each view is made is described in Implementation,
 Hand-off views.
 
+Release 1.1
+~~~~~~~~~~~
+
+Release 1.1 is the layout of release 1.0 with functional ECO 1 (document "Avignon-AEC
+release 1.1"). ``make eco-views`` writes its views into ``build/eco/views``, with the
+files of the table above, and its abstract and Liberty files are committed in
+``views/eco1/``. For the chip, 1.1 changes timing alone: the pins, their shapes and
+antenna areas, the obstructions and the supply straps are those of 1.0, and so are the
+ports' functions, the registers and the command format. The comparison of the two
+committed sets of views (``python3 scripts/compare_views.py --old views --new
+views/eco1``, run at commit 3eeedf9) gives:
+
+===================  =========================================================================
+View                 Release 1.0 to 1.1
+===================  =========================================================================
+abstract             413 pins, none added or removed, no pin shape, antenna area or
+                     obstruction changed (the two LEF files are identical)
+``slow_1p08V_125C``  2,416 tables, 46 with other index points, 2,262 with other values; 2,029
+                     of the others within 3 ps, 7 over 50 ps; largest change 287 ps, the setup
+                     of ``axi_rst_n`` against ``clk``
+``typ_1p20V_25C``    2,416 tables, 37 with other index points, 2,226 with other values; 2,221
+                     within 3 ps, 16 over 50 ps; largest change 174 ps, a rise transition of
+                     ``s_axi_rdata[23]``
+``fast_1p32V_m40C``  2,416 tables, 14 with other index points, 2,222 with other values; 2,317
+                     within 3 ps, 12 over 50 ps; largest change 112 ps, a rise transition of
+                     ``binrsp_cu[2]``
+===================  =========================================================================
+
+The ECO's timing repair sized 8 cells of release 1.0 in place, among them the bypass
+multiplexer of the core reset and a buffer of its tree, which is why the reset arcs
+moved most. You need no change of floorplan, pins, straps or antenna budget, but time
+the top level again with the views of 1.1. The cause of the small changes of the other
+arcs was not traced.
+
 Pins
 ~~~~
 

@@ -310,8 +310,9 @@ A known miss is a legal input on which the RTL and the reference model disagree 
 the RTL is at fault. At the frozen level its case is kept out of the sign-off runs,
 ``make test`` and the own checks. Every known miss is played with ``+test=derived
 +case=NAME`` in the four-state simulator, with the files of the ``known-misses``
-target. ``make known-misses`` plays ``left_2nxn``, and you play the others with the
-same command and their own ``+case=``. ``scripts/known_miss.py`` reads the log,
+target. ``make known-misses`` plays all three on the frozen RTL, ``corner_dead`` with
+the predictor hold below, and ``make eco-cases`` plays them in the same way on the
+patched RTL of the ECO level, where each must pass. ``scripts/known_miss.py`` reads the log,
 prints every PU command that differs from the model, with its CU and expected and
 received vectors, and ends with a count line. It fails while the miss stands, and
 also when the run stops early or reports any other error. When the run stops at its
@@ -335,12 +336,12 @@ of the sign-off list.
    * - ``left_2nxnd``
      - PU 1 of a 16x16 2NxnD CU in the bottom-left 16x16 of a CTU, cells (0, 15) to
        (3, 15), in the picture and slice types of ``left_2nxn``
-     - ``+case=left_2nxnd``
+     - ``make known-misses``
      - ``known miss: left_2nxnd: 3 of 325 PU vectors differ``
    * - ``corner_dead``
      - top-right 8x8 Nx2N CU in each CTU of the second row, reading entries 32 and
        33 below distinct inter cells of the first row
-     - ``+case=corner_dead`` with the predictor hold of 8 cycles
+     - ``make known-misses``, with the predictor hold of 8 cycles
      - ``known miss: corner_dead: at least 20 of 972 PU vectors differ``, and 0 of
        972 without the hold
 
