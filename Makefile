@@ -534,6 +534,13 @@ eco-own-checks: $(ECO_DESIGN) views
 eco-own-fails: $(ECO_DESIGN) views
 	$(MAKE) --no-print-directory own-fails $(ECO_LEVEL)
 
+# the routed layout picture of release 1.1, drawn from the ECO's DEF
+.PHONY: eco-picture
+eco-picture: $(ECO_FINAL)/$(TOP).gds
+	LEF_FILES="$(SYNTH_LEFS) $(SRAM_LEFS)" DEF_FILE=$(ECO_FINAL)/$(TOP).def IMAGE_FILE=doc/images/$(TOP)_eco1_routed.png \
+	  IMAGE_WIDTH=900 QT_QPA_PLATFORM=offscreen $(PICTURE_EXE) -exit -no_init flow/picture.tcl > $(ECO_FINAL)/picture.log 2>&1
+	@echo "picture: doc/images/$(TOP)_eco1_routed.png"
+
 clean:
 	rm -rf $(BUILD) $(ECO)
 
