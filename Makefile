@@ -23,6 +23,11 @@ RESULTS := $(ORFS_DIR)/results/ihp-sg13g2/$(TOP)/base
 REPORTS := $(ORFS_DIR)/reports/ihp-sg13g2/$(TOP)/base
 MEMORY_LIST := $(BUILD)/memory/export.yml
 
+# the patched copy of functional ECO 1 and its build
+ECO := build/eco
+ECO_SOURCE := $(ECO)/source
+ECO_DESIGN := $(ECO_SOURCE)/design.json
+
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(abspath $(ORFS_DIR)) SYNTH_DIR=$(abspath $(SYNTH_DIR))
 
@@ -429,9 +434,6 @@ eco-cases: $(ECO_DESIGN)
 
 # Functional ECO 1: a copy of the RTL, the testbench and the design description with
 # the patches of eco/ applied, and its synthesis with the frozen settings
-ECO := build/eco
-ECO_SOURCE := $(ECO)/source
-ECO_DESIGN := $(ECO_SOURCE)/design.json
 ECO_PATCHES := eco/rtl.patch eco/tb.patch
 ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
 ECO_SYNTH := $(ECO)/synth
