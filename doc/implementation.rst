@@ -908,6 +908,61 @@ by 1.1 in a copy of the slow view (``scripts/bad_liberty.py``) and requires the
 check to fail with ``bs_valid`` flagged. On the views of release 1.0 it failed
 with a difference of -236.8 ps for ``bs_valid`` at setup.
 
+Functional ECO
+--------------
+
+Release 1.1 is made by functional ECO 1 on the routed database of release 1.0. The
+frozen level keeps its RTL, testbench, flow scripts and sign-off configuration, so
+``make`` rebuilds 1.0 unchanged, and the ECO level is a stage of its own after it.
+Its files stand under ``build/eco``.
+
+=================  =============================================================================
+Target             Step
+=================  =============================================================================
+``eco-source``     copies ``rtl/``, ``tb/`` and ``design.json`` and applies ``eco/rtl.patch`` and
+                   ``eco/tb.patch``
+``eco-synth``      synthesizes the patched copy with the frozen level's settings
+``eco-patch``      finds the patch from the routed and the new netlist (``scripts/eco_patch.py``)
+``eco-route``      applies it to the routed database of 1.0 (``flow/eco.tcl``)
+``eco-gds``        runs the flow's fill, report and GDS steps on the result
+``eco-views``      writes the views of 1.1; ``eco-views-update`` copies them into ``views/eco1/``
+``eco-config``     writes the removed gates and the planned targets into
+                   ``signoff/avignon_aec_eco.toml``; ``eco-config-check`` compares them
+``eco-signoff``    signs off the ECO level and runs its own checks and cases
+=================  =============================================================================
+
+The patch is found by function, because the two netlists share the names of their
+registers and macros but hardly any gate or net name. The script simulates both on
+the same random states of every register, macro output and input, with ``scan_en``
+held low, and a second set of states drawn around those in which an endpoint differs,
+so that rare differences show at every endpoint they reach. An endpoint is a register
+input, a macro input or an output port. It then walks the old netlist's cone of the
+changed endpoints in order and lets an old net take the function of a new one where
+its own function no longer exists in the new netlist. The new cells between that net
+and signals that the old netlist already has are copied in, cut at buffered copies
+before macro pins and within the fanout limit. Old gates left without a load are
+removed. Before it writes the patch, the script simulates the old netlist with the
+patch applied and fails if any endpoint still differs or a net has two drivers. The
+sign-off command's equivalence check then proves the ECO layout's netlist equal to
+the resynthesized one.
+
+``flow/eco.tcl`` reads the routed 1.0 database and the parasitics of the slow and
+fast views, takes the fill cells out and opens an incremental global route. It makes
+the new cells and nets, moves the drivers and removes the dead gates, then places the
+new cells with every old cell locked: a cell that replaces an old driver starts at
+that driver's place, and the others at the centre of the old cells on their nets.
+The timing repair that follows may only size the new cells, size up the old drivers
+of nets that new cells read, and buffer the changed nets. Any old cell that the
+repair shifts is put back, at its old size where its new one does not fit. The
+changed nets lose their wires and are routed again, with antenna violations cured by
+metal bridges, and the rows are filled again before the flow's finishing steps.
+
+The ECO's sign-off configuration includes the same limits as the frozen level, so
+every bar of 1.0 holds for 1.1. Its ``[frozen]`` table keeps the ports, pins, pin
+order, outline, clock tree and placement of the 1.0 DEF, with only the removed gates
+excepted, and its goals are ``cells_moved`` 0 and the planned cell and net counts
+(run eco_01).
+
 Integration notes
 -----------------
 
