@@ -20,3 +20,24 @@ avignon_aec,setup_slack_ns,0.101282
 avignon_aec,synth_cells,80195
 avignon_aec,timed_endpoints,38664
 avignon_aec,wire_length_um,5.15587e+06
+avignon_aec_eco,bench_bin_latency,5
+avignon_aec_eco,bench_bin_rate,1.0468
+avignon_aec_eco,bench_bin_rate_all,0.7404
+avignon_aec_eco,bench_cmd_latency,11
+avignon_aec_eco,bench_cycles,17987
+avignon_aec_eco,bench_short_slices_bin_rate,0.9584
+avignon_aec_eco,bench_wide_skip_bin_rate,0.2182
+avignon_aec_eco,cell_area_um2,1.35346e+06
+avignon_aec_eco,core_area_um2,4.17153e+06
+avignon_aec_eco,die_area_um2,4.26017e+06
+avignon_aec_eco,excepted_endpoints,14068
+avignon_aec_eco,exceptions,6
+avignon_aec_eco,hold_slack_ns,0.053538
+avignon_aec_eco,max_delays_ns,57.39
+avignon_aec_eco,outline_aspect,1.6
+avignon_aec_eco,period_ns,8.695
+avignon_aec_eco,power_mw,58.7949
+avignon_aec_eco,setup_slack_ns,0.096352
+avignon_aec_eco,synth_cells,80162
+avignon_aec_eco,timed_endpoints,38664
+avignon_aec_eco,wire_length_um,5.17698e+06
