@@ -227,10 +227,9 @@ TEST_STEPS := test-rtl test-eco-rtl test-place test-prove test-early test-layout
 
 test-rtl:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD)/signoff-rtl
-# the ECO level's patched copy: lock, design and bench; its coverage and mutants run
-# in make signoff
+# the ECO level's patched copy: lock, design, bench, coverage and mutants
 test-eco-rtl: $(ECO_DESIGN)
-	signoff run signoff/$(TOP)_eco.toml --only lock,design,bench -j 6 --out $(ECO)/signoff-rtl
+	signoff run signoff/$(TOP)_eco.toml --only lock,design,bench,coverage,mutants -j 6 --out $(ECO)/signoff-rtl
 test-place: place
 test-prove: prove
 test-early: place
