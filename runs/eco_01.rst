@@ -1,5 +1,5 @@
 eco_01: the patch of functional ECO 1 and its first layouts
-==========================================================
+===========================================================
 
 Functional ECO 1 fixes the known miss ``left_2nxn_vector`` of release 1.0 on the
 routed 1.0 database (document "Avignon-AEC testbench", section Known misses). The
@@ -40,6 +40,66 @@ shallowest copy of each signal and at the macro outputs directly. That layout fa
 electrical with 61 macro output pins over their 64 fF limit and a fanout of 70, and
 the cuts now take buffered copies before macro pins, within the fanout limit of 8,
 spread over the copies of a signal.
+
+Compares of the same form
+-------------------------
+
+Both conditions compared the state and ignored a restart that had already happened
+in it. The motion predictor and the line store were read for every other compare of
+a state, phase or flag that could see the old unit of work in the cycle of a restart
+(``ctu_enter`` and ``load_start``, ``record_take`` at ``in_done``, ``slice_start``,
+``slice_abort``, ``run_push`` and ``run_pop``, ``capture_take``) or after it. Every
+case was judged with ``mp_cmd_ready`` low in any cycle. The reading found no other
+instance that can change an output, so the patch fixes the two alone. Line numbers
+are those of the frozen RTL. The list rests on reading the RTL; no simulation was
+made for it.
+
+=======================================  ===============================================================
+Compare (file and line)                  Why it cannot change an output
+=======================================  ===============================================================
+``dead_level``, ``corner_dead``          fixed: the restarted loader ran steps 0 to 17 while the state
+(motion_predictor.sv 1483, 1484)         stayed ST_CTU after ``ctu_enter``
+``step_ready`` (motion_line_store.sv     its ``~load_start`` term stops every step in the restart cycle
+177)
+``flight``, ``held``, ``load_valid``     ``read_cycle`` is low in the restart cycle and ``load_start``
+(210 to 218), ``held_entry``,            clears ``load_valid`` ahead of ``capture_take``, so an old
+``load_entry``, ``load_cell``            cell never reaches the neighbour store
+(231 to 241)
+``load_done`` and ``load_done_ctu``      stale only in the restart cycle, and ``ctu_entered`` masks
+(244; predictor 1642)                    ``ctu_enter`` from the next cycle on
+``flip`` with a valid load               happens only at a slice's first CTU, whose entries 16 to 33 are
+(predictor 571)                          rewritten before they are read or are not available
+``bottom_done``, ``top_done``            ``write_back`` (ST_FETCH, ST_RUN) and ``ctu_enter`` (ST_CTU)
+(1486 to 1497)                           never meet
+``queue_overlap`` (184 to 186)           the loads of the next CTU read columns above the current CTU's
+                                         runs, and at a row change those of CTUs 0 and 1, pushed long
+                                         before, because a picture is at least three CTUs wide
+``run_space``, ``run_room`` (100, 101)   a run that leaves in the same cycle still counts, which can only
+                                         delay a PU or ``mp_hold`` by a cycle
+queue pointers, ``run_offset``           the pointers meet only at an empty or a full queue, and
+(113 to 120, 246 to 257)                 ``run_pop`` resets the offset at the same edge
+``capture_take``, ``copy_cycle``         exclude each other and both need ``capture_free``
+(173 to 175, 193)
+``rec_ready`` at ``slice_abort``         a record taken in the abort cycle belongs to the aborted slice
+(230, 236)                               and gives no command either way
+setup writes at ``slice_start``          the new setup rewrites all 16 entries before ``setup_done``
+(183, 212, 1316)
+``col_valid``, ``fallback`` in           read only in ST_RUN, after the next CU's fetch has rewritten them
+ST_FETCH (1319 to 1322)
+``skip_second`` (1235)                   a spatial CU cannot finish before its list 1 read, and the abort
+                                         is masked
+issue bookkeeping, ``emit_index``,       ``record_take`` and ``slice_abort`` take priority and clear them
+``state``, ``ctu_part``,
+``ctu_entered``
+vectors and words in flight              ``cu_finish`` waits for every issued operation
+(972, 1309 to 1376)
+``col_pending``, ``col_ok``,             their events exclude each other, or the END handshake cannot
+``draining``, ``first_ctu``              meet them
+=======================================  ===============================================================
+
+The overlap check of the queue relies on the specification's minimum picture width
+of three CTUs. If that rule were ever relaxed, ``bottom_done`` should count only on
+``write_back & mp_cmd_ready``, the edge at which the run is pushed.
 
 Plan before the first layout
 ----------------------------
