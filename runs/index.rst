@@ -23,6 +23,8 @@ cts_01      GDS, slack, trials   +0.153      0         +0.056     0         0   
 binlat_01   none                 -           -         -          -         -    -           bin-latency target not attempted
 route_06    GDS, whole sign-off  +0.101      0         +0.054     0         0    1.35        SIGNOFF PASS of release 1.0 (574ce48)
 release_01  whole sign-off       +0.101      0         +0.054     0         0    1.35        signoff --release: SIGNOFF PASS
+eco_01      ECO layout, checks   -1.609      -         +0.054     0         0    1.35        ECO 1: patch, repair of its logic, targets
+eco_02      ECO, whole sign-off  +0.096      0         +0.054     0         0    1.35        SIGNOFF PASS of the ECO level (738df42)
 ==========  ===================  ==========  ========  =========  ========  ===  ==========  =============================================
 
 "est" marks the synthesis tool's estimate of the layout. The global-route overflow
