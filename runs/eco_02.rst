@@ -40,7 +40,7 @@ placed cells, no fill or decap            93,350              93,256
 wire length                               5,176,978 um        5,155,870 um
 coverage, lines and branches              97.9%, 97.2%        97.9%, 97.2%
 mutants                                   29 of 30, 19 of 20  29 of 30, 19 of 20
-DRC markers (density not run), LVS      0, pass             0, pass
+DRC markers (density not run), LVS        0, pass             0, pass
 cells added, removed, resized, moved      221, 127, 8, 0      -
 nets rerouted                             480 (at most 569)   -
 ========================================  ==================  ==================
