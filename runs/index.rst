@@ -25,6 +25,7 @@ route_06    GDS, whole sign-off  +0.101      0         +0.054     0         0   
 release_01  whole sign-off       +0.101      0         +0.054     0         0    1.35        signoff --release: SIGNOFF PASS
 eco_01      ECO layout, checks   -1.609      -         +0.054     0         0    1.35        ECO 1: patch, repair of its logic, targets
 eco_02      ECO, whole sign-off  +0.096      0         +0.054     0         0    1.35        SIGNOFF PASS of the ECO level (738df42)
+release_02  ECO, whole sign-off  +0.096      0         +0.054     0         0    1.35        signoff --release on 1.1 (1cae620): SIGNOFF PASS
 ==========  ===================  ==========  ========  =========  ========  ===  ==========  =============================================
 
 "est" marks the synthesis tool's estimate of the layout. The global-route overflow

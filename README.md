@@ -32,9 +32,12 @@ signed off there with `signoff run signoff/avignon_aec_eco.toml --record`: SIGNO
 30 checks passed, in 55 minutes (run eco_02). Its own checks passed on the ECO
 layout, and the three directed cases pass on its RTL. The commits after 738df42
 change the ECO's CI target, a picture target, the documents and the run records, and
-no input of the layout. The release note in `doc/` gives the release commit, the views
-with their checksums and the runs behind them, including the release run and the
-whole `make signoff` of both levels.
+no input of the layout. `signoff run --release` on the ECO level, in a clean clone of
+the release commit 1cae620, gave SIGNOFF PASS, 31 checks passed, in 37 minutes (run
+release_02); at a release of over 10,000 cells its DRC leaves out the kit's extra
+rules, which eco_02 ran, and neither run checks the kit's density rules. The release
+note in `doc/` gives the release commit, the views with their checksums and the runs
+behind them.
 
 Release 1.0 (commit 574ce48) stays as it was signed off in run route_06, and its
 release note in `doc/` gives its figures.
