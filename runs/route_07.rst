@@ -1,0 +1,49 @@
+route_07: make signoff of both levels from a clean clone of release 1.1
+=======================================================================
+
+``make views`` and then ``make signoff`` ran on a clean clone of the release commit
+1cae620, in an empty home, beside the project's parent folder so that the lock check
+compared the locked files. ``make signoff`` builds and signs off release 1.0, runs its
+own checks, then builds the ECO of release 1.1 on that database and does the same for
+it. ``make views`` took 2.8 minutes.
+
+Release 1.0 level
+-----------------
+
+The sign-off took 53 minutes, beside the release run (release_02) and CI for its first
+part. The verdict line::
+
+  SIGNOFF PASS avignon_aec: 31 passed; not applicable: frozen, levels, faults
+
+The lock check compared the locked files, the record check found all 23 figures
+within 2% of ``runs/signoff.csv``, and the routed DEF has the checksum of release 1.0
+(``8c6cee68...``). Every figure is that of route_06: setup +0.101 ns at the slow
+corner, hold +0.280 ns slow and +0.054 ns fast, shift setup +27.087 ns, 58.81 mW,
+0.86 mV of static drop (0.072%), 0 DRC markers, 97.9% of lines and 97.2% of branches,
+29 of 30 and 19 of 20 mutants. The own checks printed::
+
+  scan shift: PASS, 3197 bits compared
+  clock balance: slow core_clk skew 0.225 ns, within 0.250 ns
+  clock balance: slow axi_clk to core_clk 0.067 ns, within 0.150 ns
+  clock balance: fast core_clk skew 0.116 ns, within 0.150 ns
+  clock balance: fast axi_clk to core_clk 0.071 ns, within 0.150 ns
+  PASS tb_top_reset no_x: 2 checks
+  check: the placed layout meets the floorplan and scan targets
+  check_views: every clock-to-output of avignon_aec_fast_1p32V_m40C lies below avignon_aec_typ_1p20V_25C, and that below avignon_aec_slow_1p08V_125C
+  liberty check: slow_1p08V_125C: 409 ports, 757 slacks, largest difference -9.6 ps at bs_keep[0] setup, 0 outside -10.0/+2.0 ps, 0 other problems, PASS
+  liberty check: typ_1p20V_25C: 409 ports, 757 slacks, largest difference -8.3 ps at bs_keep[0] setup, 0 outside -10.0/+2.0 ps, 0 other problems, PASS
+  liberty check: fast_1p32V_m40C: 409 ports, 757 slacks, largest difference -6.7 ps at bs_keep[0] setup, 0 outside -10.0/+2.0 ps, 0 other problems, PASS
+
+ECO level
+---------
+
+The ECO level's build, from the patched copy's synthesis to its views, took about
+4 minutes, and its sign-off started at 02:43, alone on the machine. When the session
+stopped for the landing, 65 minutes in, 28 of its checks had passed and none had
+failed: lock, rebuilt, design, size, structure, placement, grid, crossings, equiv,
+frozen, antenna, parasitics, electrical, slack, corners, power, coverage, bench,
+routing, rtl, exceptions, clocks, constrained, sdc, ir, lvs, macros and gatesim. The
+drc, mutants, goals and record checks were still running, and the ECO's own checks had
+not started, so this run gives no verdict for the ECO level. The same layout (the same
+DEF) passed every check in eco_02 and release_02, and its own checks in eco_02; a
+whole ``make signoff`` of both levels to its end is still to be run.
