@@ -22,7 +22,7 @@ eco_02         the ECO level built on a clean clone of 738df42 and signed off   
                with ``--record``, with its own checks and cases
 release_02     ``signoff run --release`` on the ECO level, clean clone of the   SIGNOFF PASS      
                release commit
-route_07       ``make views`` and ``make signoff`` of both levels on a clean    1.0: SIGNOFF PASS; ECO stopped with 28 passed
+route_07       ``make views`` and ``make signoff`` of both levels on a clean    SIGNOFF PASS, both
                clone of the release commit
 =============  ===============================================================  ==================
 

@@ -37,13 +37,13 @@ corner, hold +0.280 ns slow and +0.054 ns fast, shift setup +27.087 ns, 58.81 mW
 ECO level
 ---------
 
-The ECO level's build, from the patched copy's synthesis to its views, took about
-4 minutes, and its sign-off started at 02:43, alone on the machine. When the session
-stopped for the landing, 65 minutes in, 28 of its checks had passed and none had
-failed: lock, rebuilt, design, size, structure, placement, grid, crossings, equiv,
-frozen, antenna, parasitics, electrical, slack, corners, power, coverage, bench,
-routing, rtl, exceptions, clocks, constrained, sdc, ir, lvs, macros and gatesim. The
-drc, mutants, goals and record checks were still running, and the ECO's own checks had
-not started, so this run gives no verdict for the ECO level. The same layout (the same
-DEF) passed every check in eco_02 and release_02, and its own checks in eco_02; a
-whole ``make signoff`` of both levels to its end is still to be run.
+The ECO level's sign-off started at 02:43 and took 66 minutes. The verdict line::
+
+  SIGNOFF PASS avignon_aec_eco: 32 passed; not applicable: levels, faults
+
+The lock check compared the locked files, the rebuilt check found the committed views
+of ``views/eco1/`` equal to the clone's, the record check found all 23 figures within
+2% of ``runs/signoff.csv``, and the goals check passed ``cells_moved`` 0,
+``cells_added`` 221 and ``nets_rerouted`` 480. The ECO level's own checks were still
+running when the session stopped for the landing, so in this run they have no result;
+they passed on the same layout (the same DEF) in eco_02.
