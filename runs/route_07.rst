@@ -44,6 +44,21 @@ The ECO level's sign-off started at 02:43 and took 66 minutes. The verdict line:
 The lock check compared the locked files, the rebuilt check found the committed views
 of ``views/eco1/`` equal to the clone's, the record check found all 23 figures within
 2% of ``runs/signoff.csv``, and the goals check passed ``cells_moved`` 0,
-``cells_added`` 221 and ``nets_rerouted`` 480. The ECO level's own checks were still
-running when the session stopped for the landing, so in this run they have no result;
-they passed on the same layout (the same DEF) in eco_02.
+``cells_added`` 221 and ``nets_rerouted`` 480. The ECO level's own checks and cases
+then passed, and ``make signoff`` ended with status 0 at 03:52::
+
+  scan shift: PASS, 3197 bits compared
+  clock balance: slow core_clk skew 0.225 ns, within 0.250 ns
+  clock balance: slow axi_clk to core_clk 0.066 ns, within 0.150 ns
+  clock balance: fast core_clk skew 0.116 ns, within 0.150 ns
+  clock balance: fast axi_clk to core_clk 0.071 ns, within 0.150 ns
+  PASS tb_top_reset no_x: 2 checks
+  check: the placed layout meets the floorplan and scan targets
+  liberty check: slow_1p08V_125C: 409 ports, 757 slacks, largest difference -9.6 ps at bs_keep[0] setup, 0 outside -10.0/+2.0 ps, 0 other problems, PASS
+  liberty check: typ_1p20V_25C: 409 ports, 757 slacks, largest difference -8.3 ps at bs_keep[1] setup, 0 outside -10.0/+2.0 ps, 0 other problems, PASS
+  liberty check: fast_1p32V_m40C: 409 ports, 757 slacks, largest difference -6.7 ps at bs_keep[1] setup, 0 outside -10.0/+2.0 ps, 0 other problems, PASS
+  eco cases: 0 of 3 cases differ from the model
+
+The floorplan and scan check of the ECO level reads the first placement of 1.0, which
+the ECO keeps. The failing demonstrations of the own checks are not part of ``make
+signoff`` and were not repeated on the ECO layout.

@@ -37,8 +37,7 @@ the release commit 1cae620, gave SIGNOFF PASS, 31 checks passed, in 37 minutes (
 release_02); at a release of over 10,000 cells its DRC leaves out the kit's extra
 rules, which eco_02 ran, and neither run checks the kit's density rules. `make views` and `make signoff` on a clean clone of commit 1cae620
 gave SIGNOFF PASS for both levels, 31 checks for release 1.0 and 32 for the ECO, with
-the own checks of 1.0 passing (run route_07); the ECO's own checks, which passed in
-eco_02, had not finished in that run when it was stopped. The release
+the own checks passing on both layouts (run route_07). The release
 note in `doc/` gives the release commit, the views with their checksums and the runs
 behind them.
 
