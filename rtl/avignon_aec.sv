@@ -390,6 +390,7 @@ module avignon_aec
   ) u_motion_predictor (
     .clk                 (clk),
     .rst_n               (rst_n_core),
+    .scan_en             (scan_en),
     .cfg_params          (cfg_params),
     .slice_start         (slice_started),
     .slice_abort         (aborted),
@@ -419,6 +420,7 @@ module avignon_aec
   collocated_input u_collocated_input (
     .clk          (clk),
     .rst_n        (rst_n_core),
+    .scan_en      (scan_en),
     .col_valid    (col_valid),
     .col_ready    (unit_col_ready),
     .col_data     (col_data),
@@ -435,6 +437,7 @@ module avignon_aec
   command_queue u_command_queue (
     .clk               (clk),
     .rst_n             (rst_n_core),
+    .scan_en           (scan_en),
     .mp_cmd_valid      (mp_cmd_valid),
     .mp_cmd_ready      (mp_cmd_ready),
     .mp_cmd_data       (mp_cmd_data),

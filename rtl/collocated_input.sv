@@ -3,6 +3,7 @@
 module collocated_input (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   // port
   input  logic             col_valid,

@@ -3,6 +3,7 @@
 module command_queue (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // commands from the motion predictor
   input  logic        mp_cmd_valid,
@@ -141,6 +142,7 @@ module command_queue (
 
   sram_2p_256x32 u_low (
     .clk     (clk),
+    .scan_en (scan_en),
     .wr_en   (transport_write),
     .wr_addr (write_pointer),
     .wr_data (transport_data[31:0]),
@@ -151,6 +153,7 @@ module command_queue (
 
   sram_2p_256x32 u_high (
     .clk     (clk),
+    .scan_en (scan_en),
     .wr_en   (transport_write),
     .wr_addr (write_pointer),
     .wr_data (transport_data[63:32]),

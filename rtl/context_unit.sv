@@ -103,6 +103,7 @@ module context_unit (
   for (genvar j = 0; j < 2; j++) begin : g_bank
     sram_2p_256x32 u_bank (
       .clk(clk),
+      .scan_en(scan_en),
       .wr_en(write_bank),
       .wr_addr(cur_ctx[7:0]),
       .wr_data(update_word),

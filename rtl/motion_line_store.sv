@@ -3,6 +3,7 @@
 module motion_line_store (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic [8:0]  width4,
 
@@ -267,6 +268,7 @@ module motion_line_store (
 
   sram_1p_512x32 u_vector0 (
     .clk     (clk),
+    .scan_en (scan_en),
     .en      (macro_enable),
     .wr      (macro_write),
     .addr    (macro_address),
@@ -276,6 +278,7 @@ module motion_line_store (
 
   sram_1p_512x32 u_attribute0 (
     .clk     (clk),
+    .scan_en (scan_en),
     .en      (macro_enable),
     .wr      (macro_write),
     .addr    (macro_address),
@@ -285,6 +288,7 @@ module motion_line_store (
 
   sram_1p_512x32 u_vector1 (
     .clk     (clk),
+    .scan_en (scan_en),
     .en      (macro_enable),
     .wr      (macro_write),
     .addr    (macro_address),
@@ -294,6 +298,7 @@ module motion_line_store (
 
   sram_1p_512x32 u_attribute1 (
     .clk     (clk),
+    .scan_en (scan_en),
     .en      (macro_enable),
     .wr      (macro_write),
     .addr    (macro_address),

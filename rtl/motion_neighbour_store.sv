@@ -3,6 +3,7 @@
 module motion_neighbour_store (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
 
   // change of CTU: the right column becomes the left column
   input  logic              flip,

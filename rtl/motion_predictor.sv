@@ -7,6 +7,7 @@ module motion_predictor
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   // slice control
   // the SAO and ALF fields of the parameters are not used here
@@ -568,6 +569,7 @@ module motion_predictor
   motion_neighbour_store u_neighbours (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .flip         (ctu_enter),
     .window_base   (window_base),
     .single_entry  (single_entry),
@@ -909,6 +911,7 @@ module motion_predictor
     mv_scaler #(.TAG_WIDTH(TAG_WIDTH)) u_scaler (
       .clk             (clk),
       .rst_n           (rst_n),
+      .scan_en         (scan_en),
       .in_valid        (unit_in_valid[u]),
       .in_mv_x         (unit_in_vector[u][15:0]),
       .in_mv_y         (unit_in_vector[u][31:16]),
@@ -1505,6 +1508,7 @@ module motion_predictor
   motion_line_store u_line_store (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .width4        (width4),
     .load_start    (ctu_enter),
     .load_base     ({following_cx, 4'd0}),

@@ -5,6 +5,7 @@ module mv_scaler #(
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
 
   // operation in
   input  logic                 in_valid,

@@ -157,6 +157,7 @@ module parser_store (
 
   sram_1p_256x32 u_store (
     .clk(clk),
+    .scan_en(scan_en),
     .en(sram_en),
     .wr(sram_wr),
     .addr(sram_addr),

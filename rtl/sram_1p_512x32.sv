@@ -2,6 +2,7 @@
 
 module sram_1p_512x32 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        en,
   input  logic        wr,
   input  logic [8:0]  addr,
@@ -9,16 +10,20 @@ module sram_1p_512x32 (
   output logic [31:0] rd_data
 );
 
+  logic memory_enable;
   logic write_enable;
   logic read_enable;
 
-  // Gate both strobes with the enable so that an idle port keeps its output
-  assign write_enable = en & wr;
-  assign read_enable = en & ~wr;
+  // Hold the macro idle while the chains shift, so that a scan load leaves its
+  // contents unchanged. Both strobes follow the enable, so an idle port keeps its
+  // output.
+  assign memory_enable = en & ~scan_en;
+  assign write_enable = memory_enable & wr;
+  assign read_enable = memory_enable & ~wr;
 
   RM_IHPSG13_1P_512x32_c2_bm_bist u_macro (
     .A_CLK       (clk),
-    .A_MEN       (en),
+    .A_MEN       (memory_enable),
     .A_WEN       (write_enable),
     .A_REN       (read_enable),
     .A_ADDR      (addr),

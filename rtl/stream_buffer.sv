@@ -134,6 +134,7 @@ module stream_buffer (
 
   sram_2p_512x32 u_buffer (
     .clk(clk),
+    .scan_en(scan_en),
     .wr_en(write_word),
     .wr_addr(write_pointer),
     .wr_data(write_data),

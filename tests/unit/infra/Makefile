@@ -65,7 +65,7 @@ FAULTS := \
   reset_axi:ready_in_reset:ready_in_reset reset_ready:ready_edges:ready_edges \
   reset_both:both_clean:both_clean reset_both:reset_both:reset_both
 TOP_FAULTS := top_ready_in_reset top_ready_after_reset
-WRAPPER_FAULTS := 1 2 3 4 5
+WRAPPER_FAULTS := 1 2 3 4 5 6
 
 .PHONY: all lint lint_design parse parse_design wrappers register_file top faults
 all: lint parse wrappers register_file top

@@ -14,6 +14,9 @@ module tb_wrappers;
 
   always #4.3475 clk = ~clk;
 
+  // scan shift, which must leave every memory idle
+  logic scan = 1'b0;
+
   // two-port memories
   logic        w256_en = 1'b0;
   logic [7:0]  w256_addr = '0;
@@ -31,6 +34,7 @@ module tb_wrappers;
 
   sram_2p_256x32 u_2p_256 (
     .clk     (clk),
+    .scan_en (scan),
     .wr_en   (w256_en),
     .wr_addr (w256_addr),
     .wr_data (w256_data),
@@ -41,6 +45,7 @@ module tb_wrappers;
 
   sram_2p_512x32 u_2p_512 (
     .clk     (clk),
+    .scan_en (scan),
     .wr_en   (w512_en),
     .wr_addr (w512_addr),
     .wr_data (w512_data),
@@ -64,6 +69,7 @@ module tb_wrappers;
 
   sram_1p_256x32 u_1p_256 (
     .clk     (clk),
+    .scan_en (scan),
     .en      (s256_en),
     .wr      (s256_wr),
     .addr    (s256_addr),
@@ -73,6 +79,7 @@ module tb_wrappers;
 
   sram_1p_512x32 u_1p_512 (
     .clk     (clk),
+    .scan_en (scan),
     .en      (s512_en),
     .wr      (s512_wr),
     .addr    (s512_addr),
@@ -127,8 +134,9 @@ module tb_wrappers;
     if (valid_s512) check("1p_512 read data", s512_rdata, expect_s512);
   end
 
-  // Update the reference from the inputs that this edge samples
-  always @(posedge clk) begin
+  // Update the reference from the inputs that this edge samples. While the chains
+  // shift, nothing is read or written.
+  always @(posedge clk) if (!scan) begin
     if (r256_en) begin
       expect_w256 <= ref_w256[r256_addr];
       valid_w256 <= 1'b1;
@@ -262,6 +270,40 @@ module tb_wrappers;
     release u_1p_512.wr;
   endtask
 
+  // Drive random accesses while scan_en is high, then read every word back
+  task automatic test_scan_idle();
+    $display("memories: %0d random cycles with scan_en high", CYCLES / 4);
+    scan <= 1'b1;
+    if (fault == 6) force u_2p_512.scan_en = 1'b0;
+    for (int cycle = 0; cycle < CYCLES / 4; cycle++) begin
+      drive_random(CYCLES + cycle);
+      @(posedge clk);
+    end
+    scan <= 1'b0;
+    release u_2p_512.scan_en;
+    $display("memories: read every word after the scan phase");
+    for (int i = 0; i < 512; i++) begin
+      w256_en <= 1'b0;
+      w512_en <= 1'b0;
+      r256_en <= (i < 256);
+      r256_addr <= i[7:0];
+      r512_en <= 1'b1;
+      r512_addr <= i[8:0];
+      s256_en <= (i < 256);
+      s256_wr <= 1'b0;
+      s256_addr <= i[7:0];
+      s512_en <= 1'b1;
+      s512_wr <= 1'b0;
+      s512_addr <= i[8:0];
+      @(posedge clk);
+    end
+    r256_en <= 1'b0;
+    r512_en <= 1'b0;
+    s256_en <= 1'b0;
+    s512_en <= 1'b0;
+    repeat (4) @(posedge clk);
+  endtask
+
   task automatic test_clock_gate();
     int start_edges;
     $display("clock gate: enabled, disabled, test enable");
@@ -330,6 +372,7 @@ module tb_wrappers;
     s512_en <= 1'b0;
     repeat (4) @(posedge clk);
 
+    test_scan_idle();
     test_clock_gate();
 
     if (errors == 0) begin

@@ -2,6 +2,7 @@
 """Motion unit testbench: build, generate cases from the model, run, check."""
 
 import argparse
+import glob
 import os
 import random
 import re
@@ -18,7 +19,9 @@ import records  # noqa: E402
 
 BUILD = os.environ.get("MOTION_BUILD", "/var/cache/avignon_build/motion")
 KIT = "/opt/pdk/ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
-RTL = ["aec_pkg", "sram_1p_512x32", "sram_2p_256x32", "motion_reciprocal", "motion_mvp",
+CELLS = ["/opt/pdk/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v",
+         "/opt/pdk/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v"]
+RTL = ["aec_pkg", "clock_gate", "sram_1p_512x32", "sram_2p_256x32", "motion_reciprocal", "motion_mvp",
        "mv_scaler", "motion_neighbour_store", "motion_line_store", "motion_predictor",
        "collocated_input", "command_queue"]
 KIT_MODELS = ["RM_IHPSG13_1P_512x32_c2_bm_bist.v", "RM_IHPSG13_2P_256x32_c2_bm_bist.v",
@@ -350,12 +353,14 @@ def run_scaler_bench(seed, corrupt=None):
     """Run the scaler bench; corrupt names the vector file that a negative run spoils."""
     folder = os.path.join(BUILD, "obj_tb_scaler")
     binary = os.path.join(folder, "Vtb_scaler")
-    sources = [os.path.join(ROOT, "rtl", name + ".sv") for name in ("mv_scaler", "motion_mvp")]
+    sources = [os.path.join(ROOT, "rtl", name + ".sv") for name in ("clock_gate", "mv_scaler", "motion_mvp")]
+    sources += sorted(glob.glob(os.path.join(HERE, "gate_checks_mv_scaler*.sv")))
     sources.append(os.path.join(HERE, "tb_scaler.sv"))
     if not os.path.exists(binary) or os.path.getmtime(binary) < max(map(os.path.getmtime, sources)):
         print("build: scaler bench in %s" % folder, flush=True)
         command = ["verilator", "--binary", "--timing", "--assert", "-j", "2", "-Wno-fatal", "-Wno-lint",
-                   "-Wno-style", "--top-module", "tb_scaler", "--Mdir", folder] + sources
+                   "-Wno-style", "--timescale", "1ns/1ps", "--top-module", "tb_scaler", "--Mdir", folder]
+        command += CELLS + sources
         result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
         if result.returncode != 0:
             print(result.stdout[-4000:])
@@ -381,15 +386,16 @@ def build(scalers):
     folder = os.path.join(BUILD, "obj_tb_%d" % scalers)
     binary = os.path.join(folder, "Vtb_motion")
     sources = [os.path.join(ROOT, "rtl", name + ".sv") for name in RTL]
+    sources += sorted(glob.glob(os.path.join(HERE, "gate_checks_*.sv")))
     sources += [os.path.join(HERE, "tb_motion.sv")]
     newest = max(os.path.getmtime(path) for path in sources)
     if os.path.exists(binary) and os.path.getmtime(binary) > newest:
         return binary
     print("build: MV_SCALERS=%d in %s" % (scalers, folder), flush=True)
     command = ["verilator", "--binary", "--timing", "--assert", "-j", "2", "-O2",
-               "-Wno-fatal", "-Wno-lint", "-Wno-style", "-DFUNCTIONAL",
+               "-Wno-fatal", "-Wno-lint", "-Wno-style", "-DFUNCTIONAL", "--timescale", "1ns/1ps",
                "-GMV_SCALERS=%d" % scalers, "--top-module", "tb_motion", "--Mdir", folder]
-    command += [os.path.join(KIT, name) for name in KIT_MODELS] + sources
+    command += CELLS + [os.path.join(KIT, name) for name in KIT_MODELS] + sources
     result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
     if result.returncode != 0:
         print(result.stdout[-4000:])

@@ -71,6 +71,7 @@ module tb_motion
   motion_predictor #(.MV_SCALERS(MV_SCALERS)) u_predictor (
     .clk                 (clk),
     .rst_n               (rst_n),
+    .scan_en             (1'b0),
     .cfg_params          (cfg_params),
     .slice_start         (slice_start),
     .slice_abort         (slice_abort),
@@ -100,6 +101,7 @@ module tb_motion
   collocated_input u_collocated (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (1'b0),
     .col_valid    (col_valid),
     .col_ready    (col_ready),
     .col_data     (col_data),
@@ -116,6 +118,7 @@ module tb_motion
   command_queue u_queue (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (1'b0),
     .mp_cmd_valid     (mp_cmd_valid),
     .mp_cmd_ready     (mp_cmd_ready),
     .mp_cmd_data      (mp_cmd_data),

@@ -36,6 +36,7 @@ module tb_scaler;
   mv_scaler #(.TAG_WIDTH(16)) u_scaler (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (1'b0),
     .in_valid        (in_valid),
     .in_mv_x         (in_mv_x),
     .in_mv_y         (in_mv_y),
