@@ -23,7 +23,7 @@ RESULTS := $(ORFS_DIR)/results/ihp-sg13g2/$(TOP)/base
 REPORTS := $(ORFS_DIR)/reports/ihp-sg13g2/$(TOP)/base
 MEMORY_LIST := $(BUILD)/memory/export.yml
 
-# the patched copy of functional ECO 1 and its build
+# the patched copy of a functional ECO and its build (flow/eco.mk)
 ECO := build/eco
 ECO_SOURCE := $(ECO)/source
 ECO_DESIGN := $(ECO_SOURCE)/design.json
@@ -221,15 +221,12 @@ picture-final: $(BUILD)/final/$(TOP).gds
 # sign-off run and the layout check, and the own checks seen to fail on bad inputs
 LAYOUT_CHECK = python3 scripts/check_layout.py --config flow/config.mk \
   --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_LEFS)
-TEST_STEPS := test-rtl test-eco-rtl test-place test-prove test-early test-layout test-layout-fails test-memory-fails \
+TEST_STEPS := test-rtl test-place test-prove test-early test-layout test-layout-fails test-memory-fails \
   test-resets test-resets-fails own-no-x own-no-x-fails
 .PHONY: $(TEST_STEPS)
 
 test-rtl:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD)/signoff-rtl
-# the ECO level's patched copy: lock, design, bench, coverage and mutants
-test-eco-rtl: $(ECO_DESIGN)
-	signoff run signoff/$(TOP)_eco.toml --only lock,design,bench,coverage,mutants -j 6 --out $(ECO)/signoff-rtl
 test-place: place
 test-prove: prove
 test-early: place
@@ -270,12 +267,12 @@ test:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# sign-off of both levels: the whole flow to GDS and the views, the sign-off command and
-# the own checks, then the same for the functional ECO on the frozen level's database
+# sign-off: the whole flow to GDS and the views, the sign-off command and the own
+# checks, then the same for a functional ECO on this level's database, if there is one
 signoff: views
 	signoff run signoff/$(TOP).toml -j 4 --out $(BUILD)/signoff
 	$(MAKE) --no-print-directory own-checks
-	$(MAKE) --no-print-directory eco-signoff
+	$(if $(wildcard signoff/$(TOP)_eco.toml),$(MAKE) --no-print-directory eco-signoff)
 
 # Own checks on the final layout: scan shift through every chain, clock tree balance
 # at the slow and fast corners, and the four-state reset run. Each has a target
@@ -286,8 +283,8 @@ CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdc
   $(foreach sram,$(SRAMS),$(SRAM_DIR)/verilog/$(sram).v) \
   $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
   $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
-OWN_CHECKS := own-scan own-clocks own-no-x test-layout test-views own-liberty
-OWN_FAILS := own-scan-fails own-clocks-fails own-no-x-fails test-views-fails own-liberty-fails
+OWN_CHECKS := own-scan own-clocks own-no-x own-cases test-layout test-views own-liberty
+OWN_FAILS := own-scan-fails own-clocks-fails own-no-x-fails own-cases-fails test-views-fails own-liberty-fails
 .PHONY: own-checks own-fails $(OWN_CHECKS) $(OWN_FAILS)
 own-checks: $(OWN_CHECKS)
 own-fails: $(OWN_FAILS)
@@ -393,154 +390,53 @@ own-no-x-fails:
 	grep -q "^FAIL top_no_x " $(OWN)/no_x_fault.log
 	@echo "own-no-x-fails: the reset run found unknown outputs with a reset left out, as it must"
 
-# Known misses: directed cases that the frozen RTL fails. They stay out of make test
-# and the own checks, and the target fails until the RTL is fixed.
-MISSES := $(BUILD)/misses
-BENCH_FILES = $(RTL_FILES) tb/avignon_aec_tb.sv $(CELL_MODELS)
+# Directed cases of the motion predictor's dead-neighbour rules, played alone in the
+# four-state simulator. The case corner_dead can fail only where the predictor's own
+# sink holds the second CTU command, which the command queue never does, so a
+# white-box module beside the testbench holds it there.
+CASES := $(BUILD)/cases
 CORE_PERIOD := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN)"))["clocks"][0]["period_ns"])')
-# The case corner_dead can fail only where the predictor's own sink holds the second CTU
-# command, which the command queue never does: a white-box module beside the testbench
-# holds it there. Every case is played on the frozen RTL, and each target goes on after a
-# miss so that all are shown.
-KNOWN_MISSES := left_2nxn left_2nxnd corner_dead
-MISS_FILES_left_2nxn := $(BENCH_FILES)
-MISS_FILES_left_2nxnd := $(BENCH_FILES)
-MISS_FILES_corner_dead := $(BENCH_FILES) tests/unit/eco/predictor_hold.sv
-MISS_TOPS_corner_dead := predictor_hold
-.PHONY: known-misses $(addprefix known-miss-,$(KNOWN_MISSES))
-known-misses:
-	@failed=0; for name in $(KNOWN_MISSES); do \
-	  $(MAKE) --no-print-directory known-miss-$$name || failed=$$((failed + 1)); done; \
-	  echo "known misses: $$failed of $(words $(KNOWN_MISSES)) cases differ from the model"; [ $$failed -eq 0 ]
-$(addprefix known-miss-,$(KNOWN_MISSES)): known-miss-%:
-	mkdir -p $(MISSES)
-	@echo "$*: bench run derived on the case $*"
-	status=0; timeout 300 $(call four_state,avignon_aec_tb $(addprefix --top ,$(MISS_TOPS_$*)),$(MISS_FILES_$*) \
-	  +test=derived +case=$* +period_ns=$(CORE_PERIOD)) > $(MISSES)/$*.log 2>&1 || status=$$?; \
-	  python3 scripts/known_miss.py --case $* --log $(MISSES)/$*.log --status $$status
+DIRECTED_CASES := left_2nxn left_2nxnd corner_dead
+play_cases = mkdir -p $(2) && failed=0; for name in $(DIRECTED_CASES); do \
+  tops=; extra=; [ $$name = corner_dead ] && { tops="--top predictor_hold"; extra=tests/unit/eco/predictor_hold.sv; }; \
+  status=0; timeout 300 $(call four_state,avignon_aec_tb $$tops,$(1) tb/avignon_aec_tb.sv $(CELL_MODELS) $$extra \
+    +test=derived +case=$$name +period_ns=$(CORE_PERIOD)) > $(2)/$$name.log 2>&1 || status=$$?; \
+  python3 scripts/known_miss.py --case $$name --log $(2)/$$name.log --status $$status || failed=$$((failed + 1)); \
+  done; echo "directed cases: $$failed of $(words $(DIRECTED_CASES)) cases differ from the model"; [ $$failed -eq 0 ]
+own-cases:
+	@$(call play_cases,$(RTL_FILES),$(CASES))
+# the dead-neighbour rule of release 1.0, put back into a copy of the RTL
+own-cases-fails:
+	rm -rf $(CASES)/frozen && mkdir -p $(CASES)/frozen
+	sed 's/assign loads_free = state == ST_CTU & ~ctu_entered;/assign loads_free = state == ST_CTU;/' \
+	  rtl/motion_predictor.sv > $(CASES)/frozen/motion_predictor.sv
+	! cmp -s rtl/motion_predictor.sv $(CASES)/frozen/motion_predictor.sv
+	! { $(call play_cases,$(subst rtl/motion_predictor.sv,$(CASES)/frozen/motion_predictor.sv,$(RTL_FILES)),$(CASES)/frozen); } \
+	  > $(CASES)/frozen.log 2>&1
+	grep "differ from the model" $(CASES)/frozen.log
+	grep -q "directed cases: 3 of 3 cases differ" $(CASES)/frozen.log
+	@echo "own-cases-fails: every directed case failed on the dead-neighbour rule of release 1.0, as it must"
 
-# The ECO level plays the same cases on the patched RTL, where each must pass
-ECO_MISS_FILES = $(ECO_RTL_FILES) $(ECO_SOURCE)/tb/avignon_aec_tb.sv $(CELL_MODELS)
-.PHONY: eco-cases
-eco-cases: $(ECO_DESIGN)
-	mkdir -p $(ECO)/cases
-	@failed=0; for name in $(KNOWN_MISSES); do \
-	  tops=; extra=; [ $$name = corner_dead ] && { tops="--top predictor_hold"; extra=tests/unit/eco/predictor_hold.sv; }; \
-	  status=0; timeout 300 $(call four_state,avignon_aec_tb $$tops,$(ECO_MISS_FILES) $$extra +test=derived +case=$$name \
-	    +period_ns=$(CORE_PERIOD)) > $(ECO)/cases/$$name.log 2>&1 || status=$$?; \
-	  python3 scripts/known_miss.py --case $$name --log $(ECO)/cases/$$name.log --status $$status || failed=$$((failed + 1)); \
-	done; echo "eco cases: $$failed of $(words $(KNOWN_MISSES)) cases differ from the model"; [ $$failed -eq 0 ]
+include flow/eco.mk
 
-# Functional ECO 1: a copy of the RTL, the testbench and the design description with
-# the patches of eco/ applied, and its synthesis with the frozen settings
-ECO_PATCHES := eco/rtl.patch eco/tb.patch
-ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
-ECO_SYNTH := $(ECO)/synth
-
-.PHONY: eco-source eco-synth
-eco-source: $(ECO_DESIGN)
-$(ECO)/stamps/source.inputs: FORCE
-	$(call record_inputs,$(DESIGN) $(wildcard rtl/*.sv tb/*.sv) $(ECO_PATCHES) scripts/eco_design.py)
-$(ECO_DESIGN): $(ECO)/stamps/source.inputs
-	rm -rf $(ECO_SOURCE)
-	mkdir -p $(ECO_SOURCE)
-	cp -r rtl tb $(ECO_SOURCE)/
-	for patch in $(ECO_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(ECO_SOURCE) < $$patch || exit 1; done
-	python3 scripts/eco_design.py $(DESIGN) $@ --source $(ECO_SOURCE)
-
-eco-synth: $(ECO_SYNTH)/$(TOP).v
-$(ECO)/stamps/synth.inputs: $(ECO_DESIGN) FORCE
-	$(call record_inputs,$(ECO_RTL_FILES) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk $(SYNTH_LIBS),$(SYNTH_DONT_USE) $(SYNTH_THREADS))
-$(ECO_SYNTH)/$(TOP).v: RTL_FILES = $(ECO_RTL_FILES)
-$(ECO_SYNTH)/$(TOP).v: $(ECO)/stamps/synth.inputs
-	$(call synthesize,$(ECO_SYNTH),$(CURDIR)/constraints/avignon_aec.sdc)
-	cat $(ECO_SYNTH)/units.rpt
-
-# ECO layout: the patch from the routed netlist to the resynthesized one, applied to
-# the routed database of the frozen level, then the flow's fill, report and GDS steps
-ECO_ORFS = $(ORFS) FLOW_VARIANT=eco
-ECO_RESULTS := $(ORFS_DIR)/results/ihp-sg13g2/$(TOP)/eco
-ECO_LOGS := $(ORFS_DIR)/logs/ihp-sg13g2/$(TOP)/eco
-ECO_PATCH := $(ECO)/patch
-ECO_FINAL := $(ECO)/final
-FROZEN_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(TOP)_$(corner).spef)
-
-.PHONY: eco-patch eco-route eco-gds
-eco-patch: $(ECO_PATCH)/patch.tcl
-$(ECO)/stamps/patch.inputs: $(ECO_SYNTH)/$(TOP).v $(BUILD)/final/$(TOP).gds FORCE
-	$(call record_inputs,$(ECO_SYNTH)/$(TOP).v $(BUILD)/final/$(TOP).v scripts/eco_patch.py $(word 1,$(SYNTH_LIBS)))
-$(ECO_PATCH)/patch.tcl: $(ECO)/stamps/patch.inputs
-	mkdir -p $(@D)
-	python3 scripts/eco_patch.py --old $(BUILD)/final/$(TOP).v --new $(ECO_SYNTH)/$(TOP).v \
-	  --liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib --out $(@D)/patch.json --tcl $@.new \
-	  > $(@D)/patch.log 2>&1 || { tail -20 $(@D)/patch.log; exit 1; }
-	grep "^eco patch:" $(@D)/patch.log
-	mv $@.new $@
-
-eco-route: $(ECO_RESULTS)/5_route.odb
-$(ECO)/stamps/route.inputs: $(ECO_PATCH)/patch.tcl $(RESULTS)/6_final.gds $(FROZEN_SPEFS) FORCE
-	$(call record_inputs,$(ECO_PATCH)/patch.tcl $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(FROZEN_SPEFS) \
-	  flow/eco.tcl $(FLOW_SCRIPTS) $(ROUTE_SCRIPTS) $(FINISH_SCRIPTS))
-$(ECO_RESULTS)/5_route.odb: $(ECO)/stamps/route.inputs
-	mkdir -p $(@D)
-	cp $(RESULTS)/5_route.odb $(@D)/5_0_start.odb
-	cp $(RESULTS)/5_route.sdc $(@D)/5_0_start.sdc
-	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_eco \
-	  ECO_PATCH=$(abspath $(ECO_PATCH)/patch.tcl) ECO_GUIDES=$(abspath $(RESULTS)/route.guide) \
-	  SPEF_SLOW=$(abspath $(word 1,$(FROZEN_SPEFS))) SPEF_FAST=$(abspath $(word 3,$(FROZEN_SPEFS))) \
-	  > $(ECO_PATCH)/route.log 2>&1
-	grep "^eco:" $(ECO_PATCH)/route.log | grep -v "^eco: placed"
-	grep -q "^eco: done" $(ECO_PATCH)/route.log
-
-eco-gds: $(ECO_FINAL)/$(TOP).gds
-$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb
-	$(ECO_ORFS) do-finish do-gds
-$(ECO_FINAL)/$(TOP).gds: $(ECO_RESULTS)/6_final.gds
-	mkdir -p $(@D)
-	cp $(ECO_RESULTS)/6_final.def $(@D)/$(TOP).def
-	cp $(ECO_RESULTS)/6_final.v $(@D)/$(TOP).v
-	cp $< $@
-
-# The ECO's sign-off configuration lists the gates that the patch removes and the
-# planned cell and net counts; make eco-config writes them, eco-config-check compares
-.PHONY: eco-config eco-config-check eco-config-check-fails
-ECO_CONFIG_LIST = python3 scripts/eco_frozen_list.py $(ECO_PATCH)/patch.json --route-log $(ECO_PATCH)/route.log
-eco-config: $(ECO_RESULTS)/5_route.odb
-	$(ECO_CONFIG_LIST) signoff/$(TOP)_eco.toml
-eco-config-check: $(ECO_RESULTS)/5_route.odb
-	$(ECO_CONFIG_LIST) signoff/$(TOP)_eco.toml --check
-eco-config-check-fails: $(ECO_RESULTS)/5_route.odb
-	sed 's/^max = \([0-9]*\)$$/max = 1\1/' signoff/$(TOP)_eco.toml > $(ECO_PATCH)/bad_config.toml
-	! $(ECO_CONFIG_LIST) $(ECO_PATCH)/bad_config.toml --check > $(ECO_PATCH)/bad_config.log
-	grep -q "differs from the patch" $(ECO_PATCH)/bad_config.log
-	@echo "eco-config-check-fails: the configuration check failed on changed targets, as it must"
-
-# Views, sign-off and own checks of the ECO level: the targets of the frozen level,
-# run on the ECO layout. Its abstract and Liberty files are committed under views/eco1/.
-# The frozen level's views come first, since the ECO stage reads their parasitics.
-ECO_LEVEL = LAYOUT_RESULTS=$(ECO_RESULTS) LAYOUT=$(ECO_FINAL) SIGNOFF_OUT=$(ECO)/signoff OWN=$(ECO)/own \
-  VIEWS=$(ECO)/views NO_X_RTL="$(ECO_RTL_FILES)"
-.PHONY: eco-views eco-views-update eco-signoff eco-own-checks eco-own-fails
-eco-views: $(ECO_DESIGN) views
-	$(MAKE) --no-print-directory views $(ECO_LEVEL)
-eco-views-update: eco-views
-	mkdir -p views/eco1
-	cp $(ECO)/views/$(TOP).lef $(ECO)/views/$(TOP)_*.lib views/eco1/
-eco-signoff: eco-views eco-config-check
-	signoff run signoff/$(TOP)_eco.toml -j 4 --out $(ECO)/signoff
-	$(MAKE) --no-print-directory eco-own-checks
-	$(MAKE) --no-print-directory eco-cases
-eco-own-checks: $(ECO_DESIGN) views
-	$(MAKE) --no-print-directory own-checks $(ECO_LEVEL)
-eco-own-fails: $(ECO_DESIGN) views
-	$(MAKE) --no-print-directory own-fails $(ECO_LEVEL)
-
-# the routed layout picture of release 1.1, drawn from the ECO's DEF
-.PHONY: eco-picture
-eco-picture: $(ECO_FINAL)/$(TOP).gds
-	LEF_FILES="$(SYNTH_LEFS) $(SRAM_LEFS)" DEF_FILE=$(ECO_FINAL)/$(TOP).def IMAGE_FILE=doc/images/$(TOP)_eco1_routed.png \
-	  IMAGE_WIDTH=900 QT_QPA_PLATFORM=offscreen $(PICTURE_EXE) -exit -no_init flow/picture.tcl > $(ECO_FINAL)/picture.log 2>&1
-	@echo "picture: doc/images/$(TOP)_eco1_routed.png"
+# Releases rebuilt from their commits in a folder of build/, with their files
+# compared to the checksums of their release notes: make release-build RELEASE=1.1
+RELEASE ?= 1.1
+RELEASE_DIR = build/release/$(RELEASE)
+RELEASE_COMMIT_1.0 := 574ce48
+RELEASE_TARGET_1.0 := views
+RELEASE_FILES_1.0 := build/flow/$(TOP)/views build/flow/$(TOP)/final/$(TOP).def
+RELEASE_COMMIT_1.1 := 1cae620
+RELEASE_TARGET_1.1 := eco-views
+RELEASE_FILES_1.1 := build/eco/views build/eco/final/$(TOP).def
+.PHONY: release-build
+release-build:
+	@test -n "$(RELEASE_COMMIT_$(RELEASE))" || { echo "release-build: RELEASE must be 1.0 or 1.1"; exit 1; }
+	rm -rf $(RELEASE_DIR) && mkdir -p $(RELEASE_DIR)
+	git archive $(RELEASE_COMMIT_$(RELEASE)) | tar -x -C $(RELEASE_DIR)
+	$(MAKE) -C $(RELEASE_DIR) $(RELEASE_TARGET_$(RELEASE)) > $(RELEASE_DIR)/build.log 2>&1 \
+	  || { tail -20 $(RELEASE_DIR)/build.log; exit 1; }
+	python3 scripts/release_compare.py doc/release_$(RELEASE).rst $(addprefix $(RELEASE_DIR)/,$(RELEASE_FILES_$(RELEASE)))
 
 clean:
 	rm -rf $(BUILD) $(ECO)
