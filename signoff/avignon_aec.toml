@@ -24,6 +24,10 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
 # SRAM macros, views from the kit
 # bitstream buffer
 [[macro]]
@@ -87,39 +91,60 @@ reason = "each reset is an asynchronous pin that only the first stage of its dom
 [[crossing]]
 scheme = "other"
 from = ["rst_n", "axi_rst_n"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers, so the tester drives the resets of both domains directly and holds them inactive while shifting"
+modes = ["shift", "capture"]
+reason = "test_mode bypasses the reset synchronizers, so the tester drives the resets of both domains directly and holds them inactive while shifting and capturing"
 
-# shift-mode budgets of the functional ports
-# The specification budgets the functional ports in func mode only. In shift mode
-# they keep the same budgets, so that every path stays constrained while the
-# chains shift; against the 40 ns shift clock these are the tighter bounds.
+# capture mode: both clock pins at the 40 ns scan clock, scan_en low, test_mode high.
+# The specification's limits name only func and shift, so its period, uncertainty and
+# port budgets stand here, as those of shift mode do.
+[[timing.clock]]
+name = ["*"]
+modes = ["capture"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.26]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["capture"]
+input_pct = [0.0, 25.0]
+output_pct = [0.0, 25.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["capture"]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+
+# shift- and capture-mode budgets of the functional ports
+# The specification budgets the functional ports in func mode only. In the test modes
+# they keep the same budgets, so that every path stays constrained while the chains
+# shift or capture; against the 40 ns scan clock these are the tighter bounds.
 [[timing.port]]
 name = ["bs_*"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 3.5]
 output_ns = [0.0, 3.5]
 
 [[timing.port]]
 name = ["col_*"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 4.3]
 output_ns = [0.0, 4.3]
 
 [[timing.port]]
 name = ["cmd_*"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 3.9]
 output_ns = [0.0, 3.9]
 
 [[timing.port]]
 name = ["binreq_*", "binrsp_*"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 3.5]
 output_ns = [0.0, 3.5]
 
 [[timing.port]]
 name = ["s_axi_*", "irq"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 8.7]
 output_ns = [0.0, 8.7]
