@@ -34,6 +34,10 @@ export POST_SYNTH_TCL = $(PROJECT_DIR)/flow/endpoint_check.tcl
 export TARGET_UTILIZATION = 0.53
 export DIE_ASPECT_RATIO = 1.6
 export CORE_MARGIN = 10
+# 2.0 keeps the outline and the wall between the bands of release 1.1, and with them
+# its macro places, halos, pins and power grid
+export KEEP_DIE_AREA = 2610.80 1631.75
+export KEEP_WALL_Y = 910.98
 export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/outline.tcl
 export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
 export MACRO_PIN_HALO = 15

@@ -130,6 +130,14 @@ place_macro fifo_low $fifo_x $core_y0 MX
 # back with the motion L0 pair, and runs to the east edge with the high FIFO half.
 # West of it the bands join through the opening.
 set wall_y [snap [expr {$core_y0 + [height motion_l1_vector] + $band2_height}] $core_y0 $row_height]
+if {[info exists ::env(KEEP_WALL_Y)]} {
+  # keep the wall of an earlier release, and with it every macro place and pin region
+  set wall_y $::env(KEEP_WALL_Y)
+  if {abs([snap $wall_y $core_y0 $row_height] - $wall_y) > 1e-3} {
+    utl::error FLW 909 "floorplan: the kept wall at y = $wall_y um is off the row grid"
+  }
+  set band2_height [expr {$wall_y - $core_y0 - [height motion_l1_vector]}]
+}
 set wall_x $bank_x
 place_macro motion_l0_vector $wall_x $wall_y R0
 place_macro motion_l0_attr [snap [expr {$wall_x + [width motion_l0_vector] + $pair_gap}] $core_x0 $site_width] $wall_y R0

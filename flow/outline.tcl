@@ -50,22 +50,29 @@ foreach inst [$block getInsts] {
 # size the core for the utilization at the first placement, with the scan flops in
 set utilization $::env(TARGET_UTILIZATION)
 set core_area [expr {($cell_area + $scan_growth + $macro_area) / $utilization}]
-
-# solve (a*h - 2m)(h - 2m) = core area for the die height h
-set aspect $::env(DIE_ASPECT_RATIO)
 set margin $::env(CORE_MARGIN)
-set b [expr {2.0 * $margin * ($aspect + 1.0)}]
-set c [expr {4.0 * $margin * $margin - $core_area}]
-set height [expr {($b + sqrt($b * $b - 4.0 * $aspect * $c)) / (2.0 * $aspect)}]
 
-# round the die to the placement grid of 0.01 um
-set height [expr {round($height * 100.0) / 100.0}]
-set width [expr {round($aspect * $height * 100.0) / 100.0}]
+if {[info exists ::env(KEEP_DIE_AREA)]} {
+  # keep the outline of an earlier release and report the utilization it gives
+  lassign $::env(KEEP_DIE_AREA) width height
+  set core_area [expr {($width - 2.0 * $margin) * ($height - 2.0 * $margin)}]
+  set utilization [expr {($cell_area + $scan_growth + $macro_area) / $core_area}]
+} else {
+  # solve (a*h - 2m)(h - 2m) = core area for the die height h
+  set aspect $::env(DIE_ASPECT_RATIO)
+  set b [expr {2.0 * $margin * ($aspect + 1.0)}]
+  set c [expr {4.0 * $margin * $margin - $core_area}]
+  set height [expr {($b + sqrt($b * $b - 4.0 * $aspect * $c)) / (2.0 * $aspect)}]
+
+  # round the die to the placement grid of 0.01 um
+  set height [expr {round($height * 100.0) / 100.0}]
+  set width [expr {round($aspect * $height * 100.0) / 100.0}]
+}
 
 set ::env(DIE_AREA) [list 0 0 $width $height]
 set ::env(CORE_AREA) [list $margin $margin [expr {$width - $margin}] [expr {$height - $margin}]]
 
 puts [format "outline: standard cells %.0f um2, %d flops grow by %.0f um2 with scan, macros %.0f um2" \
   $cell_area $flops $scan_growth $macro_area]
-puts [format "outline: core %.0f um2 at %.0f%% utilization, die %.2f x %.2f um" \
+puts [format "outline: core %.0f um2 at %.1f%% utilization, die %.2f x %.2f um" \
   $core_area [expr {100.0 * $utilization}] $width $height]
