@@ -41,7 +41,7 @@ CONSTRAINTS := constraints/avignon_aec.sdc constraints/ports.sdc constraints/int
 FLOW_SCRIPTS := flow/config.mk flow/srams.mk flow/sdc_guard.tcl flow/endpoint_check.tcl
 FLOORPLAN_SCRIPTS := flow/outline.tcl flow/floorplan.tcl flow/tracks.tcl flow/fastroute.tcl \
   flow/scan_swap.tcl flow/pdn.tcl flow/supply_check.tcl
-PLACE_SCRIPTS := flow/scan_stitch.tcl
+PLACE_SCRIPTS := flow/scan_stitch.tcl flow/spare_cells.tcl
 CTS_SCRIPTS := flow/cts.tcl tools/tools.mk
 ROUTE_SCRIPTS := flow/fastroute.tcl flow/decap.tcl flow/port_diodes.tcl
 FINISH_SCRIPTS := flow/top_fill.tcl
@@ -239,6 +239,7 @@ test-layout-fails: place
 	grep -q "is placed E" $(BUILD)/placed/bad.log
 	grep -q "bs_valid is on the north edge" $(BUILD)/placed/bad.log
 	grep -q "chain 3 does not end" $(BUILD)/placed/bad.log
+	grep -q "spares: spare_00_nand2 is PLACED, not fixed" $(BUILD)/placed/bad.log
 	@echo "test-layout-fails: the layout check failed on the damaged copy, as it must"
 test-memory-fails:
 	mkdir -p $(BUILD)/memory/bad
@@ -283,8 +284,8 @@ CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdc
   $(foreach sram,$(SRAMS),$(SRAM_DIR)/verilog/$(sram).v) \
   $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
   $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
-OWN_CHECKS := own-scan own-clocks own-no-x own-cases test-layout test-views own-liberty
-OWN_FAILS := own-scan-fails own-clocks-fails own-no-x-fails own-cases-fails test-views-fails own-liberty-fails
+OWN_CHECKS := own-scan own-clocks own-no-x own-cases own-layout test-views own-liberty
+OWN_FAILS := own-scan-fails own-clocks-fails own-no-x-fails own-cases-fails own-layout-fails test-views-fails own-liberty-fails
 .PHONY: own-checks own-fails $(OWN_CHECKS) $(OWN_FAILS)
 own-checks: $(OWN_CHECKS)
 own-fails: $(OWN_FAILS)
@@ -300,6 +301,18 @@ own-scan-fails:
 	grep -q "scan shift: chain 3 bit" $(OWN)/scan_cut.log
 	! grep -q "scan shift: chain [0124-7] bit" $(OWN)/scan_cut.log
 	@echo "own-scan-fails: the scan shift failed on chain 3 alone of the cut netlist, as it must"
+
+# the first placement against the floorplan and scan targets, and its spare cells
+# unchanged in the routed layout
+own-layout:
+	$(LAYOUT_CHECK) --global-placement --def $(BUILD)/placed/$(TOP).def --final-def $(LAYOUT)/$(TOP).def
+own-layout-fails:
+	mkdir -p $(OWN)
+	python3 scripts/bad_layout.py $(LAYOUT)/$(TOP).def $(OWN)/moved_spare.def --routed
+	! $(LAYOUT_CHECK) --global-placement --def $(BUILD)/placed/$(TOP).def --final-def $(OWN)/moved_spare.def \
+	  > $(OWN)/moved_spare.log
+	grep -q "spares: 1 spare cells differ in the routed layout, first \['spare_00_flop'\]" $(OWN)/moved_spare.log
+	@echo "own-layout-fails: the layout check failed on a routed layout with a spare flop moved, as it must"
 
 # clock tree balance: $(call clock_balance,CORNER,LIBRARIES,SPEF,LIMIT,LOG)
 CLOCK_BALANCE_LIMIT := 0.150

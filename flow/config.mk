@@ -59,6 +59,9 @@ export SCAN_CHAINS = 8
 export SCAN_ASYNC_INPUTS = rst_n axi_rst_n
 export SCAN_PORT_BUFFER = sg13g2_buf_2
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+# spare groups after stitching (flow/spare_cells.tcl): a grid of columns by rows over
+# the core, about 1% of the placed cells in the points that fall on logic
+export SPARE_GRID = 11 7
 
 # clock tree: buffers only, sink clusters at the fanout limit, skew bounded (tools.mk);
 # the constraints are read again once the tree is built, then timing is repaired

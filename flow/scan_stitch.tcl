@@ -187,5 +187,8 @@ close $report
 # the port buffers take their supplies like every other cell
 global_connect
 
+# spare cells, off the chains
+source [file join [file dirname [info script]] spare_cells.tcl]
+
 # the stitched netlist must stay fully constrained
 source [file join [file dirname [info script]] endpoint_check.tcl]

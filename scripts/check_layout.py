@@ -9,6 +9,13 @@ from collections import defaultdict
 WEST = ("bs_", "col_")
 EAST = ("cmd_", "binreq_", "binrsp_")
 LEGAL_ORIENTS = {"N": "R0", "FS": "MX"}
+SPARE_MASTERS = {
+    "tiehi": "sg13g2_tiehi", "tielo0": "sg13g2_tielo", "tielo1": "sg13g2_tielo", "tielo2": "sg13g2_tielo",
+    "inv0": "sg13g2_inv_1", "inv1": "sg13g2_inv_1", "nand2": "sg13g2_nand2_1", "nor2": "sg13g2_nor2_1",
+    "aoi21": "sg13g2_a21oi_1", "oai21": "sg13g2_o21ai_1", "mux2": "sg13g2_mux2_1", "buf": "sg13g2_buf_1",
+    "flop": "sg13g2_dfrbpq_1",
+}
+SPARE_SHARE = (0.007, 0.015)
 
 
 def read_lefs(paths):
@@ -118,6 +125,7 @@ def main():
     parser.add_argument("--utilization", type=float, default=0.015, help="allowed distance from the target")
     parser.add_argument("--global-placement", action="store_true",
                         help="cells are not yet legal: hold them only off the macros, allowing 0.1%%")
+    parser.add_argument("--final-def", help="routed DEF, in which the spare cells must stand as placed")
     args = parser.parse_args()
 
     settings = {}
@@ -337,6 +345,53 @@ def main():
     check.expect(core_lengths and max(core_lengths) - min(core_lengths) <= 1,
                  f"chains: core chains are not balanced: {core_lengths}")
     print(f"check: {chains} chains of {lengths} flops")
+
+    # spare groups: complete, fixed, off the macros and halos, the flop off the chains
+    # on the ungated core clock with D low and RESET_B high
+    groups = defaultdict(dict)
+    for name, component in layout["components"].items():
+        match = re.fullmatch(r"spare_(\d+)_(\w+)", name)
+        if match:
+            groups[int(match.group(1))][match.group(2)] = name
+    spare_cells = [name for group in groups.values() for name in group.values()]
+    for index, group in sorted(groups.items()):
+        check.expect(set(group) == set(SPARE_MASTERS),
+                     f"spares: group {index} has {sorted(group)}, not {sorted(SPARE_MASTERS)}")
+        for kind, name in group.items():
+            component = layout["components"][name]
+            check.expect(component["master"] == SPARE_MASTERS.get(kind), f"spares: {name} is a {component['master']}")
+            check.expect(component["status"] == "FIXED", f"spares: {name} is {component['status']}, not fixed")
+            w, h = masters.get(component["master"], {"size": (0, 0)})["size"]
+            cx, cy = component["at"][0] + w * dbu / 2, component["at"][1] + h * dbu / 2
+            check.expect(not any(b[0] < cx < b[2] and b[1] < cy < b[3] for b in halos.values()),
+                         f"spares: {name} lies on a macro or its halo")
+        flop = group.get("flop")
+        if flop:
+            check.expect(flop not in seen, f"spares: {flop} is in a chain")
+            check.expect(source_port(net_of.get((flop, "CLK")), False) == "clk",
+                         f"spares: {flop} is not on the ungated core clock")
+            for pin, tie in (("D", "sg13g2_tielo"), ("RESET_B", "sg13g2_tiehi")):
+                source = driver.get(net_of.get((flop, pin)), (None, None))[0]
+                check.expect(layout["components"].get(source, {}).get("master") == tie,
+                             f"spares: {flop} {pin} is not held by a {tie}")
+    placed_cells = sum(1 for name in layout["components"] if name not in macros)
+    share = len(spare_cells) / max(placed_cells, 1)
+    check.expect(SPARE_SHARE[0] <= share <= SPARE_SHARE[1],
+                 f"spares: {len(spare_cells)} cells are {100 * share:.2f}% of the placed cells, "
+                 f"not {100 * SPARE_SHARE[0]:.1f}% to {100 * SPARE_SHARE[1]:.1f}%")
+    print(f"check: {len(groups)} spare groups, {len(spare_cells)} cells, {100 * share:.2f}% of {placed_cells} placed cells")
+
+    # the routed layout keeps every spare cell where the placement put it
+    if args.final_def:
+        final = read_def(args.final_def)
+        changed = []
+        for name in spare_cells:
+            before = layout["components"][name]
+            after = final["components"].get(name)
+            if after is None or any(after[key] != before[key] for key in ("master", "status", "at", "orient")):
+                changed.append(name)
+        check.expect(not changed, f"spares: {len(changed)} spare cells differ in the routed layout, first {changed[:3]}")
+        print(f"check: {len(spare_cells) - len(changed)} of {len(spare_cells)} spare cells unchanged in {args.final_def}")
 
     for failure in check.failures:
         print(f"check: FAIL {failure}")
