@@ -290,7 +290,8 @@ OWN_FAILS := own-scan-fails own-clocks-fails own-no-x-fails own-cases-fails own-
 own-checks: $(OWN_CHECKS)
 own-fails: $(OWN_FAILS)
 
-# scan shift through every chain of the final netlist
+# scan shift through every chain of the final netlist, every SRAM filled beforehand
+# and compared afterwards
 SCAN_SHIFT = python3 scripts/scan_shift.py --chains $(REPORTS)/scan_chains.rpt $(CELL_MODELS)
 own-scan:
 	$(SCAN_SHIFT) --netlist $(LAYOUT)/$(TOP).v --work $(OWN)/scan
@@ -300,7 +301,11 @@ own-scan-fails:
 	! $(SCAN_SHIFT) --netlist $(OWN)/cut_chain.v --work $(OWN)/scan_cut > $(OWN)/scan_cut.log
 	grep -q "scan shift: chain 3 bit" $(OWN)/scan_cut.log
 	! grep -q "scan shift: chain [0124-7] bit" $(OWN)/scan_cut.log
-	@echo "own-scan-fails: the scan shift failed on chain 3 alone of the cut netlist, as it must"
+	python3 scripts/free_sram_enable.py $(LAYOUT)/$(TOP).v $(OWN)/free_sram.v --macro u_motion_predictor.u_line_store.u_vector0.u_macro
+	! $(SCAN_SHIFT) --netlist $(OWN)/free_sram.v --work $(OWN)/scan_sram > $(OWN)/scan_sram.log
+	grep -q "scan shift: macro u_motion_predictor.u_line_store.u_vector0.u_macro: [1-9][0-9]* of 512 words changed" $(OWN)/scan_sram.log
+	! grep -q "scan shift: chain [0-7] bit" $(OWN)/scan_sram.log
+	@echo "own-scan-fails: the scan shift failed on chain 3 alone of the cut netlist, and on the SRAM whose enables were freed, as it must"
 
 # the first placement against the floorplan and scan targets, and its spare cells
 # unchanged in the routed layout

@@ -48,6 +48,17 @@ def read_ports(netlist, top):
     return ports
 
 
+def read_macros(netlist):
+    """SRAM instances of the netlist, with their memory array's path and depth."""
+    macros = []
+    for master, ports, depth, width, name in re.findall(
+            r"^\s*(RM_IHPSG13_(1P|2P)_(\d+)x(\d+)_\w+)\s+(\\\S+|\w+)\s*\(", Path(netlist).read_text(), re.M):
+        array = "i_SRAM_1P_behavioral_bm_bist.memory" if ports == "1P" else "i_SRAM_2P_behavioral_bm_bist.mem_arr"
+        path = f"dut.{name + ' ' if name.startswith(chr(92)) else name}.{array}"
+        macros.append((name.lstrip(chr(92)), path, int(depth), int(width)))
+    return macros
+
+
 def delayed_models(models, folder):
     # Give every storage cell's Q a small delay. Without it the zero-delay models
     # update a flop before a later leaf of the clock tree has clocked the next one,
@@ -65,7 +76,7 @@ def delayed_models(models, folder):
     return copies
 
 
-def write_bench(path, top, ports, chains):
+def write_bench(path, top, ports, chains, macros):
     width = len(chains)
     longest = max(length for _, length in chains.values())
     cycles = longest + PATTERN_BITS
@@ -78,8 +89,9 @@ def write_bench(path, top, ports, chains):
         connections.append(f".{name}({name})")
     lines += [f"  reg [{width - 1}:0] scan_in;", f"  wire [{width - 1}:0] scan_out;",
               f"  reg [{width - 1}:0] sent [0:{cycles}];", f"  reg [{width - 1}:0] seen [0:{cycles}];",
-              "  reg [31:0] lfsr [0:7];", "  integer cycle, chain, errors, checked;",
+              "  reg [31:0] lfsr [0:7];", "  integer cycle, chain, errors, checked, word, changed;",
               f"  {top} dut ({', '.join(connections)}, .scan_in(scan_in), .scan_out(scan_out));",
+              *[f"  reg [{w - 1}:0] contents_{i} [0:{d - 1}];" for i, (_, _, d, w) in enumerate(macros)],
               "",
               "  // hold the resets off, the other functional inputs low and the test controls high",
               "  initial begin"]
@@ -91,6 +103,13 @@ def write_bench(path, top, ports, chains):
               "    errors = 0;",
               "    checked = 0;",
               "",
+              "    // fill every SRAM with random words"]
+    for index, (_, memory, depth, bits) in enumerate(macros):
+        lines += [f"    for (word = 0; word < {depth}; word = word + 1) begin",
+                  f"      contents_{index}[word] = $random;",
+                  f"      {memory}[word] = contents_{index}[word];",
+                  "    end"]
+    lines += ["",
               "    // shift a pseudo-random pattern into every chain at once",
               f"    for (cycle = 0; cycle <= {cycles}; cycle = cycle + 1) begin",
               f"      for (chain = 0; chain < {width}; chain = chain + 1) begin",
@@ -122,8 +141,16 @@ def write_bench(path, top, ports, chains):
                   "      end",
                   "    end",
                   f"    $display(\"scan shift: chain {index}, {length} flops, checked\");"]
-    lines += ["    if (errors == 0 && checked > 0) $display(\"scan shift: PASS, %0d bits compared\", checked);",
-              "    else $display(\"scan shift: FAIL, %0d of %0d bits wrong\", errors, checked);",
+    lines.append("")
+    lines.append("    // every SRAM word must be as it was before the load and unload")
+    for index, (name, memory, depth, _) in enumerate(macros):
+        lines += ["    changed = 0;",
+                  f"    for (word = 0; word < {depth}; word = word + 1)",
+                  f"      if ({memory}[word] !== contents_{index}[word]) changed = changed + 1;",
+                  f"    $display(\"scan shift: macro {name}: %0d of {depth} words changed\", changed);",
+                  "    errors = errors + changed;"]
+    lines += [f"    if (errors == 0 && checked > 0) $display(\"scan shift: PASS, %0d bits compared, {len(macros)} SRAMs unchanged\", checked);",
+              "    else $display(\"scan shift: FAIL, %0d of %0d bits or SRAM words wrong\", errors, checked);",
               "    $finish;",
               "  end",
               "endmodule", ""]
@@ -152,7 +179,11 @@ def main():
 
     models = delayed_models(args.models, work)
     bench = work / "scan_shift_bench.v"
-    write_bench(bench, args.top, ports, chains)
+    macros = read_macros(args.netlist)
+    if not macros:
+        fail(f"no SRAM found in {args.netlist}")
+    print(f"scan shift: {len(macros)} SRAMs filled with random words before the shift", flush=True)
+    write_bench(bench, args.top, ports, chains, macros)
 
     # compile and run
     print("scan shift: compiling", flush=True)
@@ -181,8 +212,8 @@ def main():
             run.kill()
             fail(f"simulation did not finish in {args.timeout} s")
     if status != 0 or not results or "PASS" not in results[-1]:
-        fail("the pattern did not leave every chain after exactly its length")
-    print("scan shift: every chain shifts through its full length")
+        fail("the pattern did not leave every chain after exactly its length, or an SRAM changed")
+    print("scan shift: every chain shifts through its full length, and every SRAM keeps its contents")
 
 
 if __name__ == "__main__":
