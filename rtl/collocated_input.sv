@@ -31,11 +31,15 @@ module collocated_input (
   localparam logic [1:0] SLOT_DONE = 2'd2;
   localparam logic [1:0] SLOT_IN_USE = 2'd3;
 
-  // input register, two entries
+  // input register, two entries on their own gated clocks
   logic [1:0]       fifo_valid;
+  // verilator lint_off MULTIDRIVEN
   logic [1:0][51:0] fifo_entry;
+  // verilator lint_on MULTIDRIVEN
   logic             fifo_push;
   logic             fifo_pop;
+  logic [1:0]       entry_enable;
+  logic [1:0]       entry_clk;
 
   logic        head_valid;
   logic [9:0]  head_tag;
@@ -47,7 +51,11 @@ module collocated_input (
   logic [1:0][9:0]        slot_tag;
   logic [1:0][4:0]        slot_count;
   logic [1:0]             slot_mismatch;
+  // every word has its own gated clock
+  // verilator lint_off MULTIDRIVEN
   logic [1:0][15:0][40:0] slot_word;
+  // verilator lint_on MULTIDRIVEN
+  logic [1:0][15:0]       word_enable;
 
   logic       loading_any;
   logic       loading_slot;
@@ -92,12 +100,30 @@ module collocated_input (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Gate each entry. A push follows col_valid and a pop the tag compares, both too late
+  // for a gate, so a gate opens while its entry may load and the loads keep their
+  // conditions.
+  assign entry_enable[0] = col_ready & ~fifo_valid[0] | fifo_valid[0] & (loading_any | empty_any | req_valid);
+  assign entry_enable[1] = col_ready & |fifo_valid;
+
+  for (genvar e = 0; e < 2; e++) begin : g_entry
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (entry_enable[e]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk[e])
+    );
+  end
+
+  always_ff @(posedge entry_clk[0]) begin
     if (fifo_pop) begin
       fifo_entry[0] <= fifo_valid[1] ? fifo_entry[1] : {col_last, col_tag, col_data[40:0]};
     end else if (fifo_push && !fifo_valid[0]) begin
       fifo_entry[0] <= {col_last, col_tag, col_data[40:0]};
     end
+  end
+
+  always_ff @(posedge entry_clk[1]) begin
     if (fifo_push && (fifo_valid[0] && !fifo_pop || fifo_valid[1])) begin
       fifo_entry[1] <= {col_last, col_tag, col_data[40:0]};
     end
@@ -200,11 +226,41 @@ module collocated_input (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < 2; s++) begin
-      for (int w = 0; w < 16; w++) begin
-        if (start_slot && 1'(s) == empty_slot && w == 0
-            || take_word && 1'(s) == loading_slot && 5'(w) == slot_count[s]) begin
+  // Gate each slot word. A word after the first loads only on a take at its index, which
+  // is its enable. The first word also loads when its slot starts, which follows the
+  // late tag compares of the request and the next CTU, so its gate opens while the slot
+  // may start and the start stays in the load.
+  for (genvar s = 0; s < 2; s++) begin : g_slot
+    logic may_start;
+    logic take_here;
+
+    assign may_start = head_valid & ~loading_any & empty_any & empty_slot == 1'(s);
+    assign take_here = take_word & loading_slot == 1'(s);
+
+    for (genvar w = 0; w < 16; w++) begin : g_word
+      logic gated_clk;
+
+      if (w == 0) begin : g_first
+        assign word_enable[s][w] = may_start | take_here & slot_count[s] == 5'd0;
+      end else begin : g_later
+        assign word_enable[s][w] = take_here & slot_count[s] == 5'(w);
+      end
+
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (word_enable[s][w]),
+        .test_enable (scan_en),
+        .gated_clk   (gated_clk)
+      );
+
+      if (w == 0) begin : g_first_load
+        always_ff @(posedge gated_clk) begin
+          if (start_slot && empty_slot == 1'(s) || take_here && slot_count[s] == 5'd0) begin
+            slot_word[s][w] <= head_data;
+          end
+        end
+      end else begin : g_later_load
+        always_ff @(posedge gated_clk) begin
           slot_word[s][w] <= head_data;
         end
       end

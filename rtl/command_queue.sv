@@ -43,6 +43,7 @@ module command_queue (
   logic        transport_move;
   logic        transport_bypass;
   logic        transport_write;
+  logic        transport_clk;
   logic        take;
 
   // FIFO in two macro halves
@@ -61,12 +62,18 @@ module command_queue (
   logic        output_free;
   logic        output_take;
   logic        handshake;
+  logic        output_enable;
+  logic        output_clk;
 
   // marks of the commands that end a CU or a slice, by sequence number
   logic [MARK_DEPTH-1:0]        mark_valid;
+  // every mark has its own gated clock
+  // verilator lint_off MULTIDRIVEN
   logic [MARK_DEPTH-1:0]        mark_end;
   logic [MARK_DEPTH-1:0][8:0]   mark_sequence;
   logic [MARK_DEPTH-1:0][15:0]  mark_stamp;
+  // verilator lint_on MULTIDRIVEN
+  logic [MARK_DEPTH-1:0]        mark_enable;
   logic [1:0]  mark_write;
   logic [1:0]  mark_read;
   logic        mark_push;
@@ -76,9 +83,11 @@ module command_queue (
   logic [15:0] latency;
   logic        counted;
 
-  // Take commands into the transport register
+  // Take commands into the transport register. The ready leaves out the port's ready,
+  // because the take opens a gate. A bypass needs an empty FIFO, so the transport
+  // moves exactly when it is valid and the FIFO has room.
   assign mark_push = mp_cmd_cu_last | mp_cmd_end;
-  assign mp_cmd_ready = (~transport_valid | transport_move) & ~(mark_push & mark_valid[mark_write]);
+  assign mp_cmd_ready = (~transport_valid | ~fifo_full) & ~(mark_push & mark_valid[mark_write]);
   assign take = mp_cmd_valid & mp_cmd_ready;
 
   always_ff @(posedge clk) begin
@@ -95,10 +104,17 @@ module command_queue (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take) begin
-      transport_data <= mp_cmd_data;
-    end
+  // Gate the transport data by the take. No register of the queue foresees a take, so
+  // this gate waits for the predictor's valid and has the latest enable here.
+  clock_gate u_transport_gate (
+    .clk         (clk),
+    .enable      (take),
+    .test_enable (scan_en),
+    .gated_clk   (transport_clk)
+  );
+
+  always_ff @(posedge transport_clk) begin
+    transport_data <= mp_cmd_data;
   end
 
   // Bypass the FIFO when it is empty and the output register frees up
@@ -173,7 +189,18 @@ module command_queue (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Gate the output data. Both loads follow the port's ready, so the gate opens while
+  // read data or a bypass may arrive and the loads keep the handshake.
+  assign output_enable = read_pending | transport_valid & fifo_count == 9'd0;
+
+  clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (output_enable),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
     if (output_take) begin
       output_data <= {read_high, read_low};
     end else if (transport_bypass) begin
@@ -231,11 +258,27 @@ module command_queue (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take && mark_push) begin
-      mark_end[mark_write] <= mp_cmd_end;
-      mark_sequence[mark_write] <= enter_sequence;
-      mark_stamp[mark_write] <= mp_cmd_stamp;
+  // Gate each mark. A take writes a mark only at the write pointer and only while that
+  // mark is free, so the gate opens then and the take stays in the load. This keeps
+  // the predictor's valid off the mark gates.
+  for (genvar m = 0; m < MARK_DEPTH; m++) begin : g_mark
+    logic gated_clk;
+
+    assign mark_enable[m] = mark_write == 2'(m) & ~mark_valid[m];
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (mark_enable[m]),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      if (take && mark_push && mark_write == 2'(m)) begin
+        mark_end[m] <= mp_cmd_end;
+        mark_sequence[m] <= enter_sequence;
+        mark_stamp[m] <= mp_cmd_stamp;
+      end
     end
   end
 

@@ -36,7 +36,11 @@ module motion_line_store (
 
   // run queue
   logic [QUEUE_DEPTH-1:0]        queue_valid;
-  logic [QUEUE_DEPTH-1:0][84:0]  queue_entry;
+  // Each entry has its own gated clock, which Verilator accepts only once it splits the
+  // array by entry. Read the entries through queue_view, at constant indices.
+  logic [QUEUE_DEPTH-1:0][84:0]  queue_entry /* verilator split_var */;
+  logic [QUEUE_DEPTH-1:0][84:0]  queue_view;
+  logic [QUEUE_DEPTH-1:0]        queue_clk;
   logic [1:0]  queue_write;
   logic [1:0]  queue_read;
   logic [2:0]  queue_count;
@@ -63,6 +67,9 @@ module motion_line_store (
   logic        step_ready;
   logic        read_cycle;
   logic        copy_cycle;
+  logic        start_clk;
+  logic        cell_enable;
+  logic        cell_clk;
 
   // read data: in flight from the macro, held at its output, captured
   logic        flight;
@@ -101,9 +108,13 @@ module motion_line_store (
   assign run_space = queue_count < 3'(QUEUE_DEPTH);
   assign run_room = queue_count < 3'(QUEUE_DEPTH - 1);
 
-  assign head_cell = queue_entry[queue_read][70:0];
-  assign head_column = queue_entry[queue_read][79:71];
-  assign head_length = queue_entry[queue_read][84:80];
+  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_queue_view
+    assign queue_view[i] = queue_entry[i];
+  end
+
+  assign head_cell = queue_view[queue_read][70:0];
+  assign head_column = queue_view[queue_read][79:71];
+  assign head_length = queue_view[queue_read][84:80];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -122,9 +133,20 @@ module motion_line_store (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (run_push) begin
-      queue_entry[queue_write] <= {run_length, run_column, run_cell};
+  // Open the gate of the entry at the write pointer. run_push arrives late through
+  // the command handshake, so it stays on the data side.
+  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_queue
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (queue_write == 2'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (queue_clk[i])
+    );
+
+    always_ff @(posedge queue_clk[i]) begin
+      if (run_push) begin
+        queue_entry[i] <= {run_length, run_column, run_cell};
+      end
     end
   end
 
@@ -182,8 +204,8 @@ module motion_line_store (
   always_comb begin
     queue_overlap = 1'b0;
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      if (queue_valid[i] && 10'(queue_entry[i][79:71]) <= 10'(base) + 10'd16
-          && 10'(queue_entry[i][79:71]) + 10'(queue_entry[i][84:80]) > 10'(base)) begin
+      if (queue_valid[i] && 10'(queue_view[i][79:71]) <= 10'(base) + 10'd16
+          && 10'(queue_view[i][79:71]) + 10'(queue_view[i][84:80]) > 10'(base)) begin
         queue_overlap = 1'b1;
       end
     end
@@ -220,18 +242,42 @@ module motion_line_store (
     end
   end
 
+  // Take the start parameters of each CTU
+  clock_gate u_start_gate (
+    .clk         (clk),
+    .enable      (load_start),
+    .test_enable (scan_en),
+    .gated_clk   (start_clk)
+  );
+
+  always_ff @(posedge start_clk) begin
+    base <= load_base;
+    wrap <= load_wrap;
+    load_done_ctu <= load_ctu;
+  end
+
   always_ff @(posedge clk) begin
-    if (load_start) begin
-      base <= load_base;
-      wrap <= load_wrap;
-      load_done_ctu <= load_ctu;
-    end
     if (read_cycle) begin
       flight_entry <= step_entry;
     end
     if (flight && !capture_take) begin
       held_entry <= flight_entry;
     end
+  end
+
+  // Open the load cell's gate on the registered states that precede its loads (a read
+  // in flight or held, the loader at its copy step). The loads themselves wait on the
+  // predictor's write-back, which is too late for the gate.
+  assign cell_enable = flight | held | load_active & step == 5'd0 & ~wrap;
+
+  clock_gate u_cell_gate (
+    .clk         (clk),
+    .enable      (cell_enable),
+    .test_enable (scan_en),
+    .gated_clk   (cell_clk)
+  );
+
+  always_ff @(posedge cell_clk) begin
     if (copy_cycle) begin
       load_entry <= step_entry;
       load_cell <= corner_cell;

@@ -35,11 +35,15 @@ module motion_neighbour_store (
   // the left column (0 to 15) by a flip of the parity alone. Entries 32 and 33 lie
   // above the CTU's right edge and never rotate.
   logic              parity;
-  logic [31:0][70:0] ring;
-  logic [1:0][70:0]  far;
+  // Each cell has its own gated clock, which Verilator accepts only once it splits the
+  // arrays by cell. Read them at constant indices, so that the split holds.
+  logic [31:0][70:0] ring /* verilator split_var */;
+  logic [1:0][70:0]  far /* verilator split_var */;
 
   logic [33:0] hit;
   logic [31:0] ring_hit;
+  logic [31:0] ring_clk;
+  logic [1:0]  far_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -59,16 +63,31 @@ module motion_neighbour_store (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < 32; p++) begin
-      if (ring_hit[p]) begin
-        ring[p] <= write_cell;
-      end
+  // Clock each ring cell only when it is written
+  for (genvar p = 0; p < 32; p++) begin : g_ring
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (ring_hit[p]),
+      .test_enable (scan_en),
+      .gated_clk   (ring_clk[p])
+    );
+
+    always_ff @(posedge ring_clk[p]) begin
+      ring[p] <= write_cell;
     end
-    for (int f = 0; f < 2; f++) begin
-      if (hit[32 + f]) begin
-        far[f] <= write_cell;
-      end
+  end
+
+  // Clock each far cell only when it is written
+  for (genvar f = 0; f < 2; f++) begin : g_far
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (hit[32 + f]),
+      .test_enable (scan_en),
+      .gated_clk   (far_clk[f])
+    );
+
+    always_ff @(posedge far_clk[f]) begin
+      far[f] <= write_cell;
     end
   end
 
@@ -78,13 +97,11 @@ module motion_neighbour_store (
   logic [31:0][38:0] ring_read;
   logic [1:0][38:0]  far_read;
 
-  always_comb begin
-    for (int p = 0; p < 32; p++) begin
-      ring_read[p] = {ring[p][70:64], read_list ? ring[p][63:32] : ring[p][31:0]};
-    end
-    for (int f = 0; f < 2; f++) begin
-      far_read[f] = {far[f][70:64], read_list ? far[f][63:32] : far[f][31:0]};
-    end
+  for (genvar p = 0; p < 32; p++) begin : g_ring_read
+    assign ring_read[p] = {ring[p][70:64], read_list ? ring[p][63:32] : ring[p][31:0]};
+  end
+  for (genvar f = 0; f < 2; f++) begin : g_far_read
+    assign far_read[f] = {far[f][70:64], read_list ? far[f][63:32] : far[f][31:0]};
   end
 
   // Read three places of the ring from window_base with a rotating shifter

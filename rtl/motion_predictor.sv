@@ -132,18 +132,25 @@ module motion_predictor
   logic [8:0]  height4;
   logic [4:0]  width_ctu;
   logic [3:0][7:0] distance;
+  logic        params_clk;
 
-  always_ff @(posedge clk) begin
-    if (slice_start) begin
-      params_parity <= cfg_params.parity;
-      params_pic_type <= cfg_params.pic_type;
-      params_slice_ctu <= cfg_params.slice_ctu;
-      params_ref_dist <= cfg_params.ref_dist;
-      params_bwd_dist <= cfg_params.bwd_dist;
-      width4 <= {cfg_params.width8, 1'b0};
-      height4 <= {cfg_params.height8, 1'b0};
-      width_ctu <= 5'((cfg_params.width8 + 8'd7) >> 3);
-    end
+  // Latch the parameters at slice_start
+  clock_gate u_params_gate (
+    .clk         (clk),
+    .enable      (slice_start),
+    .test_enable (scan_en),
+    .gated_clk   (params_clk)
+  );
+
+  always_ff @(posedge params_clk) begin
+    params_parity <= cfg_params.parity;
+    params_pic_type <= cfg_params.pic_type;
+    params_slice_ctu <= cfg_params.slice_ctu;
+    params_ref_dist <= cfg_params.ref_dist;
+    params_bwd_dist <= cfg_params.bwd_dist;
+    width4 <= {cfg_params.width8, 1'b0};
+    height4 <= {cfg_params.height8, 1'b0};
+    width_ctu <= 5'((cfg_params.width8 + 8'd7) >> 3);
   end
 
   assign is_b = params_pic_type == PIC_B;
@@ -169,6 +176,8 @@ module motion_predictor
   logic [4:0]  setup_step;
   logic [3:0]  setup_entry;
   logic [15:0][21:0] factor_table;
+  logic        factor_enable;
+  logic        factor_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -209,10 +218,18 @@ module motion_predictor
   assign temporal_factor[0] = 22'(factor_distance) * 22'(word_recip);
   assign temporal_factor[1] = 22'(distance[1]) * 22'(word_recip);
 
-  always_ff @(posedge clk) begin
-    if (setup_active && setup_step != 5'd0) begin
-      factor_table[setup_entry] <= temporal_factor[0];
-    end
+  // Gate the table, which loads in setup steps 1 to 16 only
+  assign factor_enable = setup_active & setup_step != 5'd0;
+
+  clock_gate u_factor_gate (
+    .clk         (clk),
+    .enable      (factor_enable),
+    .test_enable (scan_en),
+    .gated_clk   (factor_clk)
+  );
+
+  always_ff @(posedge factor_clk) begin
+    factor_table[setup_entry] <= temporal_factor[0];
   end
 
   // Input register
@@ -227,6 +244,7 @@ module motion_predictor
   logic [15:0] in_stamp;
   logic        in_done;
   logic        record_take;
+  logic        record_clk;
 
   assign rec_ready = ~in_valid | in_done;
   assign record_take = rec_valid & rec_ready;
@@ -243,7 +261,16 @@ module motion_predictor
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Clock the record on the parser's valid, which comes from a flop. The take itself
+  // waits for the command port, too late for the gate, so it stays in the data path.
+  clock_gate u_record_gate (
+    .clk         (clk),
+    .enable      (rec_valid),
+    .test_enable (scan_en),
+    .gated_clk   (record_clk)
+  );
+
+  always_ff @(posedge record_clk) begin
     if (record_take) begin
       in_record.kind <= rec_data.kind;
       in_record.ctu <= rec_data.ctu;
@@ -282,26 +309,33 @@ module motion_predictor
   logic [4:0]  position_cx;
   logic [4:0]  position_cy;
   logic        ctu_enter;
+  logic        current_clk;
 
   // the CTU that this record opens, from its origin, and the one after it
   assign position_cx = in_record.x8[7:3];
   assign position_cy = in_record.y8[7:3];
   assign following_cx = position_cx + 5'd1 == width_ctu ? 5'd0 : position_cx + 5'd1;
 
-  always_ff @(posedge clk) begin
-    if (ctu_enter) begin
-      current_ctu <= in_record.ctu;
-      current_cx <= position_cx;
-      current_right <= {position_cx, 4'b0000} + 9'd16 <= width4;
-      current_width <= {position_cx, 4'b0000} + 9'd17 <= width4 ? 5'd17 : 5'(width4 - {position_cx, 4'b0000});
-      current_last_row <= {position_cy, 4'b0000} + 9'd16 <= height4 ? 4'd15 : 4'(height4 - {position_cy, 4'b0000} - 9'd1);
-      left_in_slice <= position_cx != 5'd0 && in_record.ctu != params_slice_ctu;
-      for (int dx = 0; dx < 3; dx++) begin
-        above_in_slice[dx] <= position_cy != 5'd0
-                            && 6'(position_cx) + 6'(dx) >= 6'd1
-                            && 6'(position_cx) + 6'(dx) <= 6'(width_ctu)
-                            && 10'(in_record.ctu) + 10'(dx) >= 10'(params_slice_ctu) + 10'(width_ctu) + 10'd1;
-      end
+  // Take the CTU position as the CTU is entered
+  clock_gate u_current_gate (
+    .clk         (clk),
+    .enable      (ctu_enter),
+    .test_enable (scan_en),
+    .gated_clk   (current_clk)
+  );
+
+  always_ff @(posedge current_clk) begin
+    current_ctu <= in_record.ctu;
+    current_cx <= position_cx;
+    current_right <= {position_cx, 4'b0000} + 9'd16 <= width4;
+    current_width <= {position_cx, 4'b0000} + 9'd17 <= width4 ? 5'd17 : 5'(width4 - {position_cx, 4'b0000});
+    current_last_row <= {position_cy, 4'b0000} + 9'd16 <= height4 ? 4'd15 : 4'(height4 - {position_cy, 4'b0000} - 9'd1);
+    left_in_slice <= position_cx != 5'd0 && in_record.ctu != params_slice_ctu;
+    for (int dx = 0; dx < 3; dx++) begin
+      above_in_slice[dx] <= position_cy != 5'd0
+                          && 6'(position_cx) + 6'(dx) >= 6'd1
+                          && 6'(position_cx) + 6'(dx) <= 6'(width_ctu)
+                          && 10'(in_record.ctu) + 10'(dx) >= 10'(params_slice_ctu) + 10'(width_ctu) + 10'd1;
     end
   end
 
@@ -1309,9 +1343,21 @@ module motion_predictor
     end
   end
 
-  always_ff @(posedge clk) begin
-    stage_group <= {stage_group[GROUP_STAGES-2:0], issue_group};
-    stage_choice <= {stage_choice[GROUP_STAGES-2:0], group_choice};
+  // Clock the temporal stage during the setup and a temporal CU's fetch and run. The
+  // word read waits for the collocated port, so it stays in the data path.
+  logic word_enable;
+  logic word_clk;
+
+  assign word_enable = setup_active | cu_temporal & (state == ST_FETCH | state == ST_RUN);
+
+  clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (word_enable),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
     if (word_read) begin
       word_quadrant <= state == ST_FETCH ? 2'd0 : next_quadrant;
       word_vector <= col_read_word[0][31:0];
@@ -1319,6 +1365,11 @@ module motion_predictor
     if (word_read || setup_active) begin
       word_recip <= recip_value;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    stage_group <= {stage_group[GROUP_STAGES-2:0], issue_group};
+    stage_choice <= {stage_choice[GROUP_STAGES-2:0], group_choice};
     if (state == ST_FETCH) begin
       col_valid <= col_valid_now;
       fallback <= fallback_now;
@@ -1342,8 +1393,23 @@ module motion_predictor
     end
   end
 
+  // Clock the vectors in every cycle that may store one: a group or single result, or
+  // either cycle of a spatial CU's fetch. The exact conditions depend on the store's
+  // read data, so they stay in the data path.
+  logic vector_enable;
+  logic vector_clk;
+
+  assign vector_enable = group_out | |single_out | state == ST_FETCH & cu_spatial | skip_second;
+
+  clock_gate u_vector_gate (
+    .clk         (clk),
+    .enable      (vector_enable),
+    .test_enable (scan_en),
+    .gated_clk   (vector_clk)
+  );
+
   // Store the final vectors: predictors, derived and temporal vectors, spatial skip
-  always_ff @(posedge clk) begin
+  always_ff @(posedge vector_clk) begin
     if (group_out) begin
       if (cu_temporal) begin
         for (int q = 0; q < 4; q++) begin
@@ -1372,10 +1438,21 @@ module motion_predictor
         end
       end
     end
-    if (fetch_go && cu_spatial) begin
-      skip_usage <= skip_usage_now;
-      skip_source_held <= skip_source;
-    end
+  end
+
+  // Hold the spatial rule's choice for the second fetch cycle
+  logic skip_clk;
+
+  clock_gate u_skip_gate (
+    .clk         (clk),
+    .enable      (fetch_go & cu_spatial),
+    .test_enable (scan_en),
+    .gated_clk   (skip_clk)
+  );
+
+  always_ff @(posedge skip_clk) begin
+    skip_usage <= skip_usage_now;
+    skip_source_held <= skip_source;
   end
 
   // Reference use of each PU as its command and cells give it

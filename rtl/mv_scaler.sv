@@ -46,9 +46,13 @@ module mv_scaler #(
   logic signed [38:0] full_y;
   // verilator lint_on UNUSEDSIGNAL
 
+  // stage clocks
+  logic operand_enable;
+  logic operand_clk;
+  logic product_enable;
+  logic product_clk;
 
-  // Register the operation. The data registers load in every cycle, because the valid
-  // bit travels with them and an idle unit is fed zeros.
+  // Register the operation
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       operand_valid <= 1'b0;
@@ -57,7 +61,18 @@ module mv_scaler #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Clock the data registers only for a valid operation. An idle stage keeps its old
+  // operands and product, which no output reads while the stage's valid bit is low.
+  assign operand_enable = in_valid;
+
+  clock_gate u_operand_gate (
+    .clk         (clk),
+    .enable      (operand_enable),
+    .test_enable (scan_en),
+    .gated_clk   (operand_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
     operand_mv_x <= in_mv_x;
     operand_mv_y <= in_mv_y;
     operand_factor <= in_factor;
@@ -83,7 +98,17 @@ module mv_scaler #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Gate the product stage
+  assign product_enable = operand_valid;
+
+  clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (product_enable),
+    .test_enable (scan_en),
+    .gated_clk   (product_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
     product_tag <= operand_tag;
     product_x <= full_x[38:14];
     product_y <= full_y[38:14];

@@ -9,7 +9,10 @@ import tempfile
 HERE = os.path.dirname(os.path.abspath(__file__))
 RTL = os.path.normpath(os.path.join(HERE, "..", "..", "..", "rtl"))
 KIT = "/opt/pdk/ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
-FILES = ["aec_pkg", "sram_1p_512x32", "sram_2p_256x32", "motion_reciprocal", "motion_mvp", "mv_scaler",
+CELLS = ["/opt/pdk/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v",
+         "/opt/pdk/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v"]
+CELL_LIBERTY = "/opt/pdk/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+FILES = ["aec_pkg", "clock_gate", "sram_1p_512x32", "sram_2p_256x32", "motion_reciprocal", "motion_mvp", "mv_scaler",
          "motion_neighbour_store", "motion_line_store", "motion_predictor", "collocated_input",
          "command_queue"]
 TOPS = ["mv_scaler", "motion_reciprocal", "motion_mvp", "motion_neighbour_store", "motion_line_store",
@@ -46,7 +49,8 @@ def main():
             handle.write(CONFIG)
         for top in TOPS:
             command = ["verilator", "--lint-only", "-Wall", "-DFUNCTIONAL", config]
-            command += [os.path.join(KIT, name) for name in MODELS] + sources + ["--top-module", top]
+            command += CELLS + ["--timescale", "1ns/1ps"] + [os.path.join(KIT, name) for name in MODELS]
+            command += sources + ["--top-module", top]
             result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
             clean = result.returncode == 0 and "%Warning" not in result.stdout
             print("lint  %-24s %s" % (top, "clean" if clean else "FAIL"), flush=True)
@@ -54,10 +58,11 @@ def main():
                 print(result.stdout)
             failures += not clean
 
-            # The macros are read as black boxes from the kit's Liberty view
+            # The macros and the clock gate's cell are read as black boxes from the kit's Liberty views
             liberty = "/opt/pdk/ihp-sg13g2/libs.ref/sg13g2_sram/lib"
             reads = " ".join("read_liberty -lib %s/%s_slow_1p08V_125C.lib;" % (liberty, macro)
                              for macro in ("RM_IHPSG13_1P_512x32_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist"))
+            reads += " read_liberty -lib %s;" % CELL_LIBERTY
             script = "%s read_slang %s --top %s" % (reads, " ".join(sources), top)
             result = subprocess.run(["yosys", "-q", "-p", script], stdout=subprocess.PIPE,
                                     stderr=subprocess.STDOUT, text=True)

@@ -93,11 +93,15 @@ module tb_scaler;
       end
     end
 
-    // Stream the scaler vectors, one a cycle
+    // Stream the scaler vectors, one a cycle. Drive each 1 ns after the edge, since the
+    // simulator runs these assignments as blocking and the gated operand registers
+    // sample a few delta cycles after clk.
     in_valid <= 1'b0;
     repeat (3) @(posedge clk);
+    #1;
     rst_n <= 1'b1;
     @(posedge clk);
+    #1;
     for (int i = 0; i < scaler_count; i++) begin
       in_valid <= 1'b1;
       // modes 0 neighbour, 1 skip, 2 bi-skip, as the predictor drives them
@@ -108,6 +112,7 @@ module tb_scaler;
       {in_factor, in_mv_x, in_mv_y} <= scaler_vectors[i][100:47];
       in_tag <= 16'(i);
       @(posedge clk);
+      #1;
     end
     in_valid <= 1'b0;
     repeat (6) @(posedge clk);
