@@ -9,6 +9,9 @@ related_clocks = [["core_clk", "axi_clk"]]
 
 [vars]
 build = "build/flow/avignon_aec"
+# derivative 2.0: the least share of flops behind a clock gate, read by the own check
+# scripts/gated_share.py (run power_01)
+gated_flop_share_min = "0.90"
 
 [files]
 synth = "$build/synth/avignon_aec.v"
@@ -148,3 +151,15 @@ name = ["s_axi_*", "irq"]
 modes = ["shift", "capture"]
 input_ns = [0.0, 8.7]
 output_ns = [0.0, 8.7]
+
+# derivative 2.0 with the motion units behind clock gates, goals from the power split
+# of release 1.1 and the load shares of its workload run (run power_01): 23.1 mW
+# expected (21.7 to 25.9) against 58.79 mW, and 73,050 cells (72,950 to 73,410)
+# against 80,162
+[[goal]]
+figure = "power_mw"
+max = 27.0
+
+[[goal]]
+figure = "synth_cells"
+max = 75000
