@@ -31,11 +31,14 @@ export PLATFORM_TCL = $(PROJECT_DIR)/flow/sdc_guard.tcl
 export POST_SYNTH_TCL = $(PROJECT_DIR)/flow/endpoint_check.tcl
 
 # floorplan: outline from the measured area, macro rows and pins by edge, then scan flops
-export TARGET_UTILIZATION = 0.53
+# 2.0 keeps the outline and the wall between the bands of release 1.1, and with them
+# its macro places, halos, pins and power grid. The outline was sized for 53% with
+# 1.1's cells. With the motion units' hold logic gone, synthesis gives 50.9% of the
+# kept core, and the first placement's buffers, ties and spare cells bring it to 52%,
+# which the layout check holds.
+export TARGET_UTILIZATION = 0.52
 export DIE_ASPECT_RATIO = 1.6
 export CORE_MARGIN = 10
-# 2.0 keeps the outline and the wall between the bands of release 1.1, and with them
-# its macro places, halos, pins and power grid
 export KEEP_DIE_AREA = 2610.80 1631.75
 export KEEP_WALL_Y = 910.98
 export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/outline.tcl

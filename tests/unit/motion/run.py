@@ -445,6 +445,7 @@ def main():
     parser.add_argument("--case", nargs="*", default=list(CASES))
     parser.add_argument("--no-negative", action="store_true")
     args = parser.parse_args()
+    os.makedirs(BUILD, exist_ok=True)
 
     misses = 0
     worst = {}
