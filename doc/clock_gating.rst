@@ -2,11 +2,11 @@ Clock gating
 ============
 
 Every register group of at least about 16 flops that holds its state while its unit
-is idle takes its clock from a clock gate. The block contains 46 gates. They serve
-2,687 of the 9,403 flops of the RTL (29 percent), which is 84 percent of the flops
-outside the motion predictor, the collocated input and the command queue. Those
-three units have no gates yet. The groups that they should gate are listed at the
-end of this part.
+is idle takes its clock from a clock gate, and the largest arrays have a gate for
+each cell, word or entry. The block contains 141 gates. They serve 8,671 of the 9,403
+flops of the RTL (92.2 percent), and synthesis keeps 8,652 of its 9,379 flops behind
+them. The 95 gates of the motion units came with derivative 2.0. Release 1.1 had the
+other 46, which served 29 percent of the flops.
 
 Gates and enables
 -----------------
@@ -23,9 +23,11 @@ high in every cycle in which any flop of its group would load a value other than
 its own. It is built only from flops of the same domain, from the synchronized reset
 of that domain and, for the byte queue and the AXI data registers, from the valid
 input of the handshake that loads the group, through a few levels of logic. No
-enable depends on the bin loop (``bin_advance``, ``bin_value``, ``ad_consume``) or
-on the motion predictor, because those arrive too late for the setup check at the
-gate. Where the enable is wider than the load condition, the flops keep their own
+enable depends on the bin loop (``bin_advance``, ``bin_value``, ``ad_consume``),
+which arrives too late for the setup check at the gate. In the motion units the
+neighbour ring's and the far cells' enables come from the predictor's write-back, and
+the command queue's transport enable from the predictor's command valid. They are the
+latest enables of the block (see Implementation). Where the enable is wider than the load condition, the flops keep their own
 load condition in the data path. Where the two are equal, the gate replaces the
 load condition, which is marked as exact in the tables below.
 
@@ -196,56 +198,137 @@ Groups left ungated
 Motion units
 ------------
 
-The motion predictor, the scaling units, the collocated input and the command queue
-hold about 6,200 flops on the ungated clock. These groups should get gates, with
-the enables named here or registered supersets of them:
+These gates serve the motion predictor with its neighbour store, line store and
+scaling units, the collocated input and the command queue. None of their groups has
+a reset, so no enable holds a reset term. The neighbour ring has no load of its own
+on a change of CTU, because the flip only toggles the ring's parity, which
+``ring_hit`` already holds.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 12 48
+   :widths: 32 28 32 8
+
+   * - Gate instance
+     - Group
+     - Enable
+     - Flops
+   * - ``u_motion_predictor.u_neighbours.g_ring[p].u_gate`` (p = 0 to 31)
+     - ring cell p
+     - ``ring_hit[p]``, exact
+     - 2,272 (32 x 71)
+   * - ``u_motion_predictor.u_neighbours.g_far[f].u_gate`` (f = 0, 1)
+     - far cell f (``far[0]`` is the corner cell)
+     - the write that hits entry 32 + f, exact
+     - 142 (2 x 71)
+   * - ``u_motion_predictor.u_line_store.g_queue[i].u_gate`` (i = 0 to 3)
+     - write queue entry i
+     - ``queue_write`` equal to i
+     - 340 (4 x 85)
+   * - ``u_motion_predictor.u_line_store.u_start_gate``
+     - load base, wrap and ``load_done_ctu``
+     - ``load_start``, exact
+     - 19
+   * - ``u_motion_predictor.u_line_store.u_cell_gate``
+     - ``load_entry``, ``load_cell``
+     - a load in flight or held, or step 0 of an active load
+     - 77
+   * - ``u_motion_predictor.u_params_gate``
+     - ``params_*``, ``width4``, ``height4``, ``width_ctu``
+     - the predictor's ``slice_start``, exact
+     - 75
+   * - ``u_motion_predictor.u_factor_gate``
+     - temporal factor table
+     - ``setup_active`` past step 0
+     - 352
+   * - ``u_motion_predictor.u_record_gate``
+     - ``in_record``, ``in_stamp``
+     - ``rec_valid``
+     - 193
+   * - ``u_motion_predictor.u_current_gate``
+     - ``current_*``, ``left_in_slice``, ``above_in_slice``
+     - ``ctu_enter``, exact
+     - 28
+   * - ``u_motion_predictor.u_vector_gate``
+     - ``pu_vector``
+     - a group or single result written, the spatial fetch, or ``skip_second``
+     - 256
+   * - ``u_motion_predictor.u_skip_gate``
+     - ``skip_usage``, ``skip_source_held``
+     - ``fetch_go & cu_spatial``, exact
+     - 17
+   * - ``u_motion_predictor.u_word_gate``
+     - collocated word, quadrant and reciprocal
+     - ``setup_active``, or a temporal CU in ``ST_FETCH`` or ``ST_RUN``
+     - 49
+   * - ``u_motion_predictor.g_unit[u].u_scaler.u_operand_gate`` (u = 0 to 3)
+     - operand stage of scaling unit u
+     - ``in_valid``
+     - 296 (4 x 74)
+   * - ``u_motion_predictor.g_unit[u].u_scaler.u_product_gate`` (u = 0 to 3)
+     - product stage of scaling unit u
+     - ``operand_valid``
+     - 220 (4 x 55)
+   * - ``u_collocated_input.g_slot[s].g_word[w].u_gate`` (s = 0, 1; w = 1 to 15)
+     - slot s, word w
+     - a word taken into slot s at index w, exact
+     - 1,230 (30 x 41)
+   * - ``u_collocated_input.g_slot[s].g_word[0].u_gate`` (s = 0, 1)
+     - slot s, word 0
+     - a slot that may start, or a word taken at index 0
+     - 82 (2 x 41)
+   * - ``u_collocated_input.g_entry[0].u_gate``
+     - FIFO entry 0
+     - ``col_ready`` with entry 0 empty, or entry 0 valid while a slot loads or may start
+     - 52
+   * - ``u_collocated_input.g_entry[1].u_gate``
+     - FIFO entry 1
+     - ``col_ready`` with an entry valid
+     - 52
+   * - ``u_command_queue.u_transport_gate``
+     - ``transport_data``
+     - ``take``, exact
+     - 64
+   * - ``u_command_queue.u_output_gate``
+     - ``output_data``
+     - a read pending, or a valid transport register with the FIFO empty
+     - 64
+   * - ``u_command_queue.g_mark[m].u_gate`` (m = 0 to 3)
+     - mark m (end flag, sequence, stamp)
+     - ``mark_write`` equal to m with mark m free
+     - 104 (4 x 26)
+
+The operand and product stages of a scaling unit loaded in every cycle in release 1.1.
+Behind their gates an idle stage holds its old value, which no output reads while the
+stage's valid bit is low. Every other enable is high in every cycle in which its group
+would load a new value. Where the enable is not marked exact, the group keeps its load
+condition in the data path, because that condition waits for the command queue's
+ready, the collocated port, the store's read data or a port handshake. The factor
+table has one gate and keeps the write select of its entries.
+
+The motion units leave these groups on the ungated clock:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 50
 
    * - Group
      - Flops
-     - Load condition
-   * - neighbour store ring (``u_neighbours.ring``), per cell or group of cells
-     - 2,272
-     - ``ring_hit[p]``, 71 flops a cell
-   * - collocated CTU slots (``slot_word``), per word
-     - 1,312
-     - a word taken into that slot and index, 41 flops a word
-   * - temporal factor table (``factor_table``)
-     - 352
-     - ``setup_active``, 17 cycles after each slice start
-   * - line store write queue (``queue_entry``), per entry
-     - 340
-     - ``run_push`` into that entry, 85 flops an entry
-   * - PU vectors (``pu_vector``)
-     - 256
-     - a group or single result written
-   * - predictor input record (``in_record``, ``in_mvd``, ``in_stamp``)
-     - 165
-     - ``record_take``
-   * - predictor slice parameters (``params_*``, ``width4``, ``height4``, ``width_ctu``)
-     - 75
-     - the predictor's ``slice_start``
-   * - current CTU registers (``current_*``)
-     - about 30
-     - ``ctu_enter``
-   * - line store load and corner cells, far cells
-     - 284
-     - their own load strobes
-   * - scaling unit operand and product registers, per unit
-     - about 120
-     - the stage's valid. They load in every cycle today, so a gate makes an invalid stage hold its value, which no output reads.
-   * - collocated input register (``fifo_entry``), per entry
-     - 104
-     - push or pop of that entry
-   * - command queue transport and output registers
-     - 128
-     - ``take``, and ``output_take`` or the bypass
-   * - command queue marks (end flag, sequence, stamp), per mark
-     - 104
-     - ``take`` of a command that ends a CU or a slice
+     - Reason
+   * - collocated slot tags, counts and mismatch flags
+     - 32
+     - a slot starts late in the cycle, and a gate for each slot would serve 16 flops
+   * - command queue latency clock (``lat_clock``)
+     - 16
+     - counts with ``cmd_ready`` from the port, so no early enable exists
+   * - predictor split-group registers (``held_value``, ``corner_vector``, ``corner_factor``)
+     - 118
+     - built only with fewer than three scaling units
+   * - predictor stage registers (``stage_group``, ``stage_choice``)
+     - below 16
+     - loaded in every cycle
+   * - state, pointers, valid bits and counters of every unit
+     - below 16 a group
+     - below the size of a gate
 
 Implementation
 --------------

@@ -167,3 +167,45 @@ Second review
        the other domain is timed.
      - the synchronous-reset check of ``make test`` on the placed netlist, and the
        crossing check of sign-off
+
+Derivative 2.0
+--------------
+
+The plan of derivative 2.0, which gates the clocks of the motion units and adds
+spare cells, was reviewed before its RTL was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R16
+     - The plan took each enable from the Motion units table of the clock-gating
+       document, which gives the PU vectors only "a group or single result written".
+       The RTL also loads ``pu_vector[0][l]`` on ``fetch_go & cu_spatial`` and on
+       ``skip_second``. With the hold logic removed, a spatial skip or direct CU in a
+       B slice would keep the previous CU's vectors, send them in its PU command and
+       write them into the neighbour ring and the line store.
+     - high
+     - Every enable is derived from all load conditions of its group in the RTL, and
+       the table is corrected.
+     - ``workload`` and ``wide_skip`` runs; the per-gate checks of the motion unit
+       bench; the comparison of every gated flop with release 1.1 over the twelve
+       top-level runs (``make gating-compare``)
+   * - R17
+     - Spare flops placed before global placement would be scan flops with SCE tied
+       low. The stitcher takes every scan flop into a chain, so a spare would load its
+       tied D while shifting and turn every later bit of its chain to 0. Leaving them
+       out of the chains fails the layout check instead, and a dont_touch flop stops
+       the tree builder.
+     - medium
+     - Spares are created after global placement and stitching. The gates are
+       dont_touch, the flop a plain ``sg13g2_dfrbpq_1`` with D tied low and RESET_B
+       tied high, off the chains and free of dont_touch. The layout check names them.
+     - the scan shift simulation through every chain, the layout check on the first
+       placement and on the routed layout, and the clock tree of the first 2.0
+       layout
