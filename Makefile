@@ -284,8 +284,8 @@ CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdc
   $(foreach sram,$(SRAMS),$(SRAM_DIR)/verilog/$(sram).v) \
   $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
   $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
-OWN_CHECKS := own-scan own-clocks own-no-x own-cases own-layout test-views own-liberty
-OWN_FAILS := own-scan-fails own-clocks-fails own-no-x-fails own-cases-fails own-layout-fails test-views-fails own-liberty-fails
+OWN_CHECKS := own-scan own-clocks own-no-x own-cases own-layout own-gating test-views own-liberty
+OWN_FAILS := own-scan-fails own-clocks-fails own-no-x-fails own-cases-fails own-layout-fails own-gating-fails test-views-fails own-liberty-fails
 .PHONY: own-checks own-fails $(OWN_CHECKS) $(OWN_FAILS)
 own-checks: $(OWN_CHECKS)
 own-fails: $(OWN_FAILS)
@@ -318,6 +318,20 @@ own-layout-fails:
 	  > $(OWN)/moved_spare.log
 	grep -q "spares: 1 spare cells differ in the routed layout, first \['spare_00_flop'\]" $(OWN)/moved_spare.log
 	@echo "own-layout-fails: the layout check failed on a routed layout with a spare flop moved, as it must"
+
+# the share of flops behind a clock gate in the final netlist, against the goal that the
+# configuration's vars give (gated_flop_share_min)
+own-gating:
+	python3 scripts/gated_share.py $(LAYOUT)/$(TOP).v --config signoff/$(TOP).toml
+own-gating-fails:
+	mkdir -p $(OWN)
+	sed 's/^gated_flop_share_min = .*/gated_flop_share_min = "0.95"/' signoff/$(TOP).toml > $(OWN)/share_goal.toml
+	! python3 scripts/gated_share.py $(LAYOUT)/$(TOP).v --config $(OWN)/share_goal.toml > $(OWN)/share_goal.log
+	grep -q "is below the least share 0.95000" $(OWN)/share_goal.log
+	awk 'NR == 5000 {print "garbage here;"} {print}' $(LAYOUT)/$(TOP).v > $(OWN)/share_unparsed.v
+	! python3 scripts/gated_share.py $(OWN)/share_unparsed.v --config signoff/$(TOP).toml > $(OWN)/share_unparsed.log
+	grep -q "FAIL" $(OWN)/share_unparsed.log
+	@echo "own-gating-fails: the gated-share check failed on a goal of 95% and on an unreadable netlist line, as it must"
 
 # clock tree balance: $(call clock_balance,CORNER,LIBRARIES,SPEF,LIMIT,LOG)
 CLOCK_BALANCE_LIMIT := 0.150

@@ -28,6 +28,7 @@ eco_02      ECO, whole sign-off  +0.096      0         +0.054     0         0   
 release_02  ECO, whole sign-off  +0.096      0         +0.054     0         0    1.35        signoff --release on 1.1 (1cae620): SIGNOFF PASS
 route_07    both levels, whole   +0.101      0         +0.054     0         0    1.35        SIGNOFF PASS of both levels (1cae620)
 rebuild_01  GDS and views        -           -         -          -         -    -           1.1 rebuilt from 1cae620, 5 of 5 checksums equal
+power_01    analysis of 1.1      -           -         -          -         -    -           goals of 2.0: 27.0 mW, 75,000 cells, 90% gated
 ==========  ===================  ==========  ========  =========  ========  ===  ==========  =============================================
 
 "est" marks the synthesis tool's estimate of the layout. The global-route overflow
