@@ -46,7 +46,7 @@ CTS_SCRIPTS := flow/cts.tcl tools/tools.mk
 ROUTE_SCRIPTS := flow/fastroute.tcl flow/decap.tcl flow/port_diodes.tcl
 FINISH_SCRIPTS := flow/top_fill.tcl
 
-.PHONY: all memory synth floorplan place timing prove cts route gds views views-update picture picture-final test signoff clean FORCE
+.PHONY: all memory synth floorplan place timing timing-repaired prove cts route gds views views-update picture picture-final test signoff clean FORCE
 all: place
 
 # Record a stage's inputs by content. The record is rewritten, and so the stage
@@ -100,6 +100,12 @@ timing: $(BUILD)/placed/$(TOP).def
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=3_3_timing TIMING_STAGE=3_3_place_gp \
 	  > $(BUILD)/placed/timing.rpt 2>&1
 	grep -A2 "worst slack\|^tns" $(BUILD)/placed/timing.rpt
+
+# the same after setup repair at the placement (sizing and buffers, no clock tree)
+timing-repaired: $(BUILD)/placed/$(TOP).def
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=3_3_timing_repaired \
+	  TIMING_STAGE=3_3_place_gp TIMING_REPAIR=1 > $(BUILD)/placed/timing_repaired.rpt 2>&1
+	grep -A2 "worst slack\|^tns" $(BUILD)/placed/timing_repaired.rpt
 
 # the placed netlist, scan held off, against the RTL
 prove: $(BUILD)/placed/$(TOP).def
