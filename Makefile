@@ -290,8 +290,8 @@ CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdc
   $(foreach sram,$(SRAMS),$(SRAM_DIR)/verilog/$(sram).v) \
   $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
   $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
-OWN_CHECKS := own-scan own-clocks own-no-x own-cases own-layout own-gating test-views own-liberty
-OWN_FAILS := own-scan-fails own-clocks-fails own-no-x-fails own-cases-fails own-layout-fails own-gating-fails test-views-fails own-liberty-fails
+OWN_CHECKS := own-scan own-clocks own-no-x own-cases own-layout own-gating gating-compare test-views own-liberty
+OWN_FAILS := own-scan-fails own-clocks-fails own-no-x-fails own-cases-fails own-layout-fails own-gating-fails gating-compare-fails test-views-fails own-liberty-fails
 .PHONY: own-checks own-fails $(OWN_CHECKS) $(OWN_FAILS)
 own-checks: $(OWN_CHECKS)
 own-fails: $(OWN_FAILS)
@@ -338,6 +338,14 @@ own-gating-fails:
 	! python3 scripts/gated_share.py $(OWN)/share_unparsed.v --config signoff/$(TOP).toml > $(OWN)/share_unparsed.log
 	grep -q "FAIL" $(OWN)/share_unparsed.log
 	@echo "own-gating-fails: the gated-share check failed on a goal of 95% and on an unreadable netlist line, as it must"
+
+# every register of the motion units against the ungated RTL of release 1.1, cycle by
+# cycle in the twelve runs of the testbench (tests/unit/gating/README.rst)
+GATING_COMPARE = GATECMP_BUILD=$(abspath $(BUILD))/gating python3 tests/unit/gating/run.py
+gating-compare:
+	$(GATING_COMPARE)
+gating-compare-fails:
+	$(GATING_COMPARE) --faults
 
 # clock tree balance: $(call clock_balance,CORNER,LIBRARIES,SPEF,LIMIT,LOG)
 CLOCK_BALANCE_LIMIT := 0.150
