@@ -303,22 +303,25 @@ bench,coverage,mutants``), the runs caught 29 of the 30 mutants of the draw "all
      - A request is taken only with ``binreq_ready`` high, which requires
        ``inflight`` low, so the value kept in that branch is always 0.
 
-Known misses
-------------
+Directed cases of the dead-neighbour rule
+-----------------------------------------
 
-A known miss is a legal input on which the RTL and the reference model disagree and
-the RTL is at fault. At the frozen level its case is kept out of the sign-off runs,
-``make test`` and the own checks. Every known miss is played with ``+test=derived
-+case=NAME`` in the four-state simulator, with the files of the ``known-misses``
-target. ``make known-misses`` plays all three on the frozen RTL, ``corner_dead`` with
-the predictor hold below, and ``make eco-cases`` plays them in the same way on the
-patched RTL of the ECO level, where each must pass. ``scripts/known_miss.py`` reads the log,
-prints every PU command that differs from the model, with its CU and expected and
-received vectors, and ends with a count line. It fails while the miss stands, and
-also when the run stops early or reports any other error. When the run stops at its
-error limit of 20, the script says so and the count reads "at least". Once the RTL
-is fixed, the count reads 0 and the script passes, and the case can then join a run
-of the sign-off list.
+Release 1.0 let the line store's loads overwrite neighbour entries too early when a
+CTU's loads were done before its second CTU command had been taken. Functional ECO 1
+fixed it in release 1.1, and 2.0 carries the fix in ``rtl/``: ``dead_level`` and
+``corner_dead`` in ``rtl/motion_predictor.sv`` hold the loads back once the next CTU
+has been entered (``loads_free``). Three directed cases from the reference model
+cover the rule, and the ``derived`` run of the sign-off bench plays all three after
+``neighbours``, each with the counters cleared before it and checked after it.
+
+``make own-cases`` also plays each case alone with ``+test=derived +case=NAME`` in
+the four-state simulator, ``corner_dead`` with the predictor hold below, and
+``scripts/known_miss.py`` reads each log. It prints every PU command that differs
+from the model, with its CU and expected and received vectors, and ends with a count
+line. It fails when any vector differs, when the run stops early or when it reports
+any other error. When the run stops at its error limit of 20, the script says so and
+the count reads "at least". ``make own-cases-fails`` puts the rule of release 1.0
+back into a copy of the predictor and plays the same cases, which must all fail.
 
 .. list-table::
    :header-rows: 1
@@ -326,68 +329,44 @@ of the sign-off list.
 
    * - Case
      - Input
-     - Played with
-     - Result on the frozen RTL
+     - RTL (``make own-cases``)
+     - Rule of 1.0 (``make own-cases-fails``)
    * - ``left_2nxn``
      - PU 1 of an 8x8 2NxN CU in the bottom-left 8x8 of a CTU, cells (0, 14) to
        (1, 15), whose left CTU is in the same slice, in P, F and B slices
-     - ``make known-misses``
-     - ``known miss: left_2nxn: 5 of 345 PU vectors differ``
+     - 0 of 345 PU vectors differ
+     - 5 of 345 differ
    * - ``left_2nxnd``
      - PU 1 of a 16x16 2NxnD CU in the bottom-left 16x16 of a CTU, cells (0, 15) to
        (3, 15), in the picture and slice types of ``left_2nxn``
-     - ``make known-misses``
-     - ``known miss: left_2nxnd: 3 of 325 PU vectors differ``
+     - 0 of 325 differ
+     - 3 of 325 differ
    * - ``corner_dead``
      - top-right 8x8 Nx2N CU in each CTU of the second row, reading entries 32 and
        33 below distinct inter cells of the first row
-     - ``make known-misses``, with the predictor hold of 8 cycles
-     - ``known miss: corner_dead: at least 20 of 972 PU vectors differ``, and 0 of
-       972 without the hold
+     - 0 of 972 differ, with the predictor hold of 8 cycles
+     - at least 20 of 972 differ
 
 The left neighbour of PU 1 in ``left_2nxn`` is cell (−1, 15), which the
 specification makes available and the model uses. The neighbour store keeps it in
 entry 0, and the line store's step 0 overwrites that entry with a copy of entry 32
-(the cell above the CTU's last column). The specification lets step 0 go only after bottom-row cell 0 has
-been decoded, which is after this PU. In ``rtl/motion_predictor.sv`` line 1483,
-however, ``dead_level`` is 16 whenever the state is ``ST_CTU``. When the CTU's loads
-are done before its second CTU command has been taken, ``ctu_enter`` comes while the
-state is ``ST_CTU``, and the state stays there for at least one more cycle. The
-loader has restarted for the next CTU by then, so it runs step 0 at once, and PU 1
-later reads the copied cell in place of (−1, 15). Where that cell is intra, the
-result is the same as with the left neighbour unavailable. ``corner_dead`` on line
-1484 has the same form and would let steps 2 and 3 go early as well, but only while
-the predictor waits to hand over its second CTU command.
-
-A trace of ``left_2nxn`` found the early step 0 at 4 of the 6 CTU starts that are
-exposed (a left CTU in the slice, and not the last CTU of a row, whose loader skips
-step 0).
-Those four give four of the differing vectors: one in the P slice, two in the F slice
-and one in the B slice. The fifth is PU 0 of a 32x32 2NxnD CU in the next CTU row of
-the B slice, whose above neighbour is a wrong PU 1 passed on by the line store. PU 1
-of a 16x16 2NxnD CU at (0, 12) lies on row 15 too and reads the same entry. The case
-``left_2nxnd`` holds such a CU in every CTU, and its three differing vectors are
-those PUs in the second CTU row of each slice.
-
-Each of the three cases starts with an I slice over the whole picture, which writes
-every column of the line store. The wrong cell then comes from a written macro word
-and has the same value in every simulator. Without it, the first slice copies an
-unwritten word, which reads as unknown in four states.
+(the cell above the CTU's last column). The specification lets step 0 go only after
+bottom-row cell 0 has been decoded, which is after this PU. Each of the three cases
+starts with an I slice over the whole picture, which writes every column of the line
+store, so a wrong cell comes from a written macro word and has the same value in
+every simulator.
 
 Predictor hold
 ~~~~~~~~~~~~~~
 
-The case ``corner_dead`` is built for the early steps 2 and 3, and it cannot fail at
-the block's ports. The command queue takes a command from the predictor whenever its
-FIFO has room, whatever ``cmd_ready`` does. The FIFO holds 256 commands, and
-``mp_hold`` stops the parser at a queue level of 3, so the FIFO never fills and the
-queue never holds the predictor's second CTU command. The state then stays
-``ST_CTU`` for one cycle at most after ``ctu_enter``, which is enough for step 0
-alone. No port sequence can make the loader run steps 1 to 3 early, and the case
-passes on the frozen RTL with the testbench alone.
+The case ``corner_dead`` cannot fail at the block's ports. The command queue takes a
+command from the predictor whenever its FIFO has room, whatever ``cmd_ready`` does.
+The FIFO holds 256 commands, and ``mp_hold`` stops the parser at a queue level of 3,
+so the queue never holds the predictor's second CTU command, and no port sequence can
+make the loader run steps 1 to 3 early. The sign-off bench plays the case, but only
+the hold can show a fault in it.
 
-The miss is therefore shown by a white-box hold in the four-state simulator. The
-module ``predictor_hold`` (``tests/unit/eco/predictor_hold.sv``) is compiled after
+The module ``predictor_hold`` (``tests/unit/eco/predictor_hold.sv``) is compiled after
 the testbench as a second top module, and the testbench itself is unchanged. When
 the predictor offers the second command of a CTU (the CTU opcode with the part bit
 set, at the predictor's own command output), the module forces the queue's ready low
@@ -396,45 +375,36 @@ is absent). The predictor must keep its valid high and its data stable through t
 hold, as for any back-pressure, and the module fails the run when it does not, or
 when the queue takes the command during the hold. At every END command it prints how
 many second CTU commands it has held, and in how many of those holds the loader had
-restarted for the next CTU.
+restarted for the next CTU. The force acts on the queue's own ready, which drives the
+net into the predictor. Forced on that net or on the predictor's input alone, it
+leaves the queue taking the command, which is then sent twice.
 
-Note that the force acts on the queue's own ready, which drives the net into the
-predictor. Forced on that net or on the predictor's input alone, it leaves the queue
-taking the command, which is then sent twice. You run the hold with the files of the
-``known-misses`` target, the module added after the testbench, both
-``avignon_aec_tb`` and ``predictor_hold`` as top modules, and ``+test=derived
-+case=NAME +period_ns=8.695``. With a hold of 8 cycles the results are these:
+Gate checks
+-----------
 
-=================  ==========================================  ======================
-Case               Frozen RTL                                  Patched RTL
-=================  ==========================================  ======================
-``corner_dead``    at least 20 of 972 PU vectors differ        passes, 40 holds
-``left_2nxn``      at least 20 of 345 PU vectors differ        passes, 24 holds
-``left_2nxnd``     at least 20 of 325 PU vectors differ        passes, 24 holds
-=================  ==========================================  ======================
+The motion unit bench (``tests/unit/motion``) binds a checker into each gated motion
+module (``gate_checks_*.sv``). At every rising edge of ``clk`` with ``scan_en`` low,
+it computes each group's ungated next state, the value that the group would load in
+release 1.1, and fails with ``gate check:`` and the gate's name when that value
+differs from the group's value while the gate's enable is low. For the scaling units'
+operand and product stages it checks that every valid operation reaches the stage.
+Each checker was seen to fail on a copy of its RTL with one enable term removed, and
+the checker of the operand stages on an enable that passes only every other tag.
+The motion unit bench and its negative runs pass at one, three, four and six scaling
+units, and the build with two units fails ten of its cases on a command latency of
+14 against the bound of 13, as it does without the gates.
 
-Every run on the frozen RTL stops at the error limit. A hold of one cycle is already
-enough for ``corner_dead``, which then gives 10 of 972 differing PU vectors on the
-frozen RTL.
+Comparison with release 1.1
+---------------------------
 
-ECO level
-~~~~~~~~~
-
-The ECO's RTL patch (``eco/rtl.patch``) makes both conditions also require
-``ctu_entered`` low. The frozen RTL in ``rtl/`` is unchanged. The ECO's testbench
-patch (``eco/tb.patch``) makes the ``derived`` run play ``left_2nxn``,
-``left_2nxnd`` and ``corner_dead`` after ``neighbours``, each with the counters
-cleared before it and the counters and status checked after it, as for
-``neighbours``. The ECO level's sign-off bench therefore plays all three cases and
-keeps its twelve runs. With ``+case=NAME`` the run plays that case alone, as in 1.0,
-and the other eleven runs are unchanged. Because the bench reaches the design only
-through its ports and also runs on netlists, it cannot hold the predictor, so
-``corner_dead`` passes there on both RTLs and its miss is shown by the hold alone.
-
-On the patched RTL the whole ``derived`` run passes in both simulators and takes
-about 0.8 seconds in the simulator, against 0.1 seconds without the three cases. On
-the frozen RTL it fails with the 8 differing vectors of ``left_2nxn`` and
-``left_2nxnd``.
+``make gating-compare`` builds the RTL of release 1.1 (the release commit with its
+ECO patch) with every module renamed, beside the current RTL, in a wrapper with the
+block's ports that drives both from the same inputs. The locked testbench drives the
+wrapper in its twelve runs, and at every rising edge of ``clk`` after the first reset
+the wrapper compares every output and every register of the motion units between
+the two copies, the scaling units' stage registers only while their stage is valid.
+The first difference fails the run with the register, the cycle and both values
+(see ``tests/unit/gating/README.rst``).
 
 Running it
 ----------
