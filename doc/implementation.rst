@@ -107,8 +107,9 @@ check on a bad input and passes only when each of them fails there.
 Target               What it checks                          Bad input (``own-fails``)
 ===================  ======================================  ================================
 ``own-scan``         every chain of the final netlist        the last flop of chain 3 takes
-                     shifts a pattern from ``scan_in`` to    its data input as scan input
-                     ``scan_out`` in exactly its length      (``own-scan-fails``)
+                     shifts a pattern from ``scan_in`` to    its data input as scan input, and
+                     ``scan_out`` in exactly its length,     one SRAM's enables tied high
+                     and every SRAM keeps its contents       (``own-scan-fails``)
 ``own-clocks``       insertion delay and skew of             100 kOhm in series at the root
                      ``core_clk`` and ``axi_clk``, and the   of ``axi_clk`` in a copy of the
                      balance of the two trees, slow and      slow SPEF (``own-clocks-fails``)
@@ -116,6 +117,19 @@ Target               What it checks                          Bad input (``own-fa
 ``own-no-x``         no control output is unknown after      ``+fault=top_no_x``, which never
                      reset, in a four-state simulation       asserts ``rst_n``
                      of the RTL                              (``own-no-x-fails``)
+``own-cases``        the three directed cases of the         the dead-neighbour rule of
+                     dead-neighbour rule, ``corner_dead``    release 1.0 in a copy of the
+                     with the predictor hold                 predictor (``own-cases-fails``)
+``own-layout``       the first placement against the         a spare flop moved by one site in
+                     floorplan and scan targets, and every   a copy of the routed DEF
+                     spare cell of the routed DEF where it   (``own-layout-fails``)
+                     was placed
+``own-gating``       at least ``gated_flop_share_min`` of    a least share of 95%, and a line
+                     the final netlist's flops behind a      that cannot be read
+                     clock gate                              (``own-gating-fails``)
+``gating-compare``   every register of the motion units      a register bit flipped and an
+                     against release 1.1, cycle by cycle,    enable held low one cycle in
+                     in the twelve runs of the testbench     eight (``gating-compare-fails``)
 ``test-views``       the abstract and the timing views,      a damaged abstract, and the slow
                      see Hand-off views                      view in place of the fast one
                                                              (``test-views-fails``)
@@ -131,8 +145,10 @@ cell and SRAM models. It holds ``scan_en`` and ``test_mode`` high and every othe
 input low, clocks ``clk`` and ``axi_clk`` together, and shifts a pseudo-random
 sequence into all eight chains at once. Every bit that leaves a ``scan_out`` after
 the chain is full must equal the bit that entered the same chain exactly its length
-of cycles before, which rules out a chain that is shorter, longer or broken. The
-run takes about two minutes.
+of cycles before, which rules out a chain that is shorter, longer or broken. Before
+the shift it fills every word of the ten SRAM models with random data, and after the
+unload it counts the words that changed, which must be none. The run takes about five
+minutes.
 
 Note that the check simulates a copy of the cell models in which every storage
 cell's output has a delay of 50 ps. With the kit's zero-delay models a flop can
@@ -191,7 +207,26 @@ core (snapped to sites and rows)   (10.08, 11.34) to (2,604.48, 1,621.62) um
 
 The buffers that the timing-driven global placement adds raise the figure a little
 (54.3% for this netlist). The layout check in CI allows 1.5 points either way. The
-outline is fixed at RTL freeze. Until then it follows the netlist.
+outline was fixed at the RTL freeze of release 1.0.
+
+Derivative 2.0 keeps this outline (die 2,610.80 x 1,631.75 um), the wall between the
+bands at y = 910.98 um and with them every macro place, halo, pin region and strap of
+1.1 (``KEEP_DIE_AREA`` and ``KEEP_WALL_Y`` in ``flow/config.mk``). With the hold logic
+of the motion units gone, its netlist fills less of the same core:
+
+=================================  ===================
+Quantity                           Value
+=================================  ===================
+standard cells, synthesis          1,085,049 um\ :sup:`2`
+scan flops over plain flops        136,138 um\ :sup:`2`
+ten SRAM macros                    904,085 um\ :sup:`2`
+kept core                          4,175,722 um\ :sup:`2`
+utilization from synthesis         50.9%
+at the first placement             52.1% (buffers, ties, 884 spare cells)
+=================================  ===================
+
+The layout check's target is therefore 52% for 2.0 (``TARGET_UTILIZATION``), again
+with 1.5 points either way. A smaller outline at 53% would be another derivative.
 
 Macros
 ~~~~~~
@@ -534,6 +569,18 @@ Chain    Clock        Flops
 0 to 6   ``clk``      1,314 or 1,315
 7        ``axi_clk``  175
 =======  ===========  ==============
+
+After the chains, ``flow/spare_cells.tcl`` places the spare groups (Avignon-AEC
+interface, Integration notes, Spare cells). Each point of an 11 by 7 grid over the
+core takes a group in the nearest free row span, found within 40% of the grid pitch
+around it, off the macros, their halos and the blockages. Points whose whole reach
+is covered by macros stay empty, which leaves 68 groups of 13 cells (1.02% of the
+placed cells). Created this late, the spare flop is a plain ``sg13g2_dfrbpq_1`` that no
+chain takes, and the tree builder puts it on a leaf of the ungated ``clk`` tree. The
+gates and ties are dont_touch, and every spare cell is fixed. The layout check names
+the groups and holds each cell to its master, its fixed place, the flop's ties and its
+ungated clock, and ``own-layout`` finds every spare cell of the routed layout where the
+first placement put it.
 
 The RTL reads no ``scan_in`` and ties ``scan_out`` low. To shift, hold ``scan_en``
 and ``test_mode`` high and clock ``clk`` and ``axi_clk`` together at up to 25 MHz.
@@ -911,24 +958,28 @@ with a difference of -236.8 ps for ``bs_valid`` at setup.
 Functional ECO
 --------------
 
-Release 1.1 is made by functional ECO 1 on the routed database of release 1.0. The
-frozen level keeps its RTL, testbench, flow scripts and sign-off configuration, so
-``make`` rebuilds 1.0 unchanged, and the ECO level is a stage of its own after it.
-Its files stand under ``build/eco``.
+A functional ECO is made on the routed database of a signed-off level, whose RTL,
+testbench, flow scripts and sign-off configuration stay as they are, so ``make``
+rebuilds that level unchanged. Its RTL and testbench changes are patches in ``eco/``,
+and ``flow/eco.mk`` holds its stage, with every file under ``build/eco``. Release 1.1
+was made this way by functional ECO 1 on release 1.0. Derivative 2.0 carries that ECO
+in ``rtl/`` and ``tb/``, and the ECO's patches, its sign-off configuration and the
+views of 1.1 stay at the release commit 1cae620, where ``make release-build
+RELEASE=1.1`` rebuilds them. The stage serves the next ECO on 2.0.
 
 =================  =============================================================================
 Target             Step
 =================  =============================================================================
-``eco-source``     copies ``rtl/``, ``tb/`` and ``design.json`` and applies ``eco/rtl.patch`` and
-                   ``eco/tb.patch``
+``eco-source``     copies ``rtl/``, ``tb/`` and ``design.json`` and applies every ``eco/*.patch``
 ``eco-synth``      synthesizes the patched copy with the frozen level's settings
 ``eco-patch``      finds the patch from the routed and the new netlist (``scripts/eco_patch.py``)
-``eco-route``      applies it to the routed database of 1.0 (``flow/eco.tcl``)
+``eco-route``      applies it to the routed database (``flow/eco.tcl``)
 ``eco-gds``        runs the flow's fill, report and GDS steps on the result
-``eco-views``      writes the views of 1.1; ``eco-views-update`` copies them into ``views/eco1/``
+``eco-views``      writes the ECO level's views; ``eco-views-update`` copies them into ``views/eco/``
 ``eco-config``     writes the removed gates and the planned targets into
                    ``signoff/avignon_aec_eco.toml``; ``eco-config-check`` compares them
-``eco-signoff``    signs off the ECO level and runs its own checks and cases
+``eco-signoff``    signs off the ECO level and runs its own checks; ``make signoff`` runs it
+                   whenever that configuration exists
 =================  =============================================================================
 
 The patch is found by function, because the two netlists share the names of their
@@ -946,7 +997,7 @@ patch applied and fails if any endpoint still differs or a net has two drivers. 
 sign-off command's equivalence check then proves the ECO layout's netlist equal to
 the resynthesized one.
 
-``flow/eco.tcl`` reads the routed 1.0 database and the parasitics of the slow and
+``flow/eco.tcl`` reads the routed database and the parasitics of the slow and
 fast views, takes the fill cells out and opens an incremental global route. It makes
 the new cells and nets, moves the drivers and removes the dead gates, then places the
 new cells with every old cell locked: a cell that replaces an old driver starts at
@@ -958,10 +1009,11 @@ changed nets lose their wires and are routed again, with antenna violations cure
 metal bridges, and the rows are filled again before the flow's finishing steps.
 
 The ECO's sign-off configuration includes the same limits as the frozen level, so
-every bar of 1.0 holds for 1.1. Its ``[frozen]`` table keeps the ports, pins, pin
-order, outline, clock tree and placement of the 1.0 DEF, with only the removed gates
-excepted, and its goals are ``cells_moved`` 0 and the planned cell and net counts
-(run eco_01).
+every bar holds for the ECO. Its ``[frozen]`` table keeps the ports, pins, pin order,
+outline, clock tree and placement of the frozen DEF, with only the removed gates
+excepted, and its goals are ``cells_moved`` 0 and the planned cell and net counts (run
+eco_01 for ECO 1). Release 2.0 has no spare-cell rewiring step yet. A metal-only ECO
+would connect the spare groups by a script of its own on the routed database.
 
 Integration notes
 -----------------

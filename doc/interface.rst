@@ -1023,13 +1023,14 @@ To run a pattern:
 #. To leave test mode, assert both resets, set ``test_mode`` low and release the
    resets.
 
-Sign-off times the shift mode and the functional mode. The shift itself does not
-depend on the skew between the clock pins, because no chain crosses a domain. No mode
-times a capture with ``test_mode`` high. The capture uses the functional paths, which
-the functional mode times at 115 MHz with the 200 ps pin skew, so keep the two clock
-pins within 200 ps for capture as well. Sign-off holds ``scan_en`` constant in each
-mode, and only the flow times it, with a quarter of the core period after the clock
-edge. Change it midway between two clock pulses.
+Sign-off times three modes: the functional mode, the shift mode and the capture mode
+(``test_mode`` high, ``scan_en`` low, both clock pins at the 40 ns scan clock), each
+for setup and hold at the slow and fast corners (``constraints/capture.sdc``). The
+shift itself does not depend on the skew between the clock pins, because no chain
+crosses a domain, and in capture both pins carry one clock, so keep them within the
+200 ps of the functional mode. Sign-off holds ``scan_en`` constant in each mode, and
+only the flow times it, with a quarter of the core period after the clock edge.
+Change it midway between two clock pulses.
 
 SRAM test
 ~~~~~~~~~
@@ -1044,10 +1045,61 @@ The macros can therefore be tested only functionally, through the block's ports,
 decoding slices whose commands are known and comparing the commands, as the
 testbench does with the cases of the reference model. Such a test shows that the arrays
 hold what the decode needs, not that every bit cell works. No figure exists for the
-share of addresses and bits that a case reaches. Macro contents are not reset, and a
-scan load changes them, because the macros are clocked while shifting and their
-enables come from the flops being shifted. Run functional memory tests after scan, not
-between its patterns.
+share of addresses and bits that a case reaches. Macro contents are not reset.
+
+While ``scan_en`` is high, every SRAM wrapper holds its chip enable and write enable
+inactive, so a scan load and unload neither reads nor writes a macro and its contents
+stay as they were. The scan shift check fills all ten macros with random words,
+shifts every chain through a full load and unload and finds no word changed. In the
+capture cycle ``scan_en`` is low, and the macros follow the flops' enables as in
+functional operation, so a capture pulse can read or write a macro. Release 1.1 and
+earlier clocked the macros while shifting, with enables from the flops being shifted.
+
+Spare cells
+~~~~~~~~~~~
+
+The block carries 68 spare groups for a metal-only ECO, on a grid of 11 by 7 points
+over the core, each in one row of free sites off the macros and their halos. A group
+holds 13 fixed cells in one row, from left to right: ``sg13g2_tiehi``, three
+``sg13g2_tielo``, two ``sg13g2_inv_1``, ``sg13g2_nand2_1``, ``sg13g2_nor2_1``,
+``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_mux2_1``, ``sg13g2_buf_1`` and a
+``sg13g2_dfrbpq_1``. Every gate input is tied low through the three low ties (at most
+six inputs a tie), and every output is open. The gates and ties are dont_touch, so
+repair never used them. The flop has D low, RESET_B on the high tie and CLK on a leaf
+of the ungated ``clk`` tree, and it is in no scan chain. Its Q is open, and it loads 0
+at every edge. The instances are named ``spare_NN_KIND`` (for example
+``spare_07_mux2``, ``spare_07_flop``).
+
+To use a spare, disconnect its input from the tie, connect it and its output on
+Metal2 to Metal5, and route the new nets. A flop that you use stays on its leaf of the
+clock tree, which sign-off balanced with the other flops.
+
+The table gives the lower-left corner of each group's first cell, and whether its
+row is flipped (``MX``). It was written by ``scripts/spare_table.py`` from the routed
+DEF of run route_08, and the layout check finds every spare cell of that DEF where
+the first placement put it.
+
+=====  =======  =======  ===  =====  =======  =======  ===  =====  =======  =======  ===  =====  =======  =======  ===
+Group  x (um)   y (um)   Row  Group  x (um)   y (um)   Row  Group  x (um)   y (um)   Row  Group  x (um)   y (um)   Row
+=====  =======  =======  ===  =====  =======  =======  ===  =====  =======  =======  ===  =====  =======  =======  ===
+00     858.24   124.74   R0   01     1050.24  124.74   R0   02     1285.92  124.74   R0   03     1521.60  124.74   R0
+04     1756.80  124.74   R0   05     1992.48  166.32   MX   06     2228.16  166.32   MX   07     2463.36  166.32   MX
+08     108.48   355.32   MX   09     343.68   355.32   MX   10     579.36   355.32   MX   11     815.04   355.32   MX
+12     1050.24  355.32   MX   13     1285.92  355.32   MX   14     1521.60  355.32   MX   15     1756.80  355.32   MX
+16     1992.48  355.32   MX   17     2228.16  355.32   MX   18     2463.36  355.32   MX   19     108.48   585.90   R0
+20     343.68   585.90   R0   21     579.36   585.90   R0   22     815.04   585.90   R0   23     1050.24  585.90   R0
+24     1285.92  585.90   R0   25     1521.60  585.90   R0   26     1756.80  585.90   R0   27     1992.48  585.90   R0
+28     2228.16  585.90   R0   29     2463.36  585.90   R0   30     108.48   816.48   MX   31     343.68   816.48   MX
+32     579.36   816.48   MX   33     815.04   816.48   MX   34     1050.24  816.48   MX   35     1285.92  816.48   MX
+36     1521.60  816.48   MX   37     1756.80  816.48   MX   38     1992.48  816.48   MX   39     2228.16  816.48   MX
+40     2463.36  816.48   MX   41     108.48   1047.06  R0   42     343.68   1047.06  R0   43     579.36   1047.06  R0
+44     1521.60  1107.54  R0   45     1756.80  1047.06  R0   46     1992.48  1054.62  R0   47     2228.16  1054.62  R0
+48     2463.36  1054.62  R0   49     108.48   1277.64  MX   50     343.68   1277.64  MX   51     579.36   1277.64  MX
+52     815.04   1277.64  MX   53     1050.24  1277.64  MX   54     1285.92  1277.64  MX   55     1521.60  1277.64  MX
+56     1756.80  1277.64  MX   57     1992.48  1277.64  MX   58     2228.16  1277.64  MX   59     2463.36  1277.64  MX
+60     815.04   1462.86  R0   61     1050.24  1462.86  R0   62     1285.92  1462.86  R0   63     1521.60  1508.22  R0
+64     1756.80  1508.22  R0   65     1992.48  1508.22  R0   66     2228.16  1481.76  MX   67     2463.36  1481.76  MX
+=====  =======  =======  ===  =====  =======  =======  ===  =====  =======  =======  ===  =====  =======  =======  ===
 
 Power
 ~~~~~
