@@ -40,6 +40,7 @@ GROUPS = [
     ("command queue marks", [(r"u_command_queue\.mark_(end|sequence|stamp)\[", "marks", "element")], True),
 ]
 MOTION_UNITS = re.compile(r"^u_(motion_predictor|collocated_input|command_queue)\.")
+DECAP = re.compile(r"^sg13g2_decap_\d+$")
 LOAD_LINE = re.compile(r"^LOADS (\w+) elements (\d+) element_cycles (\d+) any (\d+) "
                        r"per_element ([0-9.]+) any_share ([0-9.]+)$")
 ACTIVITY_LINE = re.compile(r'^set "::so::activity\((.*)\)" \{(\S+) (\S+)\}$')
@@ -337,7 +338,16 @@ def split(args, report_path, activity_path):
 
     # Match the two, so that no powered instance is left out
     missing = [name for name in netlist.instances if name not in instances]
-    unplaced = [name for name, row in instances.items() if name not in netlist.instances and row[4] != 0.0]
+    # Decap cells are physical only, so the netlist lacks them; they may draw leakage alone
+    decaps = [name for name, row in instances.items() if name not in netlist.instances
+              and DECAP.match(row[0]) and row[1] == 0.0 and row[2] == 0.0]
+    if decaps:
+        leak = sum(instances[name][3] for name in decaps)
+        print(f"power_split: {len(decaps)} decap cells outside the netlist, leakage {milliwatts(leak).strip()} mW "
+              f"(counted as logic)")
+    decap_set = set(decaps)
+    unplaced = [name for name, row in instances.items()
+                if name not in netlist.instances and name not in decap_set and row[4] != 0.0]
     if missing or unplaced:
         for name in (missing + unplaced)[:10]:
             print(f"power_split: unmatched instance {name}")
