@@ -39,7 +39,7 @@ SYNTH_DONT_USE := sg13g2_sdf* sg13g2_dfrbp_2 sg13g2_dl* sg13g2_lgcp_1 sg13g2_sig
 CONSTRAINTS := constraints/avignon_aec.sdc constraints/ports.sdc constraints/interfaces.sdc
 
 FLOW_SCRIPTS := flow/config.mk flow/srams.mk flow/sdc_guard.tcl flow/endpoint_check.tcl
-FLOORPLAN_SCRIPTS := flow/outline.tcl flow/floorplan.tcl flow/tracks.tcl flow/fastroute.tcl \
+FLOORPLAN_SCRIPTS := flow/outline.tcl flow/floorplan.tcl flow/kept_pins.tcl flow/tracks.tcl flow/fastroute.tcl \
   flow/scan_swap.tcl flow/pdn.tcl flow/supply_check.tcl
 PLACE_SCRIPTS := flow/scan_stitch.tcl flow/spare_cells.tcl
 CTS_SCRIPTS := flow/cts.tcl tools/tools.mk
@@ -464,6 +464,12 @@ own-cases-fails:
 	@echo "own-cases-fails: every directed case failed on the dead-neighbour rule of release 1.0, as it must"
 
 include flow/eco.mk
+
+# the pin places that 2.0 keeps from release 1.1, from the routed DEF of its rebuild
+.PHONY: kept-pins
+kept-pins:
+	test -f build/release/1.1/build/eco/final/$(TOP).def || $(MAKE) --no-print-directory release-build RELEASE=1.1
+	python3 scripts/kept_pins.py build/release/1.1/build/eco/final/$(TOP).def flow/kept_pins.tcl --release 1.1
 
 # Releases rebuilt from their commits in a folder of build/, with their files
 # compared to the checksums of their release notes: make release-build RELEASE=1.1

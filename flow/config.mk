@@ -41,6 +41,8 @@ export DIE_ASPECT_RATIO = 1.6
 export CORE_MARGIN = 10
 export KEEP_DIE_AREA = 2610.80 1631.75
 export KEEP_WALL_Y = 910.98
+# pins of release 1.1, written by scripts/kept_pins.py from its routed DEF (make kept-pins)
+export KEEP_PINS = $(PROJECT_DIR)/flow/kept_pins.tcl
 export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/outline.tcl
 export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
 export MACRO_PIN_HALO = 15

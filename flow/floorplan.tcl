@@ -257,15 +257,21 @@ set south [lsort -dictionary [lmap bterm [$block getBTerms] {
 proc region {edge from to} {
   format "%s:%.2f-%.2f" $edge $from $to
 }
-set_io_pin_constraint -pin_names $west_band1 -region [region left [expr {max($band1_y0, $band2_y1)}] $west_y1]
-set_io_pin_constraint -pin_names $west_band2 -region [region left $band2_y0 $band2_y1]
-set_io_pin_constraint -pin_names $east_band1 -region [region right $band1_y0 $east_y1]
-set_io_pin_constraint -pin_names $east_band2 -region [region right $band2_y0 $band2_y1]
-set_io_pin_constraint -pin_names $south -region [region bottom $south_x0 $south_x1]
-foreach group [list $west_band1 $west_band2 $east_band1 $east_band2 $south] {
-  set_io_pin_constraint -group -order -pin_names $group
+if {[info exists ::env(KEEP_PINS)]} {
+  # keep every pin of an earlier release where it was, since the pin placer also
+  # follows the netlist
+  source $::env(KEEP_PINS)
+} else {
+  set_io_pin_constraint -pin_names $west_band1 -region [region left [expr {max($band1_y0, $band2_y1)}] $west_y1]
+  set_io_pin_constraint -pin_names $west_band2 -region [region left $band2_y0 $band2_y1]
+  set_io_pin_constraint -pin_names $east_band1 -region [region right $band1_y0 $east_y1]
+  set_io_pin_constraint -pin_names $east_band2 -region [region right $band2_y0 $band2_y1]
+  set_io_pin_constraint -pin_names $south -region [region bottom $south_x0 $south_x1]
+  foreach group [list $west_band1 $west_band2 $east_band1 $east_band2 $south] {
+    set_io_pin_constraint -group -order -pin_names $group
+  }
+  place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 2 -min_distance_in_tracks
 }
-place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 2 -min_distance_in_tracks
 
 # fix the pins for the rest of the flow
 foreach bterm [$block getBTerms] {
