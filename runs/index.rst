@@ -29,6 +29,9 @@ release_02  ECO, whole sign-off  +0.096      0         +0.054     0         0   
 route_07    both levels, whole   +0.101      0         +0.054     0         0    1.35        SIGNOFF PASS of both levels (1cae620)
 rebuild_01  GDS and views        -           -         -          -         -    -           1.1 rebuilt from 1cae620, 5 of 5 checksums equal
 power_01    analysis of 1.1      -           -         -          -         -    -           goals of 2.0: 27.0 mW, 75,000 cells, 90% gated
+synth_03    synthesis            -           -         -          -         -    1.09        2.0 synthesis: 70,172 cells against 80,172
+place_03    global placement     -0.290      -0.767    -          -         -    1.27        RTL freeze of 2.0 at b2c5e0e, pins of 1.1 kept
+route_08    GDS, whole sign-off  +0.166      0         +0.057     0         0    1.29        first 2.0 layout: pins moved, keep 1.1's
 ==========  ===================  ==========  ========  =========  ========  ===  ==========  =============================================
 
 "est" marks the synthesis tool's estimate of the layout. The global-route overflow

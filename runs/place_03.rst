@@ -38,8 +38,14 @@ the placement's own repair would, with no clock tree::
   worst slack max 0.505
   tns max 0.000
 
-The RTL meets the period after repair with 0.505 ns to spare, so the RTL is frozen at
-commit b2c5e0e with the raw estimate of -0.856 ns stated beside it. This differs
-from release 1.1, whose placed timing was read on the raw estimate (ci_01, place_02).
-The flow's own report after routing gave +0.33 ns, and the first sign-off run of
-the layout passed every slack item (route_08).
+The first sign-off run of that layout passed every slack item (route_08), but its pin
+placer had moved 347 signal pins, so the floorplan now keeps the pins of 1.1. The same
+RTL placed with the kept pins (commit 96ad32b and later) reads::
+
+  make timing            worst slack max -0.290   tns max -0.767
+  make timing-repaired   worst slack max  0.487   tns max  0.000
+
+The raw estimate is within 5% of the period (0.435 ns), as release 1.1's was at the
+same point (ci_01, place_02), and the RTL is frozen at commit b2c5e0e. The worst
+paths of the first placement above were placement effects of the moved pins and not
+of the RTL.
