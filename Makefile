@@ -149,7 +149,7 @@ VIEW_LEF := $(VIEWS)/$(TOP).lef
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib)
 VIEW_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).spef)
-VIEW_SDCS := $(VIEWS)/$(TOP)_func.sdc $(VIEWS)/$(TOP)_shift.sdc
+VIEW_SDCS := $(VIEWS)/$(TOP)_func.sdc $(VIEWS)/$(TOP)_shift.sdc $(VIEWS)/$(TOP)_capture.sdc
 VIEW_LAYOUT := $(LAYOUT)/$(TOP).gds
 VIEW_RUN = $(OPENROAD_EXE) -exit -no_init -threads 4
 

@@ -771,6 +771,7 @@ File                                  Content
 ``avignon_aec_pg.v``                  routed netlist with ``VDD`` and ``VSS`` on every cell
 ``avignon_aec_func.sdc``              sign-off constraints, functional mode
 ``avignon_aec_shift.sdc``             sign-off constraints, scan shift mode
+``avignon_aec_capture.sdc``           sign-off constraints, scan capture mode
 ====================================  =========================================================
 
 The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``. The
@@ -782,39 +783,46 @@ of the release are also committed in ``views/``, and ``make views-update`` renew
 after a change of the layout. How each view is made is described in Implementation,
 Hand-off views.
 
-Release 1.1
+Release 2.0
 ~~~~~~~~~~~
 
-Release 1.1 is the layout of release 1.0 with functional ECO 1 (document "Avignon-AEC
-release 1.1"). ``make eco-views`` writes its views into ``build/eco/views``, with the
-files of the table above, and its abstract and Liberty files are committed in
-``views/eco1/``. For the chip, 1.1 changes timing alone: the pins, their shapes and
-antenna areas, the obstructions and the supply straps are those of 1.0, and so are the
-ports' functions, the registers and the command format. The comparison of the two
-committed sets of views (``python3 scripts/compare_views.py --old views --new
-views/eco1``, run at commit 3eeedf9) gives:
+Release 2.0 is a drop-in replacement for 1.1. It keeps the level ``avignon_aec``, its
+ports, their functions and the command format, the outline, the macro places and the
+supply straps. The comparison of the views of 1.1 (rebuilt by ``make release-build
+RELEASE=1.1``, run rebuild_01) with those in ``views/`` (``python3
+scripts/compare_views.py --old build/release/1.1/build/eco/views --new views``) gives:
 
 ===================  =========================================================================
-View                 Release 1.0 to 1.1
+View                 Release 1.1 to 2.0
 ===================  =========================================================================
-abstract             413 pins, none added or removed, no pin shape, antenna area or
-                     obstruction changed (the two LEF files are identical)
-``slow_1p08V_125C``  2,416 tables, 46 with other index points, 2,262 with other values; 2,029
-                     of the others within 3 ps, 7 over 50 ps; largest change 287 ps, the setup
-                     of ``axi_rst_n`` against ``clk``
-``typ_1p20V_25C``    2,416 tables, 37 with other index points, 2,226 with other values; 2,221
-                     within 3 ps, 16 over 50 ps; largest change 174 ps, a rise transition of
-                     ``s_axi_rdata[23]``
-``fast_1p32V_m40C``  2,416 tables, 14 with other index points, 2,222 with other values; 2,317
-                     within 3 ps, 12 over 50 ps; largest change 112 ps, a rise transition of
-                     ``binrsp_cu[2]``
+abstract             413 pins, none added or removed, every pin and strap shape the same;
+                     383 pins with other antenna areas, since the wires behind them changed;
+                     obstructions unchanged
+``slow_1p08V_125C``  2,416 tables, 641 with other index points, 1,775 with other values;
+                     largest change 1,824 ps, the setup of ``rst_n`` against ``axi_clk``
+``typ_1p20V_25C``    2,416 tables, 598 with other index points, 1,818 with other values;
+                     largest change 1,134 ps, the same arc
+``fast_1p32V_m40C``  2,416 tables, 493 with other index points, 1,923 with other values;
+                     largest change 739 ps, the same arc
 ===================  =========================================================================
 
-The ECO's timing repair sized 8 cells of release 1.0 in place, among them the bypass
-multiplexer of the core reset and a buffer of its tree, which is why the reset arcs
-moved most. You need no change of floorplan, pins, straps or antenna budget, but time
-the top level again with the views of 1.1. The cause of the small changes of the other
-arcs was not traced.
+The reset arcs change most, because the resets now reach about 6,000 more flops
+through clock-gated groups, and the block's own reset tree was built again. Time the
+top level again with the views of 2.0, and check the antenna budget of the nets that
+reach the block's pins with the new antenna areas. For the chip, 2.0 also changes:
+
+* the clock gating: 141 gates serve 92% of the flops (29% in 1.1);
+* the workload power at the typical corner: 24.7 mW, against 58.8 mW (Power below);
+* the SRAMs in test: every macro is held idle while ``scan_en`` is high, so a scan
+  load keeps their contents (SRAM test below);
+* a third timed mode, scan capture, with its constraints ``avignon_aec_capture.sdc``
+  (Scan test below);
+* 68 spare groups for a metal-only ECO (Spare cells below).
+
+Release 1.1 is the layout of release 1.0 with functional ECO 1. Its abstract and
+Liberty files stay in ``views/eco1/`` of commit 1cae620, and those of 1.0 in
+``views/`` of commit 574ce48. For the chip, 1.1 changed only timing against 1.0: the
+largest arc change was 287 ps, the setup of ``axi_rst_n`` against ``clk``.
 
 Pins
 ~~~~
@@ -987,9 +995,9 @@ Scan test
 The block has eight scan chains, stitched by location after the first placement
 (Implementation, Scan and clock gating). Chains 0 to 6 hold the ``clk`` domain and
 chain 7 the ``axi_clk`` domain, so no chain crosses a clock domain and none needs a
-lockup latch. The lengths below were counted in the routed netlist of the release
-layout (run route_06), from ``scan_in[k]`` to ``scan_out[k]``, and agree with the flow's
-chain report of the same build.
+lockup latch. The lengths below are those of the flow's chain report of the 2.0
+layout (run route_09), and equal those that release 1.0 counted in its routed netlist
+(run route_06).
 
 =======  ===========  =====================
 Chain    Clock        Flops
@@ -999,7 +1007,7 @@ Chain    Clock        Flops
 7        ``axi_clk``  175
 =======  ===========  =====================
 
-The chains hold all 9,379 flops of the block. The order of the flops is that of the
+The chains hold all 9,379 flops of the logic. The 68 spare flops are in no chain. The order of the flops is that of the
 routed netlist, in which the scan input (``SCD``) of every flop is driven by its
 predecessor through buffers, delay cells or pairs of inverters, so no link inverts. The
 RTL reads no ``scan_in`` and ties ``scan_out`` low, so scan runs only on the stitched
@@ -1111,7 +1119,8 @@ activity of the testbench's ``workload`` run simulated on the final netlist at t
 ====================================  ========  ========  =============================================
 Case                                  Power     Current   Source
 ====================================  ========  ========  =============================================
-workload, typical corner (1.2 V)      58.8 mW   49.0 mA   sign-off, run route_06
+workload, typical corner (1.2 V)      24.7 mW   20.6 mA   sign-off, release 2.0, run route_08
+workload, typical corner, release 1.1  58.8 mW   49.0 mA   sign-off, run eco_02
 workload, fast corner (1.32 V)        71.3 mW   54.0 mA   estimate, same activity, layout of route_04
 peak estimate, fast corner            474 mW    359 mA    estimate, every net toggling every cycle and
                                                           every SRAM port accessed, layout of route_04
