@@ -293,7 +293,11 @@ CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdc
 OWN_CHECKS := own-scan own-clocks own-no-x own-cases own-layout own-gating gating-compare test-views own-liberty
 OWN_FAILS := own-scan-fails own-clocks-fails own-no-x-fails own-cases-fails own-layout-fails own-gating-fails gating-compare-fails test-views-fails own-liberty-fails
 .PHONY: own-checks own-fails $(OWN_CHECKS) $(OWN_FAILS)
-own-checks: $(OWN_CHECKS)
+# Every check runs, and the list of those that failed ends the output.
+own-checks:
+	@failed=; for check in $(OWN_CHECKS); do \
+	  echo "== $$check"; $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	  if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks: all passed"
 own-fails: $(OWN_FAILS)
 
 # scan shift through every chain of the final netlist, every SRAM filled beforehand
@@ -360,9 +364,9 @@ clock_balance = LEF_FILES="$(SYNTH_LEFS) $(SRAM_LEFS)" LIB_FILES="$(2)" DEF_FILE
 own-clocks:
 	mkdir -p $(OWN)
 	$(call clock_balance,slow,$(SLOW_CORNER_LIBS),$(PARASITICS)/slow_1p08V_125C.spef,$(CLOCK_BALANCE_LIMIT),$(OWN)/clocks_slow.log); \
-	  status=$$?; grep "^clock balance" $(OWN)/clocks_slow.log; exit $$status
-	$(call clock_balance,fast,$(FAST_CORNER_LIBS),$(PARASITICS)/fast_1p32V_m40C.spef,$(CLOCK_BALANCE_LIMIT),$(OWN)/clocks_fast.log); \
-	  status=$$?; grep "^clock balance" $(OWN)/clocks_fast.log; exit $$status
+	  slow=$$?; grep "^clock balance" $(OWN)/clocks_slow.log; \
+	  $(call clock_balance,fast,$(FAST_CORNER_LIBS),$(PARASITICS)/fast_1p32V_m40C.spef,$(CLOCK_BALANCE_LIMIT),$(OWN)/clocks_fast.log); \
+	  fast=$$?; grep "^clock balance" $(OWN)/clocks_fast.log; [ $$slow -eq 0 ] && [ $$fast -eq 0 ]
 own-clocks-fails:
 	mkdir -p $(OWN)
 	python3 scripts/delay_clock_spef.py $(PARASITICS)/slow_1p08V_125C.spef $(OWN)/delayed_clock.spef --port axi_clk

@@ -274,11 +274,14 @@ netlist.
 Mutants that no test can catch
 ------------------------------
 
-Two mutants of the sign-off draw (default seed) change no output under any input
-sequence from reset, so no test can catch them. They are listed here with the reason.
-In the sign-off command's mutants check on this testbench (``--only
-bench,coverage,mutants``), the runs caught 29 of the 30 mutants of the draw "all" and
-19 of the 20 of the draw "control", and these two were the survivors.
+The mutants below of the sign-off draw (default seed) change no output under any
+input sequence from reset, so no test at the ports can catch them. They are listed
+here with the reason. On release 1.1 the runs caught 29 of the 30 mutants of the draw
+"all" and 19 of the 20 of the draw "control", and mutants 3 and 110 survived. On 2.0
+(run route_09) the draw "control" holds mutant 111 in place of 110, and the counts
+are the same. The testbench is locked, so the own check ``make gating-compare``,
+which compares every register of the motion units with release 1.1, is the better
+test for mutant 111, and it fails on it in all twelve runs.
 
 .. list-table::
    :header-rows: 1
@@ -302,6 +305,14 @@ bench,coverage,mutants``), the runs caught 29 of the 30 mutants of the draw "all
        ``rtl/bin_port.sv`` line 169
      - A request is taken only with ``binreq_ready`` high, which requires
        ``inflight`` low, so the value kept in that branch is always 0.
+   * - 111 (control)
+     - load condition of word 0 of a collocated slot stuck at 1 under its gate,
+       ``rtl/collocated_input.sv`` line 259
+     - The gate opens word 0 only while slot s is empty and may start, or while a
+       word is taken at index 0. With the condition stuck, an empty slot's word 0
+       takes the FIFO head early, and the slot's real start writes it again before
+       any read. ``make gating-compare`` sees word 0 differ from release 1.1 at cycle
+       20 of the first run and fails.
 
 Directed cases of the dead-neighbour rule
 -----------------------------------------
