@@ -319,9 +319,9 @@ own-scan-fails:
 
 # the first placement against the floorplan and scan targets, and its spare cells
 # unchanged in the routed layout
-own-layout:
+own-layout: $(BUILD)/placed/$(TOP).def
 	$(LAYOUT_CHECK) --global-placement --def $(BUILD)/placed/$(TOP).def --final-def $(LAYOUT)/$(TOP).def
-own-layout-fails:
+own-layout-fails: $(BUILD)/placed/$(TOP).def
 	mkdir -p $(OWN)
 	python3 scripts/bad_layout.py $(LAYOUT)/$(TOP).def $(OWN)/moved_spare.def --routed
 	! $(LAYOUT_CHECK) --global-placement --def $(BUILD)/placed/$(TOP).def --final-def $(OWN)/moved_spare.def \

@@ -73,11 +73,13 @@ report_clock_skew -digits 3
 
 # hold core_clk to the skew target of the clock-tree plan
 set skew_limit $::env(SKEW_LIMIT)
+set failed 0
 if {$skew(core_clk) > $skew_limit} {
   puts [format "clock balance: FAIL: %s core_clk skew %.3f ns, over the target of %.3f ns" $corner $skew(core_clk) $skew_limit]
-  exit 1
+  set failed 1
+} else {
+  puts [format "clock balance: %s core_clk skew %.3f ns, within %.3f ns" $corner $skew(core_clk) $skew_limit]
 }
-puts [format "clock balance: %s core_clk skew %.3f ns, within %.3f ns" $corner $skew(core_clk) $skew_limit]
 
 # compare the two trees
 set limit $::env(BALANCE_LIMIT)
@@ -87,3 +89,6 @@ if {$balance > $limit} {
   exit 1
 }
 puts [format "clock balance: %s axi_clk to core_clk %.3f ns, within %.3f ns" $corner $balance $limit]
+if {$failed} {
+  exit 1
+}
