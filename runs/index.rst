@@ -33,6 +33,7 @@ synth_03    synthesis            -           -         -          -         -   
 place_03    global placement     -0.290      -0.767    -          -         -    1.27        RTL freeze of 2.0 at b2c5e0e, pins of 1.1 kept
 route_08    GDS, whole sign-off  +0.166      0         +0.057     0         0    1.29        first 2.0 layout: pins moved, keep 1.1's
 route_09    GDS, whole sign-off  +0.229      0         +0.061     0         0    1.29        SIGNOFF PASS of 2.0 with --record; skew 0.311 ns
+release_03  whole sign-off       +0.229      0         +0.061     0         0    1.29        signoff --release on 2.0 (4745042): SIGNOFF PASS
 ==========  ===================  ==========  ========  =========  ========  ===  ==========  =============================================
 
 "est" marks the synthesis tool's estimate of the layout. The global-route overflow
