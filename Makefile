@@ -38,7 +38,7 @@ SYNTH_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_std
 SYNTH_DONT_USE := sg13g2_sdf* sg13g2_dfrbp_2 sg13g2_dl* sg13g2_lgcp_1 sg13g2_sighold
 CONSTRAINTS := constraints/avignon_aec.sdc constraints/ports.sdc constraints/interfaces.sdc
 
-FLOW_SCRIPTS := flow/config.mk flow/srams.mk flow/sdc_guard.tcl flow/endpoint_check.tcl
+FLOW_SCRIPTS := flow/config.mk flow/srams.mk flow/sdc_guard.tcl flow/endpoint_check.tcl tools/parasitics.tcl
 FLOORPLAN_SCRIPTS := flow/outline.tcl flow/floorplan.tcl flow/kept_pins.tcl flow/tracks.tcl flow/fastroute.tcl \
   flow/scan_swap.tcl flow/pdn.tcl flow/supply_check.tcl
 PLACE_SCRIPTS := flow/scan_stitch.tcl flow/spare_cells.tcl
@@ -276,8 +276,10 @@ test:
 
 # sign-off: the whole flow to GDS and the views, the sign-off command and the own
 # checks, then the same for a functional ECO on this level's database, if there is one
+# SIGNOFF_ARGS=--record has the same run write its figures into runs/signoff.csv.
+SIGNOFF_ARGS ?=
 signoff: views
-	signoff run signoff/$(TOP).toml -j 4 --out $(BUILD)/signoff
+	signoff run signoff/$(TOP).toml -j 4 $(SIGNOFF_ARGS) --out $(BUILD)/signoff
 	$(MAKE) --no-print-directory own-checks
 	$(if $(wildcard signoff/$(TOP)_eco.toml),$(MAKE) --no-print-directory eco-signoff)
 
@@ -367,6 +369,23 @@ own-clocks:
 	  slow=$$?; grep "^clock balance" $(OWN)/clocks_slow.log; \
 	  $(call clock_balance,fast,$(FAST_CORNER_LIBS),$(PARASITICS)/fast_1p32V_m40C.spef,$(CLOCK_BALANCE_LIMIT),$(OWN)/clocks_fast.log); \
 	  fast=$$?; grep "^clock balance" $(OWN)/clocks_fast.log; [ $$slow -eq 0 ] && [ $$fast -eq 0 ]
+# The clock path to the earliest and latest flip-flops of core_clk, stage by stage, on
+# the routed layout at the slow corner: on the placement and global-route estimates
+# and on sign-off's extraction (run clock_01). TRACE_FLOPS names more clock pins.
+TRACE := $(BUILD)/clock_trace
+TRACE_FLOPS ?=
+clock_trace = LIB_FILES="$(SLOW_CORNER_LIBS)" ODB_FILE=$(1) SDC_FILE=constraints/func.sdc \
+  RC_FILE=tools/parasitics.tcl PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+  PARASITICS=$(2) FLOPS='$(TRACE_FLOPS)' ARRIVALS_FILE=$(TRACE)/$(3).arr \
+  timeout 1800 $(OPENROAD_EXE) -exit -no_init -threads 4 flow/clock_trace.tcl > $(TRACE)/$(3).log 2>&1
+.PHONY: clock-trace
+clock-trace:
+	mkdir -p $(TRACE)
+	$(call clock_trace,$(RESULTS)/6_final.odb,placement,placement)
+	$(call clock_trace,$(RESULTS)/5_1_grt.odb,global_route,global_route)
+	$(call clock_trace,$(RESULTS)/6_final.odb,$(PARASITICS)/slow_1p08V_125C.spef,signoff)
+	grep -h "^clock trace: core_clk" $(TRACE)/placement.log $(TRACE)/global_route.log $(TRACE)/signoff.log
+
 own-clocks-fails:
 	mkdir -p $(OWN)
 	python3 scripts/delay_clock_spef.py $(PARASITICS)/slow_1p08V_125C.spef $(OWN)/delayed_clock.spef --port axi_clk

@@ -26,6 +26,12 @@ export ADDITIONAL_TYP_LIBS = $(SRAM_TYP_LIBS)
 # setup at the slow corner, hold at the slow and fast corners
 export CORNERS = slow fast
 
+# Estimates foretell the sign-off extraction: the LEF's cut resistances and the
+# kit's extraction rules (tools/parasitics.tcl). With the platform's values the
+# placement estimate spread the core clock over 0.119 ns where sign-off read
+# 0.311 ns (2.0, run clock_01).
+export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/tools/parasitics.tcl
+
 # every stage reads the constraints through a guard against names that match nothing
 export PLATFORM_TCL = $(PROJECT_DIR)/flow/sdc_guard.tcl
 export POST_SYNTH_TCL = $(PROJECT_DIR)/flow/endpoint_check.tcl
@@ -69,10 +75,16 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export SPARE_GRID = 11 7
 
 # clock tree: buffers only, sink clusters at the fanout limit, skew bounded (tools.mk);
-# the constraints are read again once the tree is built, then timing is repaired
-export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+# the constraints are read again once the tree is built, then timing is repaired.
+# Release 2.1 (run clock_01): no sg13g2_buf_4, which the tree used at fanout 1 to
+# pad delay and whose delay moves most with load and corner, and no clock wire
+# longer than 160 um between two cells of the tree, since long leaf wires made the
+# late paths at the fast corner, where wire delay shrinks less than cell delay.
+export CTS_BUF_LIST = sg13g2_buf_8 sg13g2_buf_16
 export CTS_CLUSTER_SIZE = 8
-export CTS_ARGS = -buf_list "$(CTS_BUF_LIST)" -sink_clustering_size $(CTS_CLUSTER_SIZE) $(CTS_SKEW_ARGS)
+export CTS_BUF_DISTANCE = 160
+export CTS_ARGS = -buf_list "$(CTS_BUF_LIST)" -sink_clustering_size $(CTS_CLUSTER_SIZE) $(CTS_SKEW_ARGS) \
+  -distance_between_buffers $(CTS_BUF_DISTANCE)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts.tcl
 export SETUP_SLACK_MARGIN = 0.15
