@@ -386,6 +386,18 @@ clock-trace:
 	$(call clock_trace,$(RESULTS)/6_final.odb,$(PARASITICS)/slow_1p08V_125C.spef,signoff)
 	grep -h "^clock trace: core_clk" $(TRACE)/placement.log $(TRACE)/global_route.log $(TRACE)/signoff.log
 
+# The worst register-to-register setup (slow) and hold (fast) path in capture mode,
+# on sign-off's extraction (run capture_01)
+capture_paths = LIB_FILES="$(1)" ODB_FILE=$(RESULTS)/6_final.odb SDC_FILE=constraints/capture.sdc \
+  SPEF_FILE=$(PARASITICS)/$(2).spef CHECK=$(3) \
+  timeout 1200 $(OPENROAD_EXE) -exit -no_init -threads 4 flow/capture_paths.tcl > $(TRACE)/capture_$(3).log 2>&1
+.PHONY: capture-paths
+capture-paths:
+	mkdir -p $(TRACE)
+	$(call capture_paths,$(SLOW_CORNER_LIBS),slow_1p08V_125C,max)
+	$(call capture_paths,$(FAST_CORNER_LIBS),fast_1p32V_m40C,min)
+	grep -h "^Startpoint\|^Endpoint\|slack (" $(TRACE)/capture_max.log $(TRACE)/capture_min.log
+
 own-clocks-fails:
 	mkdir -p $(OWN)
 	python3 scripts/delay_clock_spef.py $(PARASITICS)/slow_1p08V_125C.spef $(OWN)/delayed_clock.spef --port axi_clk
