@@ -4,12 +4,7 @@
 # lead with the port paths of set_max_delay; this names the worst path that starts
 # and ends at a register: setup at the slow corner, hold at the fast one.
 
-foreach lib $::env(LIB_FILES) {
-  read_liberty $lib
-}
-read_db $::env(ODB_FILE)
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] load_timing.tcl]
 read_spef $::env(SPEF_FILE)
 report_clock_properties
 set check $::env(CHECK)

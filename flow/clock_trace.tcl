@@ -6,12 +6,7 @@
 # capacitance. PARASITICS is placement, global_route or a SPEF file. FLOPS names
 # the clock pins to trace; the earliest and latest register of core_clk are added.
 
-foreach lib $::env(LIB_FILES) {
-  read_liberty $lib
-}
-read_db $::env(ODB_FILE)
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] load_timing.tcl]
 source $::env(RC_FILE)
 set source $::env(PARASITICS)
 if {$source eq "placement"} {
