@@ -209,3 +209,17 @@ spare cells, was reviewed before its RTL was written.
      - the scan shift simulation through every chain, the layout check on the first
        placement and on the routed layout, and the clock tree of the first 2.0
        layout
+   * - R18
+     - The plan balanced the clock tree on the flow's estimates, which took 2 ohms a
+       via cut where the LEF and sign-off take 20, and the platform's wire values
+       rather than the extraction rules. The gated subtrees, built of weak buffers,
+       drove routed wires up to 70% over the estimate, so release 2.0's core clock
+       spread over 0.311 ns at sign-off against the target of 0.250 ns, while the
+       estimate showed 0.119 ns.
+     - medium
+     - Estimates from the kit's extraction rules with the LEF's cut resistances
+       (``tools/parasitics.tcl``), and at most 320 um of clock wire between two tree
+       cells. Release 2.1 meets the skew at both corners; its clock network takes
+       7.05 mW against 6.78 mW in 2.0 (runs clock_01 and release_04).
+     - the own clock-balance check at the slow and fast corners (``make own-clocks``)
+       in ``make signoff``; ``make clock-trace`` for the stage-by-stage comparison

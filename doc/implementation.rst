@@ -502,7 +502,12 @@ The figures of this section come from ``scripts/grid/power.tcl`` (OpenROAD's
 ``report_power`` and the power of every instance) and ``scripts/grid/rails.py``
 (the rail, stack and strap model). Both were run by hand on the layout of run
 route_04, in a folder that held its DEF, its typical and fast SPEF and the sign-off
-command's workload activity. They are not part of ``make``.
+command's workload activity. They are not part of ``make``. For release 2.1 both
+were run the same way on the routed layout of commit f3c8daa, with sign-off's
+extraction of that layout and the workload activity of run release_04: 31.1 mW at the
+workload and 478 mW at the peak, 4.00 mV on the rails and stacks and 353 uA in the
+worst rail at the peak (margin 1.25 against 440 uA). The derivation above keeps
+1.0's figures; the integration notes give those of 2.1.
 
 Decoupling
 ~~~~~~~~~~
@@ -623,8 +628,14 @@ cells                          ``sg13g2_buf_4``, ``sg13g2_buf_8`` and ``sg13g2_b
                                inverters, so every branch keeps the polarity of the root
 sink clusters                  8 sinks at most, the Liberty's fanout limit, which binds the
                                tree as well as the logic
-root buffer distance           left to the builder, which buffers the trunk where the wire
-                               needs it (a bound of 200 um made the tree 22 to 25 levels deep)
+wire between tree cells        320 um at most (``CTS_BUF_DISTANCE``, release 2.1); unbounded,
+                               long leaf wires made the fast corner's late paths, and a bound
+                               of 160 um chained buffers and nearly doubled the clock power
+                               (run clock_01; in 1.0 a bound of 200 um made the tree 22 to 25
+                               levels deep)
+estimates                      from the kit's extraction rules with the LEF's cut resistances
+                               (``tools/parasitics.tcl``, release 2.1), so that the builder
+                               balances on what sign-off extracts
 skew bound                     100 ps for the tree as built, which the builder fills with its
                                reserve for legalization and routing (111 ps), so no skew is
                                spent on purpose
@@ -659,21 +670,30 @@ reports insertion delay and skew per clock at the slow and fast corners from the
 routed layout and fails when ``core_clk`` misses its skew target or the two trees
 differ by more than 150 ps.
 
-The tree of the final layout (run route_06) has 1,490 buffers on ``core_clk`` and
-42 on ``axi_clk``, at most 10 levels deep. Routed and extracted, the clock-balance
-check gives:
+Release 2.0 met the targets on the flow's estimates, which took 2 ohms a via cut and
+the platform's wire values, and missed the slow-corner skew at sign-off (0.311 ns, run
+route_09): the weak buffers of the gated subtrees drove routed wires up to 70% over the
+estimate, and sign-off reads the cuts at 20 ohms. Run clock_01 traces the clock paths
+stage by stage and compares the changes that led to 2.1.
+
+The tree of release 2.1 (run route_11) has 2,075 buffers (1,002 ``sg13g2_buf_4``, 982
+``sg13g2_buf_8``, 91 ``sg13g2_buf_16``): 369 in the trunk of ``core_clk``, 27 in that of
+``axi_clk`` and 1,679 behind the clock gates, and six buffers that delay the root of the
+earlier tree. Routed and extracted, the clock-balance check gives:
 
 ===========  ==========  ============  ===================  =========  ============
 Corner       Clock       Flip-flops    Insertion (ns)       Skew (ps)  Target (ps)
 ===========  ==========  ============  ===================  =========  ============
-slow         core_clk    9,204         1.473 to 1.698       225        250
-slow         axi_clk     175           1.511 to 1.543       32         -
-fast         core_clk    9,204         0.658 to 0.773       116        150
-fast         axi_clk     175           0.628 to 0.646       17         -
+slow         core_clk    9,272         2.268 to 2.482       214        250
+slow         axi_clk     175           2.270 to 2.303       34         -
+fast         core_clk    9,272         0.941 to 1.038       97         150
+fast         axi_clk     175           0.939 to 0.966       27         -
 ===========  ==========  ============  ===================  =========  ============
 
-The mean insertion delays of the two trees differ by 67 ps at the slow corner and
-71 ps at the fast corner, within the 150 ps limit.
+The mean insertion delays of the two trees differ by 75 ps at the slow corner and
+32 ps at the fast corner, within the 150 ps limit. Release 1.0 (run route_06) had
+225 and 116 ps of skew and 67 and 71 ps between the trees, with 1,490 buffers on
+``core_clk``.
 
 Constraint files
 ~~~~~~~~~~~~~~~~

@@ -783,6 +783,47 @@ of the release are also committed in ``views/``, and ``make views-update`` renew
 after a change of the layout. How each view is made is described in Implementation,
 Hand-off views.
 
+Release 2.1
+~~~~~~~~~~~
+
+Release 2.1 is a drop-in replacement for 2.0 with the clock tree built again. The RTL
+(frozen at b2c5e0e), the function, ports, pins, pin order, outline, macro places and
+power grid are those of 2.0. The flow now estimates wires as sign-off extracts them,
+and the tree keeps its clock wires shorter, so that the core clock meets its skew
+targets at sign-off (run clock_01). The comparison of the views of 2.0 (commit
+775ad54) with those in ``views/`` (``python3 scripts/compare_views.py``) gives:
+
+===================  =========================================================================
+View                 Release 2.0 to 2.1
+===================  =========================================================================
+abstract             413 pins, none added or removed, every pin and strap shape the same;
+                     378 pins with other antenna areas, since the wires behind them changed;
+                     obstructions unchanged
+``slow_1p08V_125C``  2,416 tables, 410 with other index points, 2,006 with other values;
+                     largest change 1,213 ps, the clock-to-output fall of ``bs_ready``
+``typ_1p20V_25C``    2,416 tables, 350 with other index points, 2,066 with other values;
+                     largest change 802 ps, the same arc
+``fast_1p32V_m40C``  2,416 tables, 300 with other index points, 2,116 with other values;
+                     largest change 684 ps, the clock-to-output fall of ``binrsp_valid``
+===================  =========================================================================
+
+Most arcs change because the clock reaches the registers later: the mean insertion
+delay of ``core_clk`` rose from 2.094 to 2.367 ns at the slow corner and from 0.910 to
+0.987 ns at the fast corner, and that of ``axi_clk`` from 1.999 to 2.291 ns and from
+0.844 to 0.955 ns (own clock check, sign-off's extraction). The arcs through the
+clock tree move with it; the largest changes above are in tables whose index points
+changed too, which the comparison reads at one index point. The arcs were not
+checked one by one against the insertion delays. Time the top level again with the
+views of 2.1. For the chip, 2.1 also changes:
+
+* the clock skew at the registers: ``core_clk`` 0.214 ns at the slow corner and 0.097 ns
+  at the fast one, against 0.311 and 0.124 ns in 2.0;
+* the workload power at the typical corner: 25.1 mW, against 24.8 mW (Power below);
+* the antenna areas of 378 pins (check the antenna budget of the nets to the block).
+
+The spare groups keep their count, cells and places (Spare cells below). The views
+of 2.0 stay in ``views/`` of commit 775ad54.
+
 Release 2.0
 ~~~~~~~~~~~
 
@@ -919,20 +960,26 @@ the full-height straps, so you need only join the full-height straps.
 The block's limit is a static drop of 2% on each rail, counted with every point of
 every TopMetal1 strap held at the supply. The chip's own drop to the straps and along
 them comes on top. The figures below are given in Implementation, Power grid. The
-sign-off figure is for the workload at the typical corner, and the others come from a
-model of the routed layout of run route_04 at the fast corner, where 2% is 26.4 mV.
+sign-off figure is for the workload at the typical corner, and the others come from
+the rail, stack and strap model (``scripts/grid/rails.py``) of the routed layout of
+2.1 at the fast corner, where 2% is 26.4 mV.
 
 ================================================  ================  ==============
 Drop                                              Workload          Peak estimate
 ================================================  ================  ==============
-block's own, sign-off, run route_06               0.86 mV (0.072%)
-block's own, model, rails and stacks              1.09 mV           3.22 mV
-along a strap joined at the north and south ends  5.0 mV            26.6 mV
-along a strap also joined at mid-height           1.5 mV            6.8 mV
+block's own, sign-off, run release_04             1.12 mV (0.093%)
+block's own, model, rails and stacks              1.10 mV           4.00 mV
+along a strap joined at the north and south ends  2.5 mV            29.8 mV
+along a strap also joined at mid-height           1.1 mV            8.5 mV
 ================================================  ================  ==============
 
-A strap that the chip joins only near its ends drops about the whole 2% along its own
-length at the peak estimate. You must therefore join every strap from TopMetal2 at
+At the peak estimate the worst Metal1 rail carries 353 uA (limit 440 uA) and the worst
+via stack 217 uA (limit 2.8 mA). Release 1.0's layout (run route_04) gave 1.09 and
+3.22 mV for the rails and stacks, 5.0 and 26.6 mV along a strap joined at its ends,
+and 1.5 and 6.8 mV with a joint at mid-height.
+
+A strap that the chip joins only near its ends drops more than the whole 2% along
+its own length at the peak estimate (29.8 mV against 26.4 mV). You must therefore join every strap from TopMetal2 at
 least once between the north and south edges, as any TopMetal2 grid across the block
 does. Dynamic drop was not checked.
 
@@ -1084,8 +1131,9 @@ clock tree, which sign-off balanced with the other flops.
 
 The table gives the lower-left corner of each group's first cell, and whether its
 row is flipped (``MX``). It was written by ``scripts/spare_table.py`` from the routed
-DEF of run route_08, and the layout check finds every spare cell of that DEF where
-the first placement put it.
+DEF of run route_08 (2.0), and the same script on the routed DEF of 2.1 (commit
+f3c8daa) writes the same table. The layout check finds every spare cell of the
+routed DEF where the first placement put it.
 
 =====  =======  =======  ===  =====  =======  =======  ===  =====  =======  =======  ===  =====  =======  =======  ===
 Group  x (um)   y (um)   Row  Group  x (um)   y (um)   Row  Group  x (um)   y (um)   Row  Group  x (um)   y (um)   Row
@@ -1116,15 +1164,23 @@ The workload power comes from the sign-off command's power check, which takes th
 activity of the testbench's ``workload`` run simulated on the final netlist at the
 115 MHz core clock. The estimates are given in Implementation, Power grid.
 
-====================================  ========  ========  =============================================
-Case                                  Power     Current   Source
-====================================  ========  ========  =============================================
-workload, typical corner (1.2 V)      24.7 mW   20.6 mA   sign-off, release 2.0, run route_08
-workload, typical corner, release 1.1  58.8 mW   49.0 mA   sign-off, run eco_02
-workload, fast corner (1.32 V)        71.3 mW   54.0 mA   estimate, same activity, layout of route_04
-peak estimate, fast corner            474 mW    359 mA    estimate, every net toggling every cycle and
-                                                          every SRAM port accessed, layout of route_04
-====================================  ========  ========  =============================================
+======================================  ========  ========  =============================================
+Case                                    Power     Current   Source
+======================================  ========  ========  =============================================
+workload, typical corner (1.2 V)        25.1 mW   20.9 mA   sign-off, release 2.1, run release_04
+workload, typical corner, release 2.0   24.8 mW   20.7 mA   sign-off, run route_09
+workload, typical corner, release 1.1   58.8 mW   49.0 mA   sign-off, run eco_02
+workload, fast corner (1.32 V)          31.1 mW   23.6 mA   estimate, same activity, run grid_01
+peak estimate, fast corner              478 mW    362 mA    estimate, every net toggling every cycle and
+                                                            every SRAM port accessed, run grid_01
+======================================  ========  ========  =============================================
+
+The fast-corner figures come from ``scripts/grid/power.tcl`` on the routed layout of
+2.1 (commit f3c8daa) with sign-off's fast extraction and the workload activity of run
+release_04; the peak takes every net toggling once a core cycle (390.9 mW in the
+cells) and every SRAM port accessed every cycle at the Liberty's energy per access
+(87.2 mW). Release 1.0's layout gave 71.3 mW at the workload and 474 mW at the peak
+(run route_04).
 
 Simulation models
 ~~~~~~~~~~~~~~~~~

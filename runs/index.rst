@@ -34,7 +34,15 @@ place_03    global placement     -0.290      -0.767    -          -         -   
 route_08    GDS, whole sign-off  +0.166      0         +0.057     0         0    1.29        first 2.0 layout: pins moved, keep 1.1's
 route_09    GDS, whole sign-off  +0.229      0         +0.061     0         0    1.29        SIGNOFF PASS of 2.0 with --record; skew 0.311 ns
 release_03  whole sign-off       +0.229      0         +0.061     0         0    1.29        signoff --release on 2.0 (4745042): SIGNOFF PASS
+route_10    whole sign-off       -           -         -          -         -    1.29        make signoff on 2.0 stopped after gatesim, no verdict
+ir_01       reports of 08, 09    -           -         -          -         -    -           the IR rise of 2.0 is local; no grid change
+clock_01    GDS and extraction   +0.210 est  -         -          0         -    -           2.1's tree: rule-based estimates, 320 um wires
+release_04  whole sign-off       +0.370      0         +0.081     0         0    1.30        signoff --release on 2.1 (f3c8daa): SIGNOFF PASS
+route_11    GDS, whole sign-off  +0.370      0         +0.081     0         0    1.30        SIGNOFF PASS with --record; own Liberty check misses
+grid_01     analysis of 2.1      -           -         -          -         -    -           fast power 31.1 mW, peak 478 mW, grid model
+capture_01  capture-mode paths   +31.675     -         +0.083     -         -    -           capture times register paths at 40 ns
+rebuild_02  GDS and views        -           -         -          -         -    -           2.1 rebuilt from f3c8daa, 5 of 5 checksums equal
 ==========  ===================  ==========  ========  =========  ========  ===  ==========  =============================================
 
-"est" marks the synthesis tool's estimate of the layout. The global-route overflow
+"est" marks an estimate: the synthesis tool's of the layout, or in clock_01 the flow's after the tree. The global-route overflow
 is zero in every routed run, and the router's checker found no violation.
