@@ -39,9 +39,10 @@ The sign-off runs of 2.1:
 | CI | f3c8daa | `.ci/run` on a clean clone, empty home | 11 passed, 0 failed, 12 minutes |
 
 The commits after f3c8daa add the records of these runs, the sign-off figures that
-route_11 wrote into `runs/signoff.csv`, documents, the layout picture, and two
-analysis targets (`make clock-trace`, `make capture-paths`); none changes an input of
-the layout, whose DEF has the checksum `3a27cd62...` in every build.
+route_11 wrote into `runs/signoff.csv`, documents, the layout picture, two analysis
+targets (`make clock-trace`, `make capture-paths`) and the release builds of 2.0 and
+2.1; none changes an input of the layout, whose DEF has the checksum `3a27cd62...` in
+every build. `make signoff` was not run again on those commits.
 
 Release 2.0 (commit 4745042), 1.1 (commit 1cae620) and 1.0 (commit 574ce48) stay
 buildable: `make release-build RELEASE=2.0` (or `2.1`, `1.1`, `1.0`) exports the
