@@ -435,13 +435,14 @@ test-views-fails: views
 # The view may show up to 2 ps more slack than the block and 10 ps less.
 LIBERTY_OPTIMISM := 0.002
 LIBERTY_PESSIMISM := 0.010
-liberty_check = mkdir -p $(3) && \
+liberty_check = mkdir -p $(3) && python3 scripts/compare_liberty.py slews $(2) $(3)/slews.txt && \
   SESSION=block CORNER=$(1) LIB_FILES="$(CORNER_LIBS_$(1))" ODB_FILE=$(LAYOUT_RESULTS)/6_final.odb SDC_FILE=$(VIEW_WORK)/timing.sdc \
-  SPEF_FILE=$(VIEWS)/$(TOP)_$(1).spef SLACK_FILE=$(3)/block.txt WRAPPER_FILE=$(3)/wrapper.v WRAPPER_SDC=$(3)/wrapper.sdc \
+  SPEF_FILE=$(VIEWS)/$(TOP)_$(1).spef VIEW_SLEWS=$(3)/slews.txt \
+  SLACK_FILE=$(3)/block.txt WRAPPER_FILE=$(3)/wrapper.v WRAPPER_SDC=$(3)/wrapper.sdc \
   timeout 900 $(VIEW_RUN) flow/liberty_check.tcl > $(3)/block.log 2>&1 || { tail $(3)/block.log; false; } && grep "^liberty check:" $(3)/block.log && \
   SESSION=wrapper CORNER=$(1) LIBERTY_FILE=$(2) SLACK_FILE=$(3)/wrapper.txt WRAPPER_FILE=$(3)/wrapper.v WRAPPER_SDC=$(3)/wrapper.sdc \
   timeout 300 $(VIEW_RUN) flow/liberty_check.tcl > $(3)/wrapper.log 2>&1 || { tail $(3)/wrapper.log; false; } && grep "^liberty check:" $(3)/wrapper.log && \
-  python3 scripts/compare_liberty.py $(3)/block.txt $(3)/wrapper.txt --corner $(1) --table $(3)/table.txt \
+  python3 scripts/compare_liberty.py compare $(3)/block.txt $(3)/wrapper.txt --corner $(1) --table $(3)/table.txt \
     --optimism $(LIBERTY_OPTIMISM) --pessimism $(LIBERTY_PESSIMISM)
 LIBERTY_CHECKS := $(foreach corner,$(VIEW_CORNERS),own-liberty-$(corner))
 .PHONY: $(LIBERTY_CHECKS)

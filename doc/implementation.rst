@@ -909,24 +909,51 @@ written from, one corner at a time (``flow/liberty_check.tcl`` and
    and the input and output delays are the absolute budgets from the block
    session. The session records the same worst slacks.
 
+The timing-model writer characterizes the setup and hold arcs of each input with
+every other signal input at the largest slew of its own table, the pin's
+``max_transition`` in the view (about 2.507 ns), in the late analysis. Where two
+inputs meet at a gate, the late slew at the gate's output then comes from the other
+input, and every delay behind the gate grows. The block session therefore records the
+inputs' slacks a second time under that condition: each other input at its
+``max_transition`` from the view being checked (for the late analysis, written by
+``scripts/compare_liberty.py slews``), the input itself at slew 0. The outputs' arcs
+come out as at slew 0 and are compared there.
+
 The comparer pairs the slacks port by port and writes every pair, largest
-difference first, to ``build/flow/avignon_aec/own/liberty/<corner>/table.txt``. A
-port with a constrained path on one side must have one on the other. The check
-fails on a missing port, a slack on one side alone, an unparsed line, a session
-that did not finish, or a difference outside the tolerance below.
+difference first, to ``build/flow/avignon_aec/own/liberty/<corner>/table.txt``: the
+block's slack at slew 0, the block's slack under the view's condition (an output's
+is the one at slew 0), the view's slack, and the difference of the view from the
+second and from the first. A port with a constrained path on one side must have one
+on the other. The check fails on a missing port, a slack on one side alone, an input
+without its second slack, an unparsed line, a session that did not finish, or a
+difference outside the tolerance below.
 
-==============================  ===========
-Difference, view minus block    Tolerance
-==============================  ===========
-view shows more slack           2 ps
-view shows less slack           10 ps
-==============================  ===========
+=============================================  ===========
+Difference, view minus block                   Tolerance
+=============================================  ===========
+view shows more slack, either block figure     2 ps
+view shows less slack, under the view's        10 ps
+condition
+=============================================  ===========
 
-The view keeps one setup table per input and clock. Where an input reaches
-registers with different clock arrivals, that table is up to 9.6 ps more
-pessimistic than the worst path itself (``bs_keep[0]`` at the slow corner), so
-10 ps covers it. An optimistic view hides misses at the chip, so only rounding and
-table interpolation are allowed there.
+An optimistic view hides misses at the chip, so only rounding and table
+interpolation are allowed there, against the block at slew 0 as well. The
+pessimism that the condition adds to an input is listed and not bounded: it errs on
+the safe side, and the chip meets it in full only where its own drivers are that
+slow.
+
+Until release 2.1 the block's inputs were compared at slew 0 alone, and the view's
+input setup arcs came out up to 9.6 ps (release 1.0, ``bs_keep[0]``), 10.0 ps
+(2.0) and 11.5 ps (2.1, ``s_axi_araddr[11]``, run route_11) more pessimistic than
+the block; 2.1 then failed the 10 ps bound at the slow and typical corners. Under
+the view's condition, the block's worst setup of ``s_axi_araddr[11]`` (to
+``r_data[9]``, through the address decode that the address bits share) needs exactly
+the view's 1.67168 ns at slew 0 instead of 1.66014 ns, and every input's slack
+agrees with the view's to 0.1 ps but the bounded inputs ``rst_n``, ``axi_rst_n`` and
+``test_mode`` (up to 4.7 ps; run liberty_01). With the other inputs' slews set for the early analysis as well, the
+hold slacks no longer matched the view's, so the condition is a late one. The
+earlier text here put the 9.6 ps of 1.0 down to registers with different clock
+arrivals behind one table; that cause was not shown.
 
 The wrapper's clocks are propagated. It has no tree, so each edge reaches the
 block's clock pin at its ideal time, and the arcs add the routed tree's latency

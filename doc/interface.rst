@@ -778,7 +778,12 @@ The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``. 
 slow and fast SPEF files are the one extraction with every capacitance scaled by 1.12
 and 0.88. The Liberty arcs include the routed clock tree and the block's 5% derates,
 but no uncertainty and no driving cell, so give the block's instance no further derate
-and time its ports with the chip's own uncertainty. The abstract and the Liberty files
+and time its ports with the chip's own uncertainty. Each input's setup arcs assume
+every other input switching at the largest slew of its table (about 2.5 ns), so
+inputs that meet other inputs at a gate carry some pessimism against the block's own
+timing at small slews: up to 11.5 ps at the slow corner, 10.1 ps at the typical and
+6.5 ps at the fast one, all at the AXI read address inputs ``s_axi_araddr`` (release
+2.1, Implementation, Liberty check). The abstract and the Liberty files
 of the release are also committed in ``views/``, and ``make views-update`` renews them
 after a change of the layout. How each view is made is described in Implementation,
 Hand-off views.

@@ -69,7 +69,8 @@ development build and in the clones of release_04 and route_11. The views of rel
 Open rows
 ---------
 
-``signoff/pending`` holds three rows under the project's own keys:
+At the release commit ``signoff/pending`` held three rows under the project's own
+keys:
 
 ======================  ===========================================================
 Row                     Figure and cause
@@ -83,6 +84,13 @@ Row                     Figure and cause
                         (typical) tighter in the view than in the block, against
                         a bound of 10.0 ps (run route_11)
 ======================  ===========================================================
+
+The third row is closed after the release without a change of the views: the
+timing-model writer characterizes each input with the other inputs at their largest
+slews, and the corrected check compares the view with the block under that
+condition, where the largest difference is -6.2 ps (run liberty_01; Implementation,
+Liberty check). The views of 2.1 are unchanged; their inputs carry that condition's
+pessimism, up to 11.5 ps at the slow corner.
 
 Not checked in this release: dynamic IR drop, the chip's own drop to the supply
 straps, the kit's density rules and a launch-on-shift capture. The Liberty arcs'

@@ -76,6 +76,52 @@ proc write_slacks {channel ports} {
   }
 }
 
+# The timing-model writer characterizes the setup and hold arcs of each input with
+# every other signal input at the largest slew of its own table (the pin's
+# max_transition in the view) in the late analysis. Where two inputs meet at a gate,
+# the late slew of the gate's output then comes from the other input. The input
+# slacks again under that condition, each input at slew 0 in turn. The outputs' arcs
+# come out as at slew 0 and are compared there.
+proc read_view_slews {path} {
+  set slews {}
+  set file [open $path]
+  foreach line [split [read $file] "\n"] {
+    if {$line eq ""} {
+      continue
+    }
+    if {![regexp {^slew (\S+) ([0-9.]+)$} $line -> name slew]} {
+      error "liberty check: unparsed slew line '$line' in [file tail $path]"
+    }
+    dict set slews $name $slew
+  }
+  close $file
+  return $slews
+}
+
+proc write_condition_slacks {channel ports slews} {
+  set inputs {}
+  foreach port $ports {
+    if {[get_property $port direction] eq "input"} {
+      set name [get_full_name $port]
+      if {![dict exists $slews $name]} {
+        error "liberty check: the view gives $name no max_transition"
+      }
+      set_input_transition -max [dict get $slews $name] $port
+      lappend inputs $port
+    }
+  }
+  foreach port $inputs {
+    set name [get_full_name $port]
+    set_input_transition 0 $port
+    set setup [slack_of [worst_end [port_ends $port max]]]
+    set hold [slack_of [worst_end [port_ends $port min]]]
+    puts $channel "condition $name input $setup $hold"
+    set_input_transition -max [dict get $slews $name] $port
+  }
+  set_input_transition 0 $inputs
+  return [llength $inputs]
+}
+
 # Read the early and late arrival at an input as the timer applies its budget,
 # relative to the ideal edge of its clock.
 proc input_arrival {port} {
@@ -262,6 +308,9 @@ if {$::env(SESSION) eq "block"} {
   }
   close $sdc
   puts "liberty check: block $corner, [llength $bounded_inputs] bounded inputs reach [dict size $bounds] outputs"
+
+  set count [write_condition_slacks $slack_file $ports [read_view_slews $::env(VIEW_SLEWS)]]
+  puts "liberty check: block $corner, $count input slacks again with the other inputs at the view's largest slews"
 } else {
   # the Liberty view in a wrapper with the block's budgets
   read_liberty $::env(LIBERTY_FILE)

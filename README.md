@@ -37,6 +37,7 @@ The sign-off runs of 2.1:
 | release_04 | f3c8daa | clean clone: `make views`, `signoff run --release` | SIGNOFF PASS, 31 passed |
 | route_11 | f3c8daa | clean clone: `make signoff SIGNOFF_ARGS=--record`, which runs `make views`, `signoff run --record` and every own check | SIGNOFF PASS, 30 passed; every own check passes but the Liberty check of the views (one input setup 11.5 ps pessimistic at the slow corner, 10.1 ps typical, against 10.0; pending) |
 | CI | f3c8daa | `.ci/run` on a clean clone, empty home | 11 passed, 0 failed, 12 minutes |
+| liberty_01 | development checkout, layout and views of route_11 | the corrected own Liberty check at three corners | pass; largest difference -6.2 ps (slow), -2.1 ps (typical), -1.5 ps (fast) |
 
 The commits after f3c8daa add the records of these runs, the sign-off figures that
 route_11 wrote into `runs/signoff.csv`, documents, the layout picture, two analysis
@@ -82,7 +83,7 @@ names another run. Where 2.0 differs, its figure from run route_09 is given besi
 | Power, workload, typical corner | goal at most 27.0 mW (run power_01) | 25.08 mW: clock network 7.05, registers 8.36, logic 2.94, macros 6.73 | 24.83 mW: 6.78, 8.39, 2.94, 6.73 |
 | Power, fast corner, and peak estimate | none | 31.1 mW at the workload, 478 mW at the peak (run grid_01) | from 1.0's layout: 71.3 and 474 mW |
 | Spare cells | about 1% of the placed cells | 68 groups of 13 cells, 884 cells, 1.03% of the placed cells, unchanged after repair, tree and routing | 1.02% |
-| Hand-off views (own checks) | abstract, Liberty, SPEF, SDC of three modes, netlists | test-views pass; Liberty check misses on one input setup: `s_axi_araddr[11]` 11.5 ps (slow) and 10.1 ps (typical) tighter in the view than in the block, against 10.0 ps (pending), fast 6.5 ps; 413 pins with the shapes of 2.0 | Liberty check pass, largest -10.0 ps |
+| Hand-off views (own checks) | abstract, Liberty, SPEF, SDC of three modes, netlists | test-views pass; Liberty check pass at three corners, largest difference -6.2 ps (slow) under the condition the view is characterized at; the inputs' arcs carry up to 11.5 ps of pessimism from that condition (run liberty_01); 413 pins with the shapes of 2.0 | Liberty check pass, largest -10.0 ps, compared at slew 0 alone |
 
 The static IR drop is the block's own share, with every TopMetal1 pin held as an
 ideal source, so the chip's drop to the straps and along them comes on top
@@ -100,7 +101,14 @@ drop in 2.0 (run ir_01) was local to the end of one rail beside the bitstream
 buffer's SRAM, with no grid fault; 2.1 reads 1.12 mV there. The fast-corner power,
 the peak estimate and the grid model of the integration notes are now those of the
 2.1 layout (run grid_01), and capture mode is shown to time the register paths at
-40 ns (run capture_01). Closed in 2.0: clock gating of the motion units, the SRAMs'
+40 ns (run capture_01). Closed after the release, with the views unchanged: the
+own Liberty check's miss at route_11 (row `liberty_view_setup`). The timing-model
+writer characterizes each input with every other input at the largest slew of its
+table, and where the address bits meet in the read address decode the delays behind
+the gate grow with the other inputs' slews; under that condition the block needs
+exactly the view's 1.67168 ns for the setup of `s_axi_araddr[11]`, against 1.66014 ns
+at slew 0. The check now compares the inputs under that condition and bounds the
+view's optimism against both (run liberty_01). Closed in 2.0: clock gating of the motion units, the SRAMs'
 behaviour in scan shift, the untimed capture mode, and spare cells.
 
 Open, listed in `signoff/pending` under the project's own keys:
@@ -109,12 +117,6 @@ Open, listed in `signoff/pending` under the project's own keys:
   about half of the motion units hold state that the function needs.
 - `bin_latency_target`: the design target of 4 cycles is missed by 62 of 1,333
   requests (the bound of 5 holds, run binlat_01).
-- `liberty_view_setup`: the own Liberty check of the views misses its bound on one
-  input: the setup of `s_axi_araddr[11]` reads 11.5 ps (slow) and 10.1 ps (typical)
-  tighter in the view than in the block's own timing, against 10.0 ps of allowed
-  pessimism (run route_11; 2.0 stood at 10.0 ps). The view errs on the safe side for
-  the chip; the cause in the timing model was not found. `make signoff` therefore
-  ends with this own check failing.
 
 Also known and not checked: dynamic IR drop was not analysed, the kit's density rules
 were not run, the capture mode's constraints time one capture pulse and no
@@ -123,7 +125,10 @@ mW together, run route_08). The clock tree of 2.1 reaches the registers about 0.
 later than that of 2.0 at the slow corner, and its clock network takes 0.27 mW more
 at the workload. The flow's own extraction, from which the SPEF and Liberty views
 are written, reads wire resistance two to three times lower than sign-off's, and the
-own Liberty check compares against that same SPEF (run clock_01). At the peak
+own Liberty check compares against that same SPEF (run clock_01). The views' input
+setup arcs carry up to 11.5 ps (slow) of pessimism from the characterization
+condition, and the largest difference left under it, -6.2 ps at the clock-to-output
+setup of `binrsp_valid`, has no traced cause (run liberty_01). At the peak
 estimate the worst Metal1 rail carries 353 of its 440 uA (run grid_01).
 
 The flow is flat, so there is no timing across a hierarchy to run. `signoff` is the
