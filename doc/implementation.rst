@@ -658,10 +658,12 @@ flip-flops saw 2.03 to 2.29 ns, and the flip-flops in the far south-west corner
 came last (run route_04). With the bound the SRAM pins lie inside the spread of the
 flip-flops.
 
-The 46 clock gates stand a median of 18 um from the centre of their registers.
-Gated registers are clocked 36 ps later than free ones on average, since the gate
-adds a stage that the builder balances only in part, and the latest registers of
-the tree sit behind the context unit's gates. The earliest are in the bit aligner.
+In the tree of release 1.0, with 46 clock gates, the gates stood a median of 18 um
+from the centre of their registers, gated registers were clocked 36 ps later than
+free ones on average, since the gate adds a stage that the builder balances only in
+part, and the latest registers sat behind the context unit's gates, the earliest in
+the bit aligner. Those figures were not measured again for the 141 gates of 2.0 and
+2.1; the trace of run clock_01 names the earliest and latest registers of 2.0.
 
 After the tree is built, the flow delays the root of the earlier tree with buffers
 until the mean latencies of the two trees, at the slow corner, lie within 75 ps of
