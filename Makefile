@@ -158,11 +158,12 @@ CORNER_LIBS_slow_1p08V_125C := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125
 CORNER_LIBS_typ_1p20V_25C := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_TYP_LIBS)
 CORNER_LIBS_fast_1p32V_m40C := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_FAST_LIBS)
 
-# The flow extracts with the kit's nominal rules. The slow and fast corners scale
-# every capacitance by the spread of the kit's maximum and minimum rule sets.
-CAPACITANCE_SCALE_slow_1p08V_125C := 1.12
-CAPACITANCE_SCALE_typ_1p20V_25C := 1
-CAPACITANCE_SCALE_fast_1p32V_m40C := 0.88
+# The SPEF views are sign-off's own extraction of the layout at each corner, from a
+# run of the sign-off command with its parasitics alone, so that the views and the
+# Liberty arcs written from them time the block as sign-off does. The flow's own
+# extraction reads the wires' resistance two to three times lower (run clock_01).
+VIEW_SIGNOFF_CONFIG := signoff/$(TOP).toml
+VIEW_EXTRACTION := $(VIEW_WORK)/signoff
 
 views: $(VIEWS)/$(TOP).gds $(VIEW_LEF) $(VIEW_LIBS) $(VIEW_SPEFS) $(VIEW_SDCS)
 	ls -l $(VIEWS)
@@ -181,10 +182,15 @@ $(VIEW_LEF): $(VIEW_LAYOUT) flow/view_abstract.tcl scripts/finish_views.py
 	python3 scripts/finish_views.py lef $(VIEW_WORK)/abstract.lef $(VIEW_WORK)/antenna.txt $@ \
 	  --obstruction-layers Metal1 Metal2 Metal3 Metal4 Metal5
 
-$(VIEWS)/$(TOP)_%.spef: $(VIEW_LAYOUT)
+$(VIEW_WORK)/extraction.stamp: $(VIEW_LAYOUT) $(VIEW_SIGNOFF_CONFIG)
+	mkdir -p $(VIEW_WORK)
+	signoff run $(VIEW_SIGNOFF_CONFIG) --only parasitics -j 4 --out $(VIEW_EXTRACTION) > $(VIEW_WORK)/extraction.log 2>&1 \
+	  || { tail $(VIEW_WORK)/extraction.log; exit 1; }
+	grep "^PASS  parasitics " $(VIEW_WORK)/extraction.log
+	$(foreach corner,$(VIEW_CORNERS),test -s $(VIEW_EXTRACTION)/parasitics/$(corner).spef && ) touch $@
+$(VIEWS)/$(TOP)_%.spef: $(VIEW_WORK)/extraction.stamp
 	mkdir -p $(@D)
-	sed '0,/^\*C_UNIT 1 PF$$/s//*C_UNIT $(CAPACITANCE_SCALE_$*) PF/' $(LAYOUT_RESULTS)/6_final.spef > $@
-	grep -q "^\*C_UNIT $(CAPACITANCE_SCALE_$*) PF$$" $@
+	cp $(VIEW_EXTRACTION)/parasitics/$*.spef $@
 
 # Liberty, one corner a session, from the flow's constraints without driving cells
 # and uncertainty, which the chip sets itself and which would count into every arc

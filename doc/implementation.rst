@@ -794,10 +794,21 @@ Corner                 Standard cells          SRAMs                   Capacitan
 =====================  ======================  ======================  ===========
 
 The kit has no SRAM view at -40 C, so the fast corner takes the SRAMs at -55 C, as
-the flow does. The flow extracts the routed layout once, with the kit's nominal
-rules. The slow and fast SPEF files scale every capacitance by 1.12 and 0.88 in
-their ``*C_UNIT`` line, which is the spread of the kit's maximum and minimum rule
-sets and the one that sign-off's timing applies. Resistance is not scaled.
+the flow does. The SPEF files are sign-off's own extraction of the layout: ``make
+views`` runs the sign-off command with its parasitics alone (``signoff run
+signoff/avignon_aec.toml --only parasitics``, into ``views/work/signoff`` of the
+build) and copies its three files. Sign-off extracts the layout once, with the kit's
+extraction rules and the technology LEF's cut resistances, and the slow and fast
+files scale every capacitance by 1.12 and 0.88 in their ``*C_UNIT`` line.
+Resistance is not scaled. Apart from the ``*DATE`` line, each file is the same from
+run to run.
+
+Until release 2.1 the views took the flow's own extraction (``6_final.spef``) with
+the same scaling. It reads the wires' resistance two to three times lower than
+sign-off's (run clock_01), so those views reached the registers' clock pins
+earlier than sign-off does: the views of 2.2, from the same layout, need 52 to 54 ps
+more hold and 47 to 53 ps less setup at the median input, and give a clock-to-output
+25 to 37 ps later at the median output (run views_01).
 
 Timing views
 ~~~~~~~~~~~~
@@ -828,8 +839,9 @@ of release 1.0 (run route_06), the late arc that comes closest to its slow value
 the falling one of ``binrsp_value[7]`` from ``clk``, at 2.099 ns (slow), 1.311 ns
 (typical) and 0.869 ns (fast) at the least slew and load.
 
-Each session reports 235 unannotated drivers. They are unused read-data bits of the
-SRAMs (``A_DOUT``), which drive no net.
+Each session reports 874 unannotated drivers, none of which drives a load: the
+outputs of the 612 spare cells, 235 unused read-data bits of the SRAMs
+(``A_DOUT``) and the 27 inputs that reach no gate (see Abstract).
 
 Abstract
 ~~~~~~~~
@@ -875,7 +887,7 @@ Rebuilding
 ~~~~~~~~~~
 
 ``make views`` rebuilds what is out of date when the layout or a view script
-changes, in about a minute. The LEF and Liberty files depend on the layout alone,
+changes, in about six minutes, five of them sign-off's extraction. The LEF and Liberty files depend on the layout alone,
 and the same layout gives the same files byte for byte. After a change of the
 layout, run ``make views-update`` and commit ``views/`` together with the change.
 ``make signoff`` builds the views before it runs the sign-off command, whose

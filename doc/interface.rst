@@ -775,18 +775,53 @@ File                                  Content
 ====================================  =========================================================
 
 The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``. The
-slow and fast SPEF files are the one extraction with every capacitance scaled by 1.12
-and 0.88. The Liberty arcs include the routed clock tree and the block's 5% derates,
-but no uncertainty and no driving cell, so give the block's instance no further derate
-and time its ports with the chip's own uncertainty. Each input's setup arcs assume
-every other input switching at the largest slew of its table (about 2.5 ns), so
-inputs that meet other inputs at a gate carry some pessimism against the block's own
-timing at small slews: up to 11.5 ps at the slow corner, 10.1 ps at the typical and
-6.5 ps at the fast one, all at the AXI read address inputs ``s_axi_araddr`` (release
-2.1, Implementation, Liberty check). The abstract and the Liberty files
-of the release are also committed in ``views/``, and ``make views-update`` renews them
-after a change of the layout. How each view is made is described in Implementation,
-Hand-off views.
+SPEF files are sign-off's own extraction of the layout, the one that signed the block
+off: one extraction, with every capacitance scaled by 1.12 (slow) and 0.88 (fast).
+The Liberty arcs are written from them and include the routed clock tree and the
+block's 5% derates, but no uncertainty and no driving cell, so give the block's
+instance no further derate and time its ports with the chip's own uncertainty. Each
+input's setup arcs assume every other input switching at the largest slew of its
+table (about 2.5 ns), so inputs that meet other inputs at a gate carry some
+pessimism against the block's own timing at small slews: in 2.2 up to 11.2 ps at the
+slow corner, 9.6 ps at the typical and 6.1 ps at the fast one, all at the AXI read
+address inputs ``s_axi_araddr`` (Implementation, Liberty check). The abstract and the
+Liberty files of the release are also committed in ``views/``, and ``make
+views-update`` renews them after a change of the layout. How each view is made is
+described in Implementation, Hand-off views.
+
+Release 2.2
+~~~~~~~~~~~
+
+Release 2.2 is release 2.1 with its timing and parasitic views written from
+sign-off's extraction. The layout is that of 2.1, unchanged: the same GDS and DEF,
+the same abstract, pins, outline, grid, spare groups and figures of the block's own
+sign-off. The views of 2.1 came from the flow's own extraction, which reads the
+wires' resistance two to three times lower than sign-off's, so they reached the
+registers' clock pins earlier than the block's sign-off does and were optimistic for
+hold at the chip. The comparison of the views of 2.1 (commit f3c8daa) with those in
+``views/`` (``python3 scripts/compare_views.py``) gives, at the first entry of each
+table (least slews and load; run views_01):
+
+===================  ==================================================================
+View                 Release 2.1 to 2.2
+===================  ==================================================================
+abstract             unchanged
+``slow_1p08V_125C``  inputs: hold +54.2 ps at the median (-8.3 to +78.8 ps), setup
+                     -53.1 ps (-112.7 to +52.3 ps); clock-to-output +24.9 ps (-23.1 to
+                     +62.4 ps), early +22.5 ps; insertion delay of ``clk`` +58.9 ps
+``typ_1p20V_25C``    inputs: hold +53.5 ps (+2.1 to +71.1 ps), setup -49.7 ps (-78.4 to
+                     +82.5 ps); clock-to-output +33.1 ps (+15.4 to +76.3 ps), early
+                     +29.7 ps; insertion delay of ``clk`` +62.0 ps
+``fast_1p32V_m40C``  inputs: hold +52.4 ps (+4.8 to +66.3 ps), setup -47.0 ps (-60.9 to
+                     +95.8 ps); clock-to-output +37.0 ps (+20.6 to +74.3 ps), early
+                     +33.4 ps; insertion delay of ``clk`` +61.9 ps
+===================  ==================================================================
+
+The arcs move as a later clock at the registers moves them: the inputs need more hold
+and less setup, and the outputs switch later. Time the top level again with the views
+of 2.2, above all for hold at the block's inputs, which the views of 2.1 understated
+by up to 79 ps. The block's own sign-off, its layout and its figures are those of
+2.1. The views of 2.1 stay in ``views/`` of commit f3c8daa.
 
 Release 2.1
 ~~~~~~~~~~~

@@ -94,7 +94,7 @@ eco-config-check-fails: $(ECO_RESULTS)/5_route.odb
 # run on the ECO layout. Its abstract and Liberty files are committed under views/eco/.
 # The frozen level's views come first, since the ECO stage reads their parasitics.
 ECO_LEVEL = LAYOUT_RESULTS=$(ECO_RESULTS) LAYOUT=$(ECO_FINAL) SIGNOFF_OUT=$(ECO)/signoff OWN=$(ECO)/own \
-  VIEWS=$(ECO)/views NO_X_RTL="$(ECO_RTL_FILES)"
+  VIEWS=$(ECO)/views VIEW_SIGNOFF_CONFIG=signoff/$(TOP)_eco.toml NO_X_RTL="$(ECO_RTL_FILES)"
 .PHONY: eco-views eco-views-update eco-signoff eco-own-checks eco-own-fails
 eco-views: $(ECO_DESIGN) views
 	$(MAKE) --no-print-directory views $(ECO_LEVEL)

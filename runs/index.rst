@@ -43,6 +43,7 @@ grid_01     analysis of 2.1      -           -         -          -         -   
 capture_01  capture-mode paths   +31.675     -         +0.083     -         -    -           capture times register paths at 40 ns
 rebuild_02  GDS and views        -           -         -          -         -    -           2.1 rebuilt from f3c8daa, 5 of 5 checksums equal
 liberty_01  own Liberty check    -           -         -          -         -    -           views characterized with other inputs slow
+views_01    views of 2.1         -           -         -          -         -    -           views from sign-off's extraction: release 2.2
 ==========  ===================  ==========  ========  =========  ========  ===  ==========  =============================================
 
 "est" marks an estimate: the synthesis tool's of the layout, or in clock_01 the flow's after the tree. The global-route overflow

@@ -3,7 +3,11 @@
 
 import argparse
 import re
+import statistics
 import sys
+
+# tables whose first entry is a delay or a constraint
+FIRST_ENTRY_TABLES = {"cell_rise", "cell_fall", "rise_constraint", "fall_constraint"}
 
 
 def lef_summary(path):
@@ -99,6 +103,21 @@ def main():
             pin, related, kind, cond, table, _ = largest[1]
             print(f"  largest change {largest[0] * 1000:.1f} ps in {table} of {pin} from {related} "
                   f"({kind}{', ' + cond if cond else ''})")
+
+        # The first entry of each table, at the least slews and load, by type of arc,
+        # reshaped tables included; early delay arcs are those with a condition.
+        by_type = {}
+        for key in set(old_arcs) & set(new_arcs):
+            if not old_arcs[key] or not new_arcs[key] or key[4] not in FIRST_ENTRY_TABLES:
+                continue
+            kind = key[2] + (" early" if key[3] else "")
+            by_type.setdefault(kind, []).append((new_arcs[key][0] - old_arcs[key][0], key))
+        for kind in sorted(by_type):
+            changes = sorted(by_type[kind])
+            low, high = changes[0], changes[-1]
+            middle = statistics.median(change for change, _ in changes)
+            print(f"  first entries of {kind}: {len(changes)} tables, change {low[0] * 1000:+.1f} ps "
+                  f"({low[1][0]}) to {high[0] * 1000:+.1f} ps ({high[1][0]}), median {middle * 1000:+.1f} ps")
     return 0
 
 
