@@ -515,7 +515,7 @@ kept-pins:
 
 # Releases rebuilt from their commits in a folder of build/, with their files
 # compared to the checksums of their release notes: make release-build RELEASE=1.1
-# (or 1.0, 2.0, 2.1)
+# (or 1.0, 2.0, 2.1, 2.2)
 RELEASE ?= 1.1
 RELEASE_DIR = build/release/$(RELEASE)
 RELEASE_COMMIT_1.0 := 574ce48
@@ -530,9 +530,12 @@ RELEASE_FILES_2.0 := build/flow/$(TOP)/views build/flow/$(TOP)/final/$(TOP).def
 RELEASE_COMMIT_2.1 := f3c8daa
 RELEASE_TARGET_2.1 := views
 RELEASE_FILES_2.1 := build/flow/$(TOP)/views build/flow/$(TOP)/final/$(TOP).def
+RELEASE_COMMIT_2.2 := 327bdc5
+RELEASE_TARGET_2.2 := views
+RELEASE_FILES_2.2 := build/flow/$(TOP)/views build/flow/$(TOP)/final/$(TOP).def
 .PHONY: release-build
 release-build:
-	@test -n "$(RELEASE_COMMIT_$(RELEASE))" || { echo "release-build: RELEASE must be 1.0, 1.1, 2.0 or 2.1"; exit 1; }
+	@test -n "$(RELEASE_COMMIT_$(RELEASE))" || { echo "release-build: RELEASE must be 1.0, 1.1, 2.0, 2.1 or 2.2"; exit 1; }
 	rm -rf $(RELEASE_DIR) && mkdir -p $(RELEASE_DIR)
 	git archive $(RELEASE_COMMIT_$(RELEASE)) | tar -x -C $(RELEASE_DIR)
 	$(MAKE) -C $(RELEASE_DIR) $(RELEASE_TARGET_$(RELEASE)) > $(RELEASE_DIR)/build.log 2>&1 \

@@ -1011,6 +1011,20 @@ compared). The largest difference is at setup, and the view never shows more tha
 0.2 ps more slack than the block. The clock pins' own arcs and the clock-tree path
 groups are not compared.
 
+Results on the views of release 2.2, from sign-off's extraction (run route_13):
+
+===================  =====  ======  ==========================  ==============================  =======  =======
+Corner               Ports  Slacks  Largest difference          Other inputs' slews add         Outside  Verdict
+===================  =====  ======  ==========================  ==============================  =======  =======
+``slow_1p08V_125C``  409    757     -6.2 ps, ``binrsp_valid``   -11.2 ps, ``s_axi_araddr[11]``  0        PASS
+``typ_1p20V_25C``    409    757     -2.1 ps, ``binrsp_valid``   -9.6 ps, ``s_axi_araddr[11]``   0        PASS
+``fast_1p32V_m40C``  409    757     -1.5 ps, ``binrsp_valid``   -6.1 ps, ``s_axi_araddr[11]``   0        PASS
+===================  =====  ======  ==========================  ==============================  =======  =======
+
+The largest difference is the clock-to-output setup of ``binrsp_valid``; its cause was
+not traced. The views of 2.1 gave the same largest differences under the corrected
+check (runs liberty_01, route_12).
+
 ``make own-liberty-fails`` scales the setup constraint of ``bs_valid`` to ``clk``
 by 1.1 in a copy of the slow view (``scripts/bad_liberty.py``) and requires the
 check to fail with ``bs_valid`` flagged. On the views of release 1.0 it failed

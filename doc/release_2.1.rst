@@ -98,4 +98,7 @@ changes were compared in total and not arc by arc against the new insertion dela
 The flow's own extraction, from which the SPEF and Liberty views are written, reads
 the wires' resistance two to three times lower than sign-off's extraction (run
 clock_01). The own Liberty check compares the arcs with flat timing on that same
-SPEF, so the arcs were not checked against sign-off's extraction.
+SPEF, so the arcs were not checked against sign-off's extraction. Release 2.2
+replaces the views of 2.1 with views from sign-off's extraction of the same layout:
+against those, the views of 2.1 state up to 79 ps less hold at the inputs (run
+views_01; document "Avignon-AEC release 2.2").

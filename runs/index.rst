@@ -44,6 +44,9 @@ capture_01  capture-mode paths   +31.675     -         +0.083     -         -   
 rebuild_02  GDS and views        -           -         -          -         -    -           2.1 rebuilt from f3c8daa, 5 of 5 checksums equal
 liberty_01  own Liberty check    -           -         -          -         -    -           views characterized with other inputs slow
 views_01    views of 2.1         -           -         -          -         -    -           views from sign-off's extraction: release 2.2
+route_12    GDS, whole sign-off  +0.370      0         +0.081     0         0    1.30        make signoff on 076c8a8: PASS, own checks pass
+route_13    GDS, whole sign-off  +0.370      0         +0.081     0         0    1.30        release 2.2 (327bdc5): --release PASS, own checks pass
+rebuild_03  GDS and views        -           -         -          -         -    -           2.2 rebuilt from 327bdc5, 5 of 5 checksums equal
 ==========  ===================  ==========  ========  =========  ========  ===  ==========  =============================================
 
 "est" marks an estimate: the synthesis tool's of the layout, or in clock_01 the flow's after the tree. The global-route overflow

@@ -8,46 +8,54 @@ and collocated motion, and issues 64-bit CTU, CU and PU commands to reconstructi
 Between CUs it lends the decoder to the coefficient parser over a bin port. The block
 is one flat level, `avignon_aec`, on IHP SG13G2 at 115 MHz, with ten SRAM macros.
 
-![Routed layout of avignon_aec, release 2.1](doc/images/avignon_aec_routed.png)
+![Routed layout of avignon_aec, releases 2.1 and 2.2](doc/images/avignon_aec_routed.png)
 
-The picture shows the routed block of release 2.1, drawn by `make picture-final`
-from the layout of commit f3c8daa (the layout of runs release_04 and route_11): the
-bitstream buffer, context banks and CU store in the north row, the motion line store
-and the command FIFO halves in the wall and the south row, the two logic bands
-between them, and the vertical TopMetal1 supply straps. Outline, macros, pins and
-straps are those of releases 1.1 and 2.0.
+The picture shows the routed block of releases 2.1 and 2.2 (one layout), drawn by
+`make picture-final` from the layout of commit f3c8daa (the layout of runs release_04,
+route_11, route_12 and route_13): the bitstream buffer, context banks and CU store in
+the north row, the motion line store and the command FIFO halves in the wall and the
+south row, the two logic bands between them, and the vertical TopMetal1 supply
+straps. Outline, macros, pins and straps are those of releases 1.1 and 2.0.
 
-## Release 2.1
+## Release 2.2
 
-Release 2.1 is the current release, commit f3c8daa, a drop-in replacement for 2.0
-with its clock tree built again. The flow now estimates wires from the kit's
-extraction rules with the technology LEF's cut resistances, as sign-off extracts
-them, and the tree keeps at most 320 um of clock wire between two of its cells. The
-core clock spreads over 0.214 ns at the slow corner and 0.097 ns at the fast one
-(2.0: 0.311 and 0.124 ns), within its targets of 0.250 and 0.150 ns (run clock_01).
-The RTL stays frozen at b2c5e0e (run place_03); the function, ports, pins, pin
-order, outline, macro places, power grid, the locked limits and the skew targets are
-those of 2.0. The release note, document "Avignon-AEC release 2.1", gives the
-checksums of the views and the runs behind them.
-
-The sign-off runs of 2.1:
+Release 2.2 is the current release, commit 327bdc5: the layout of release 2.1 with
+its Liberty and SPEF views written from sign-off's extraction. The views of 2.1 came
+from the flow's own extraction, which reads wire resistance two to three times lower
+than sign-off's, so they reached the registers' clock pins early and stated up to
+79 ps less hold at the inputs than the block's sign-off timing gives (run views_01).
+The routed DEF (`3a27cd62...`), the GDS, the abstract, the pins and every sign-off
+figure of the block are those of 2.1; only the Liberty and SPEF views change. The
+release note, document "Avignon-AEC release 2.2", gives the checksums of the views and
+the runs behind them.
 
 | Run | Commit | What was run | Verdict |
 |---|---|---|---|
-| release_04 | f3c8daa | clean clone: `make views`, `signoff run --release` | SIGNOFF PASS, 31 passed |
-| route_11 | f3c8daa | clean clone: `make signoff SIGNOFF_ARGS=--record`, which runs `make views`, `signoff run --record` and every own check | SIGNOFF PASS, 30 passed; every own check passes but the Liberty check of the views (one input setup 11.5 ps pessimistic at the slow corner, 10.1 ps typical, against 10.0; pending) |
-| CI | f3c8daa | `.ci/run` on a clean clone, empty home | 11 passed, 0 failed, 12 minutes |
-| liberty_01 | development checkout, layout and views of route_11 | the corrected own Liberty check at three corners | pass; largest difference -6.2 ps (slow), -2.1 ps (typical), -1.5 ps (fast) |
+| route_13 | 327bdc5 | clean clone: `make signoff SIGNOFF_ARGS=--release`, which runs `make views`, `signoff run --release` and every own check | SIGNOFF PASS, 31 passed, release bars included; every own check passes, the clock balance at both corners included |
+| rebuild_03 | 327bdc5 | `make release-build RELEASE=2.2` | 5 of 5 checksums equal the release note |
+| CI | 327bdc5 | `.ci/run` on a clean clone, empty home | 11 passed, 0 failed, 10 minutes |
+| route_12 | 076c8a8 | clean clone: `make signoff`, on the views of 2.1 with the corrected Liberty check | SIGNOFF PASS, 31 passed; every own check passes |
+| views_01 | development checkout | sign-off's extraction of the 2.1 layout, views from it, compared with those of 2.1 | views of 2.2 |
+| liberty_01 | development checkout, layout and views of route_11 | the cause of route_11's Liberty check miss and the corrected check | pass at three corners |
 
-The commits after f3c8daa add the records of these runs, the sign-off figures that
-route_11 wrote into `runs/signoff.csv`, documents, the layout picture, two analysis
-targets (`make clock-trace`, `make capture-paths`) and the release builds of 2.0 and
-2.1; none changes an input of the layout, whose DEF has the checksum `3a27cd62...` in
-every build. `make signoff` was not run again on those commits.
+The commits after 327bdc5 add the records of these runs, the release note and the
+release build of 2.2, and change no input of the layout or the views.
 
-Release 2.0 (commit 4745042), 1.1 (commit 1cae620) and 1.0 (commit 574ce48) stay
-buildable: `make release-build RELEASE=2.0` (or `2.1`, `1.1`, `1.0`) exports the
-release commit into `build/release/` and rebuilds it there. The views of 2.0 are in `views/` of
+Release 2.1 (commit f3c8daa) built the clock tree of 2.0 again: the flow estimates
+wires from the kit's extraction rules with the technology LEF's cut resistances, and
+the tree keeps at most 320 um of clock wire between two of its cells, so the core
+clock spreads over 0.214 ns at the slow corner and 0.097 ns at the fast one (2.0:
+0.311 and 0.124 ns), within its targets of 0.250 and 0.150 ns (run clock_01). Its
+runs were release_04 (`signoff run --release`, SIGNOFF PASS, 31 passed) and route_11
+(`make signoff`, SIGNOFF PASS, 30 passed; the own Liberty check then missed its bound,
+a miss that run liberty_01 traced to the check). The RTL stays frozen at b2c5e0e (run
+place_03); the function, ports, pins, pin order, outline, macro places, power grid,
+the locked limits and the skew targets are those of 2.0.
+
+Release 2.1 (commit f3c8daa), 2.0 (commit 4745042), 1.1 (commit 1cae620) and 1.0
+(commit 574ce48) stay buildable: `make release-build RELEASE=2.1` (or `2.2`, `2.0`,
+`1.1`, `1.0`) exports the release commit into `build/release/` and rebuilds it there.
+The views of 2.1 are in `views/` of commit f3c8daa, those of 2.0 in `views/` of
 commit 4745042 (and of 775ad54, the same files), those of 1.1 in `views/eco1/` of
 1cae620 and those of 1.0 in `views/` of 574ce48; the release notes stay in `doc/`.
 Release 2.0 gated the clocks of the motion units (141 gates serve 92% of the flops,
@@ -56,10 +64,11 @@ shift, added the scan capture mode and 68 spare groups.
 
 ## Targets and results
 
-Every figure of 2.1 is from run route_11 (the same layout as release_04) unless the row
-names another run. Where 2.0 differs, its figure from run route_09 is given beside.
+Every figure of 2.2 is from run route_13 unless the row names another run; the
+layout is that of 2.1, whose runs route_11 and route_12 gave the same figures. Where
+2.0 differs, its figure from run route_09 is given beside.
 
-| Target | Specification | Measured, 2.1 | 2.0 |
+| Target | Specification | Measured, 2.2 | 2.0 |
 |---|---|---|---|
 | Core clock, setup at the slow corner (1.08 V, 125 C), 5% OCV, 260 ps uncertainty | slack at least 0 at 8.695 ns | +0.370 ns | +0.229 ns |
 | Hold at the slow and fast corners, 50 ps | slack at least 0 | slow +0.296 ns, fast +0.081 ns | +0.234, +0.061 ns |
@@ -83,13 +92,24 @@ names another run. Where 2.0 differs, its figure from run route_09 is given besi
 | Power, workload, typical corner | goal at most 27.0 mW (run power_01) | 25.08 mW: clock network 7.05, registers 8.36, logic 2.94, macros 6.73 | 24.83 mW: 6.78, 8.39, 2.94, 6.73 |
 | Power, fast corner, and peak estimate | none | 31.1 mW at the workload, 478 mW at the peak (run grid_01) | from 1.0's layout: 71.3 and 474 mW |
 | Spare cells | about 1% of the placed cells | 68 groups of 13 cells, 884 cells, 1.03% of the placed cells, unchanged after repair, tree and routing | 1.02% |
-| Hand-off views (own checks) | abstract, Liberty, SPEF, SDC of three modes, netlists | test-views pass; Liberty check pass at three corners, largest difference -6.2 ps (slow) under the condition the view is characterized at; the inputs' arcs carry up to 11.5 ps of pessimism from that condition (run liberty_01); 413 pins with the shapes of 2.0 | Liberty check pass, largest -10.0 ps, compared at slew 0 alone |
+| Hand-off views (own checks) | abstract, Liberty, SPEF, SDC of three modes, netlists | Liberty and SPEF from sign-off's extraction; test-views pass; Liberty check pass at three corners, largest difference -6.2 ps (slow), -2.1 ps (typical), -1.5 ps (fast) under the condition the view is characterized at; the inputs' arcs carry up to 11.2 ps of pessimism from that condition; 413 pins with the shapes of 2.0 | views from the flow's extraction; Liberty check pass, largest -10.0 ps, compared at slew 0 alone |
 
 The static IR drop is the block's own share, with every TopMetal1 pin held as an
 ideal source, so the chip's drop to the straps and along them comes on top
 (Avignon-AEC interface, Integration notes).
 
 ## What is closed and what is open
+
+Closed in 2.2: the views of 2.1 were written from the flow's own extraction, which
+reads wire resistance two to three times lower than sign-off's (run clock_01); the
+views now take sign-off's extraction (run views_01). Also closed: the own Liberty
+check's miss at route_11 (row `liberty_view_setup`). The timing-model writer
+characterizes each input with every other input at the largest slew of its table,
+and where the address bits meet in the read address decode the delays behind the
+gate grow with the other inputs' slews; under that condition the block needs exactly
+the view's 1.67168 ns for the setup of `s_axi_araddr[11]`, against 1.66014 ns at slew
+0. The check now compares the inputs under that condition and bounds the view's
+optimism against both (run liberty_01).
 
 Closed in 2.1: the clock skew of 2.0. The trace of the clock paths (run clock_01)
 found that the flow balanced the tree on estimates that took 2 ohms a via cut (the
@@ -99,16 +119,9 @@ the extraction rules with the LEF's cut resistances, and the tree keeps its wire
 short; the estimates come within 0.042 ns of sign-off's skew. The rise of the IR
 drop in 2.0 (run ir_01) was local to the end of one rail beside the bitstream
 buffer's SRAM, with no grid fault; 2.1 reads 1.12 mV there. The fast-corner power,
-the peak estimate and the grid model of the integration notes are now those of the
-2.1 layout (run grid_01), and capture mode is shown to time the register paths at
-40 ns (run capture_01). Closed after the release, with the views unchanged: the
-own Liberty check's miss at route_11 (row `liberty_view_setup`). The timing-model
-writer characterizes each input with every other input at the largest slew of its
-table, and where the address bits meet in the read address decode the delays behind
-the gate grow with the other inputs' slews; under that condition the block needs
-exactly the view's 1.67168 ns for the setup of `s_axi_araddr[11]`, against 1.66014 ns
-at slew 0. The check now compares the inputs under that condition and bounds the
-view's optimism against both (run liberty_01). Closed in 2.0: clock gating of the motion units, the SRAMs'
+the peak estimate and the grid model of the integration notes are those of the 2.1
+layout (run grid_01), and capture mode is shown to time the register paths at 40 ns
+(run capture_01). Closed in 2.0: clock gating of the motion units, the SRAMs'
 behaviour in scan shift, the untimed capture mode, and spare cells.
 
 Open, listed in `signoff/pending` under the project's own keys:
@@ -123,12 +136,13 @@ were not run, the capture mode's constraints time one capture pulse and no
 launch-on-shift, and four gated groups with a wide enable clock in most cycles (0.78
 mW together, run route_08). The clock tree of 2.1 reaches the registers about 0.27 ns
 later than that of 2.0 at the slow corner, and its clock network takes 0.27 mW more
-at the workload. The flow's own extraction, from which the SPEF and Liberty views
-are written, reads wire resistance two to three times lower than sign-off's, and the
-own Liberty check compares against that same SPEF (run clock_01). The views' input
-setup arcs carry up to 11.5 ps (slow) of pessimism from the characterization
-condition, and the largest difference left under it, -6.2 ps at the clock-to-output
-setup of `binrsp_valid`, has no traced cause (run liberty_01). At the peak
+at the workload. The flow's own final extraction (`6_final.spef`) still reads wire
+resistance two to three times lower than sign-off's (run clock_01); the views no
+longer use it. The views' input setup arcs carry up to 11.2 ps (slow) of pessimism from
+the characterization condition, and the largest difference left under it, -6.2 ps at
+the clock-to-output setup of `binrsp_valid`, has no traced cause (runs liberty_01,
+route_13). The views' SDC files take their reference registers from the new SPEF and
+were not compared with those of 2.1. At the peak
 estimate the worst Metal1 rail carries 353 of its 440 uA (run grid_01).
 
 The flow is flat, so there is no timing across a hierarchy to run. `signoff` is the
@@ -146,7 +160,8 @@ capture modes. The LEF and the three Liberty files are also committed in `views/
 generated files, and sign-off proves them equal to a rebuild. Document
 "Implementation", section Hand-off views, says how each view is made, and
 "Avignon-AEC interface", section Integration notes, what the chip team needs and what
-changed since 2.0.
+changed since 2.0. The SPEF views are sign-off's own extraction (`make views` runs
+`signoff run --only parasitics`), and the Liberty views are written from them.
 
 ## Using the repository
 
@@ -165,7 +180,7 @@ Python 3 and the machine's `signoff` command, which is the project's sign-off.
 | `make signoff` | the flow to GDS and the views, every check of `signoff` and the own checks; `SIGNOFF_ARGS=--record` records the figures in `runs/signoff.csv` |
 | `make clock-trace`, `make capture-paths` | the clock paths to the earliest and latest flops stage by stage on the estimates and on sign-off's extraction; the worst register paths of capture mode (after `make signoff`) |
 | `make gating-compare` | every register of the motion units against the ungated RTL of release 1.1, in the twelve runs of the testbench |
-| `make release-build RELEASE=2.1` | exports a release commit (1.0, 1.1, 2.0 or 2.1) into `build/release/` and rebuilds it, then compares its DEF, LEF and Liberty files with the checksums of its release note |
+| `make release-build RELEASE=2.2` | exports a release commit (1.0, 1.1, 2.0, 2.1 or 2.2) into `build/release/` and rebuilds it, then compares its DEF, LEF and Liberty files with the checksums of its release note |
 | `python3 model/make_cases.py` | writes the test cases of `tests/cases/` from the reference model |
 
 `build/` holds every result and is never committed. Make it a link to a folder of
@@ -182,7 +197,7 @@ your own if you want the results outside the checkout.
 | `constraints/` | the constraints by mode, arranged by clock and interface |
 | `flow/`, `scripts/` | the flow settings, floorplan, grid, scan and clock-tree scripts, and the checks |
 | `tools/` | everything that names the team's tools, with their versions |
-| `views/` | the committed LEF abstract and Liberty views of release 2.1, generated by `make views`; those of 2.0 stay in `views/` of commit 4745042, those of 1.1 in `views/eco1/` of commit 1cae620 and those of 1.0 in `views/` of commit 574ce48 |
+| `views/` | the committed LEF abstract and Liberty views of release 2.2, generated by `make views`; those of 2.1 stay in `views/` of commit f3c8daa, those of 2.0 in `views/` of commit 4745042, those of 1.1 in `views/eco1/` of commit 1cae620 and those of 1.0 in `views/` of commit 574ce48 |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `doc/` | the specification, the interface, the memory plan, the review table, the implementation, testbench and clock-gating notes |
 | `runs/` | the table of runs and a record of each run that decided something |
