@@ -47,6 +47,7 @@ views_01    views of 2.1         -           -         -          -         -   
 route_12    GDS, whole sign-off  +0.370      0         +0.081     0         0    1.30        make signoff on 076c8a8: PASS, own checks pass
 route_13    GDS, whole sign-off  +0.370      0         +0.081     0         0    1.30        release 2.2 (327bdc5): --release PASS, own checks pass
 rebuild_03  GDS and views        -           -         -          -         -    -           2.2 rebuilt from 327bdc5, 5 of 5 checksums equal
+route_14    GDS, whole sign-off  +0.370      0         +0.081     0         0    1.30        make signoff on dd0ba30: PASS, own checks pass
 ==========  ===================  ==========  ========  =========  ========  ===  ==========  =============================================
 
 "est" marks an estimate: the synthesis tool's of the layout, or in clock_01 the flow's after the tree. The global-route overflow

@@ -34,12 +34,14 @@ the runs behind them.
 | route_13 | 327bdc5 | clean clone: `make signoff SIGNOFF_ARGS=--release`, which runs `make views`, `signoff run --release` and every own check | SIGNOFF PASS, 31 passed, release bars included; every own check passes, the clock balance at both corners included |
 | rebuild_03 | 327bdc5 | `make release-build RELEASE=2.2` | 5 of 5 checksums equal the release note |
 | CI | 327bdc5 | `.ci/run` on a clean clone, empty home | 11 passed, 0 failed, 10 minutes |
+| route_14 | dd0ba30 | clean clone: `make signoff` on the commit with the records above | SIGNOFF PASS, 31 passed; every own check passes |
 | route_12 | 076c8a8 | clean clone: `make signoff`, on the views of 2.1 with the corrected Liberty check | SIGNOFF PASS, 31 passed; every own check passes |
 | views_01 | development checkout | sign-off's extraction of the 2.1 layout, views from it, compared with those of 2.1 | views of 2.2 |
 | liberty_01 | development checkout, layout and views of route_11 | the cause of route_11's Liberty check miss and the corrected check | pass at three corners |
 
 The commits after 327bdc5 add the records of these runs, the release note and the
-release build of 2.2, and change no input of the layout or the views.
+release build of 2.2, and change no input of the layout or the views; the last one
+adds only the record of route_14.
 
 Release 2.1 (commit f3c8daa) built the clock tree of 2.0 again: the flow estimates
 wires from the kit's extraction rules with the technology LEF's cut resistances, and
