@@ -464,13 +464,14 @@ Address    Register               Bits    Access  Reset   Field
 =========  =====================  ======  ======  ======  ==========================================================
 ``0x000``  ``ID``                 31:0    RO      fixed   identification, always ``0x41454331``
 ``0x004``  ``CTRL``               0       W1S     0       GO: the parameters are complete, start the next slice
-                                  1       WO      0       ABORT: end the slice in progress, reads 0
+                                  1       WO      0       ABORT: end the slice in progress and withdraw a GO
+                                                          that the core has not taken (2.3), reads 0
 ``0x008``  ``STATUS``             0       RO      0       BUSY: a slice is in progress
                                   1       W1C     0       SLICE_DONE: a slice ended normally
                                   2       W1C     0       TRUNCATED: a slice needed bits beyond its end
                                   3       W1C     0       COL_MISMATCH: a CTU started with mismatched collocated
                                                           words
-                                  4       W1C     0       ABORTED: ABORT ended a slice
+                                  4       W1C     0       ABORTED: ABORT ended a slice or withdrew a GO (2.3)
 ``0x00C``  ``IRQ_ENABLE``         4:1     RW      0       enable of ``STATUS`` bits 4 to 1 onto ``irq``
 ``0x010``  ``PIC_SIZE``           7:0     RW      0       ``width8``, picture width in 8-pixel blocks
                                   15:8    RW      0       ``height8``, picture height in 8-pixel blocks
@@ -544,9 +545,84 @@ queue, which can be before that command leaves the port. GO clears at the first
 one slice.
 
 A write of 1 to ABORT gives the core one abort request. It ends the slice in
-progress as aborted and revokes a grant in progress. An ABORT while no slice is in
-progress, while a slice that ended normally waits for its END command to leave, or
+progress as aborted and revokes a grant in progress. From release 2.3 on it also
+withdraws a GO that is set and that the core has not taken: GO reads 0 from the
+``axi_clk`` edge at which the ABORT write takes effect, no slice starts from the
+withdrawn GO, the parameters can be written again from the next access on, and
+ABORTED is set at that edge. Every GO therefore ends with exactly one of SLICE_DONE,
+TRUNCATED and ABORTED, or is dropped by a core reset. The withdrawal drops no
+bitstream beat: the next slice that starts reads the beats from where the bitstream
+buffer stands, so a beat of the withdrawn slice that has already been sent is read by
+the next slice. An ABORT while no slice is in progress and no GO is set, while a
+slice that ended normally waits for its END command to leave and no GO is set, or
 while the core domain is in reset has no effect.
+
+Release 2.2 and earlier
+  A write of 1 to ABORT never changes GO. An ABORT while no slice is in progress,
+  while a slice that ended normally waits for its END command to leave, or while the
+  core domain is in reset has no effect, so a GO that is set and not yet taken
+  survives the ABORT and starts its slice once the core is ready, with the
+  parameters written before the ABORT.
+
+ABORT against the take of GO
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The core takes GO at the core edge at which the parser latches the parameters, and
+sends the slice's END command at its end whenever it took GO, aborted slices
+included. The AXI domain sees the take as a one-``axi_clk``-cycle event, at the first
+``axi_clk`` edge after that core edge, and clears GO there. An ABORT write takes
+effect at an ``axi_clk`` edge E, the edge at which ``s_axi_bvalid`` rises; the core
+edges are E, the core edge halfway between two ``axi_clk`` edges (E − 1 and E + 1)
+and so on, counted in core cycles. The abort request reaches the parser in the core
+cycle from E + 1 to E + 2, as in release 2.2. The outcome of an ABORT write at E
+against a take of GO at core edge T, release 2.3:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Timing
+     - Outcome
+   * - T at E − 3 or earlier
+     - GO has cleared at or before E − 2. The ABORT ends the slice in progress as
+       aborted, as in release 2.2: ABORTED is set when the parser takes the abort,
+       and the slice's END command leaves with reason 2.
+   * - T at E − 2 or E − 1
+     - The take clears GO at E, and the ABORT withdraws nothing. The slice ends as
+       aborted in the cycle after its decoder starts, with ABORTED and its END
+       command, reason 2.
+   * - T at E
+     - The core takes GO at the edge at which the ABORT withdraws it. GO reads 0
+       from E on, and ABORTED is set at E. The slice that started at E ends as
+       aborted in the cycle after its decoder starts, with its END command, reason 2,
+       and BUSY rises and falls as for any aborted slice. ABORTED, already set, stays
+       set: the GO ends with ABORTED alone.
+   * - T at E + 1 or later, or the core not ready to take GO at all
+     - GO is withdrawn. GO reads 0 from E on, ABORTED is set at E, no slice starts
+       from it, no END command leaves for it, and BUSY does not rise for it. The
+       abort request that reaches the parser afterwards ends the slice in progress,
+       if any, as aborted, and otherwise has no effect.
+   * - GO waits behind a slice in progress (the parser busy, or the previous END
+       not yet passed to the command queue)
+     - Both happen: the waiting GO is withdrawn at E, with ABORTED, and the slice in
+       progress ends as aborted, with its END command, reason 2. If that slice has
+       already ended normally and waits for its END command to leave, it keeps that
+       end and sets SLICE_DONE when its END command is accepted, while the waiting
+       GO ends with ABORTED. Each GO ends with one status bit.
+   * - GO and ABORT in one write
+     - ABORT alone: the write sets no GO. A GO that is set from an earlier write
+       and not taken is withdrawn as above, with ABORTED, and a slice in progress is
+       aborted. With neither, the write has no effect.
+   * - A core reset alone
+     - Unchanged from release 2.2: the core reset clears GO, drops a slice in
+       progress without an END command, and sets no status bit, for the cleared GO
+       neither (Core reset alone). An ABORT write at an edge at which the AXI domain
+       sees the core domain in reset withdraws nothing and sets no ABORTED.
+
+Release 2.2 and earlier: an ABORT write against a take at E + 1 or later leaves GO
+set. The core takes it when ready and runs the slice with the parameters written
+before the ABORT, and that slice ends with SLICE_DONE or TRUNCATED. For a take at E
+or earlier the outcomes are those of the table.
 
 Status and interrupt
 ~~~~~~~~~~~~~~~~~~~~
@@ -554,7 +630,9 @@ Status and interrupt
 Every slice sets exactly one of SLICE_DONE, TRUNCATED and ABORTED. SLICE_DONE is set
 when the END command of a slice that ended normally is accepted at the command port.
 TRUNCATED is set when the block finds that the slice needs bits beyond its end, and
-ABORTED when it takes the abort, both before the slice's END command leaves.
+ABORTED when it takes the abort, both before the slice's END command leaves. From
+release 2.3 on, ABORTED is also set at the ``axi_clk`` edge at which an ABORT write
+withdraws a GO that the core has not taken (see Slice control).
 COL_MISMATCH is set when the block starts a CTU whose collocated words did not match
 it (see Tag rule and realignment). The bits stay set until you write 1 to them.
 
@@ -651,7 +729,13 @@ is fixed as below.
    * - GO written while GO is set, or 0 written to GO
      - No effect, OKAY.
    * - GO and ABORT in one write
-     - ABORT alone.
+     - ABORT alone. From release 2.3 on it also withdraws a GO that is set and not
+       taken (see ABORT against the take of GO).
+   * - ABORT written while GO is set and not yet taken (2.3)
+     - GO is withdrawn with ABORTED at the edge of the write, and no slice starts
+       from it. If the core takes GO at that same edge, the slice starts and ends as
+       aborted (see ABORT against the take of GO). In release 2.2 and earlier GO
+       stays set.
    * - GO written while the core domain is in reset
      - Refused with SLVERR, GO stays 0.
    * - A parameter write while GO is set, including the edge at which GO clears

@@ -1481,6 +1481,15 @@ cleared it one or two core cycles later, so that one GO never starts two slices.
 ABORT, SNAPSHOT and CLEAR detectors come out of reset as if they had seen their
 command, so a write during a core reset is not replayed.
 
+From release 2.3 on, the ABORT write also clears GO in ``regs_axi`` at the edge at
+which the write takes effect, unless the core domain is in reset. Where GO was set
+and the slice start does not clear it at that edge, the write sets the ABORTED bit
+of ``STATUS`` at the same edge, with no event from the core. The core may take GO
+at that same edge, since it sampled GO high before it: the slice then starts and the
+abort request, one core cycle later, ends it as aborted. The timing of each case is
+in "Avignon-AEC interface", section ABORT against the take of GO. In release 2.2 and
+earlier the ABORT write changes neither GO nor ``STATUS``.
+
 ``reset_sync`` shifts its input through two flops of its own clock that have no reset.
 Both edges of the reset therefore reach the domain on a clock edge, two edges after the
 input changes, or three if the input changes within the setup and hold window of the

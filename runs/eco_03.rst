@@ -1,0 +1,58 @@
+eco_03: spare gates of release 2.3 in metal alone
+=================================================
+
+Release 2.3 makes an ABORT write withdraw a GO that the core has not taken
+("Avignon-AEC interface", section ABORT against the take of GO). In the register
+file's AXI domain this changes the next state of two flops: GO clears on an ABORT
+write, and STATUS bit 4 (ABORTED) also sets when that write finds GO set and not
+cleared by the slice start. In release 2.2's netlist both flops take their next
+state through a hold delay cell, and the ABORT write is the D net of the abort flop:
+
+==========================================================  ==========================  =================
+Flop                                                        D net in 2.2                Driver
+==========================================================  ==========================  =================
+``u_register_file.u_regs_axi.go$_SDFFE_PP0P_``              ``net28862``                ``hold28985``
+``u_register_file.u_regs_axi.status[4]$_SDFF_PP0_``         ``net28872``                ``hold28995``
+``u_register_file.u_regs_axi.abort_level$_SDFF_PP0_``       ``u_regs_axi._0628_``       a logic gate
+==========================================================  ==========================  =================
+
+Plan
+----
+
+The plan was fixed before the first run of the stage. Three gates of one spare group
+build the change, with A1 of the multiplexer left on its tie:
+
+* GO: a multiplexer, ``X = S ? A1 : A0``, with A0 on the old next state
+  (``net28862``), S on the ABORT write and A1 low, drives the GO flop's D pin.
+* ABORTED: an AND-OR-invert and an inverter, ``D = old next | (abort & old go next)``,
+  drive the STATUS bit 4 flop's D pin. An ABORT write sets no GO, so the old next state
+  of GO is exactly "GO set, not cleared by the slice start, both domains out of
+  reset" whenever the ABORT write is high.
+
+The stage takes the group whose free gates lie nearest the flops that they drive.
+Of the 68 groups, ``spare_27`` stands in the AXI register area, and the next one is
+about four times farther. Distances are Manhattan, between cell centres, from 2.2's
+routed DEF:
+
+=======================  ===================  ==========================  =========
+Spare                    Joins                Distance to its flop (um)   Next best
+=======================  ===================  ==========================  =========
+``spare_27_mux2``        GO next state        87.8                        178.1
+``spare_27_aoi21``       ABORTED next state   41.0                        224.9
+``spare_27_inv0``        ABORTED next state   33.8                        232.1
+=======================  ===================  ==========================  =========
+
+The abort flop's D net gains two loads about 118 um from that flop. Nine nets are
+rerouted, and the sign-off configuration of the ECO allows no more:
+
+#. ``net28862``, the old GO next state, now to the multiplexer's A0 and the AOI's A2
+#. ``net28872``, the old ABORTED next state, now to the AOI's B1
+#. ``u_register_file.u_regs_axi._0628_``, the ABORT write, with the multiplexer's S
+   and the AOI's A1 added
+#. ``eco_spare_27_mux2``, the new GO next state, to the GO flop
+#. ``eco_spare_27_aoi21``, from the AOI to the inverter
+#. ``eco_spare_27_inv0``, the new ABORTED next state, to the STATUS bit 4 flop
+#. ``spare_27_low0``, ``spare_27_low1`` and ``spare_27_low2``, the group's low ties,
+   which lose the gates' inputs
+
+No cell is added, removed, resized or moved, and the fill cells stay.
