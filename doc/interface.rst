@@ -546,36 +546,50 @@ one slice.
 
 A write of 1 to ABORT gives the core one abort request. It ends the slice in
 progress as aborted and revokes a grant in progress. From release 2.3 on it also
-withdraws a GO that is set and that the core has not taken: GO reads 0 from the
-``axi_clk`` edge at which the ABORT write takes effect, no slice starts from the
-withdrawn GO, the parameters can be written again from the next access on, and
-ABORTED is set at that edge. Every GO therefore ends with exactly one of SLICE_DONE,
-TRUNCATED and ABORTED, or is dropped by a core reset. The withdrawal drops no
-bitstream beat: the next slice that starts reads the beats from where the bitstream
-buffer stands, so a beat of the withdrawn slice that has already been sent is read by
-the next slice. An ABORT while no slice is in progress and no GO is set, while a
-slice that ended normally waits for its END command to leave and no GO is set, or
-while the core domain is in reset has no effect.
+withdraws a GO that is set and that the core has not taken: GO is 0 from the
+``axi_clk`` edge at which the ABORT write takes effect, so every read taken after that
+edge returns GO 0, no slice starts from the withdrawn GO, the parameters can be
+written again from the next write on, and ABORTED is set at that edge. The core does
+not take GO in the ``axi_clk`` cycle that ends with the ABORT write's edge, so a GO
+that the write withdraws never starts a slice. An ABORT write that takes effect
+reaches the core even if an AXI reset follows it. An ABORT while no slice is in
+progress and no GO is set, while a slice that ended normally waits for its END command
+to leave and no GO is set, or while the core domain is in reset has no effect.
+
+Every GO ends with exactly one of SLICE_DONE, TRUNCATED and ABORTED, unless a core
+reset or an AXI reset drops it. A withdrawn GO sends no END command, so a unit
+downstream that counts slices by their END commands sees no slice for it.
+
+The withdrawal drops no bitstream beat. The next slice that starts reads the beats
+from where the bitstream buffer stands, so the beats of a withdrawn slice, if they
+have been sent, are read by the next slice. To decode the withdrawn slice after all,
+set GO again, since its parameters are kept. To skip it, set GO, wait until BUSY reads
+1 and write ABORT, which ends it as aborted and drops its beats up to its last beat.
+In both cases the source must send the slice up to its last beat. At a channel change
+with beats of the old channel still queued, reset the core instead (Core reset
+alone).
 
 Release 2.2 and earlier
-  A write of 1 to ABORT never changes GO. An ABORT while no slice is in progress,
-  while a slice that ended normally waits for its END command to leave, or while the
-  core domain is in reset has no effect, so a GO that is set and not yet taken
-  survives the ABORT and starts its slice once the core is ready, with the
-  parameters written before the ABORT.
+  A write of 1 to ABORT never changes GO, and the core takes GO whenever it is ready.
+  An ABORT while no slice is in progress, while a slice that ended normally waits for
+  its END command to leave, or while the core domain is in reset has no effect, so a
+  GO that is set and not yet taken survives the ABORT and starts its slice once the
+  core is ready, with the parameters written before the ABORT.
 
 ABORT against the take of GO
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The core takes GO at the core edge at which the parser latches the parameters, and
-sends the slice's END command at its end whenever it took GO, aborted slices
-included. The AXI domain sees the take as a one-``axi_clk``-cycle event, at the first
-``axi_clk`` edge after that core edge, and clears GO there. An ABORT write takes
-effect at an ``axi_clk`` edge E, the edge at which ``s_axi_bvalid`` rises; the core
-edges are E, the core edge halfway between two ``axi_clk`` edges (E − 1 and E + 1)
-and so on, counted in core cycles. The abort request reaches the parser in the core
-cycle from E + 1 to E + 2, as in release 2.2. The outcome of an ABORT write at E
-against a take of GO at core edge T, release 2.3:
+The core takes GO at the core edge at which the parser latches the parameters, once
+the parser is idle and the previous END command has passed to the command queue, and
+it sends the slice's END command at the slice's end whenever it took GO, aborted
+slices included. The AXI domain sees the take at the first ``axi_clk`` edge after
+that core edge and clears GO there. Time is counted here in core cycles. An ABORT
+write takes effect at an ``axi_clk`` edge E, the edge at which ``s_axi_bvalid``
+rises, so E − 1 and E + 1 are the core edges halfway between ``axi_clk`` edges. R is
+the first core edge at which the core is ready to take GO. The abort request reaches
+the parser in the core cycle that ends at E + 2, as in release 2.2, with the outcome
+that Concurrent requests gives for an ABORT against the end of a slice. The outcome
+in release 2.3:
 
 .. list-table::
    :header-rows: 1
@@ -583,46 +597,45 @@ against a take of GO at core edge T, release 2.3:
 
    * - Timing
      - Outcome
-   * - T at E − 3 or earlier
-     - GO has cleared at or before E − 2. The ABORT ends the slice in progress as
-       aborted, as in release 2.2: ABORTED is set when the parser takes the abort,
-       and the slice's END command leaves with reason 2.
-   * - T at E − 2 or E − 1
-     - The take clears GO at E, and the ABORT withdraws nothing. The slice ends as
-       aborted in the cycle after its decoder starts, with ABORTED and its END
-       command, reason 2.
-   * - T at E
-     - The core takes GO at the edge at which the ABORT withdraws it. GO reads 0
-       from E on, and ABORTED is set at E. The slice that started at E ends as
-       aborted in the cycle after its decoder starts, with its END command, reason 2,
-       and BUSY rises and falls as for any aborted slice. ABORTED, already set, stays
-       set: the GO ends with ABORTED alone.
-   * - T at E + 1 or later, or the core not ready to take GO at all
-     - GO is withdrawn. GO reads 0 from E on, ABORTED is set at E, no slice starts
-       from it, no END command leaves for it, and BUSY does not rise for it. The
-       abort request that reaches the parser afterwards ends the slice in progress,
-       if any, as aborted, and otherwise has no effect.
-   * - GO waits behind a slice in progress (the parser busy, or the previous END
-       not yet passed to the command queue)
-     - Both happen: the waiting GO is withdrawn at E, with ABORTED, and the slice in
-       progress ends as aborted, with its END command, reason 2. If that slice has
-       already ended normally and waits for its END command to leave, it keeps that
-       end and sets SLICE_DONE when its END command is accepted, while the waiting
-       GO ends with ABORTED. Each GO ends with one status bit.
+   * - R at E − 3 or earlier
+     - The core takes GO at R, and GO clears at or before E − 2. The ABORT ends the
+       slice in progress as aborted, as in release 2.2: ABORTED is set when the
+       parser takes the abort, and the slice's END command leaves with reason 2.
+   * - R at E − 2
+     - The core takes GO at E − 2, and the take clears GO at E, so the ABORT
+       withdraws nothing. BUSY reads 1 after E. The slice ends as aborted in the cycle
+       after its decoder starts, with ABORTED and its END command, reason 2.
+   * - R at E − 1 or E
+     - The core does not take GO, because GO is hidden from it in the cycle before
+       E. GO is withdrawn at E as in the next row.
+   * - R at E + 1 or later, or the core not ready at all
+     - GO is withdrawn. GO is 0 from E on, ABORTED is set at E, and ``irq`` rises at
+       E + 2 if bit 4 of ``IRQ_ENABLE`` is set. No slice starts from the GO, no END
+       command leaves for it, and BUSY does not rise for it. The abort request that
+       reaches the parser afterwards ends the slice in progress, if any, as aborted,
+       and otherwise has no effect.
+   * - GO waits behind a slice in progress
+     - The waiting GO is withdrawn at E, with ABORTED. If the parser is still busy
+       with the slice in progress, that slice ends as aborted, with its END command,
+       reason 2. A slice whose syntax has ended, normally or by truncation, keeps its
+       end while its END command waits to pass to the command queue or to leave, and
+       sets SLICE_DONE or TRUNCATED. Each GO ends with one status bit.
    * - GO and ABORT in one write
-     - ABORT alone: the write sets no GO. A GO that is set from an earlier write
-       and not taken is withdrawn as above, with ABORTED, and a slice in progress is
-       aborted. With neither, the write has no effect.
+     - ABORT alone, with an OKAY response, also while the core domain is in reset:
+       the write sets no GO. A GO that is set from an earlier write and not taken is
+       withdrawn as above, with ABORTED, and a slice in progress is aborted. With
+       neither, the write has no effect.
    * - A core reset alone
      - Unchanged from release 2.2: the core reset clears GO, drops a slice in
        progress without an END command, and sets no status bit, for the cleared GO
        neither (Core reset alone). An ABORT write at an edge at which the AXI domain
        sees the core domain in reset withdraws nothing and sets no ABORTED.
 
-Release 2.2 and earlier: an ABORT write against a take at E + 1 or later leaves GO
-set. The core takes it when ready and runs the slice with the parameters written
-before the ABORT, and that slice ends with SLICE_DONE or TRUNCATED. For a take at E
-or earlier the outcomes are those of the table.
+In release 2.2 and earlier the core takes GO at R in every row. The ABORT then ends
+the slice as aborted if R is at E + 1 or earlier, since the slice is then in progress
+when the abort request reaches the parser. For R at E + 2 or later GO stays set, and
+the slice runs with the parameters written before the ABORT and ends with SLICE_DONE
+or TRUNCATED.
 
 Status and interrupt
 ~~~~~~~~~~~~~~~~~~~~
@@ -733,9 +746,8 @@ is fixed as below.
        taken (see ABORT against the take of GO).
    * - ABORT written while GO is set and not yet taken (2.3)
      - GO is withdrawn with ABORTED at the edge of the write, and no slice starts
-       from it. If the core takes GO at that same edge, the slice starts and ends as
-       aborted (see ABORT against the take of GO). In release 2.2 and earlier GO
-       stays set.
+       from it. The core takes no GO in the ``axi_clk`` cycle before that edge (see
+       ABORT against the take of GO). In release 2.2 and earlier GO stays set.
    * - GO written while the core domain is in reset
      - Refused with SLVERR, GO stays 0.
    * - A parameter write while GO is set, including the edge at which GO clears

@@ -3,55 +3,68 @@ eco_03: spare gates of release 2.3 in metal alone
 
 Release 2.3 makes an ABORT write withdraw a GO that the core has not taken
 ("Avignon-AEC interface", section ABORT against the take of GO). In the register
-file's AXI domain this changes the next state of two flops: GO clears on an ABORT
-write, and STATUS bit 4 (ABORTED) also sets when that write finds GO set and not
-cleared by the slice start. In release 2.2's netlist both flops take their next
-state through a hold delay cell, and the ABORT write is the D net of the abort flop:
+file's AXI domain this changes the next state of two flops and the GO level that the
+core reads. GO clears on an ABORT write, STATUS bit 4 (ABORTED) also sets when that
+write finds GO set and not cleared by the slice start, and the core sees GO low
+while the write is about to take effect. In release 2.2's netlist both flops take
+their next state through a hold delay cell, the ABORT write is the D net of the abort
+flop, and synthesis merged the GO level into two core gates that read the GO flop's
+output:
 
-==========================================================  ==========================  =================
-Flop                                                        D net in 2.2                Driver
-==========================================================  ==========================  =================
-``u_register_file.u_regs_axi.go$_SDFFE_PP0P_``              ``net28862``                ``hold28985``
-``u_register_file.u_regs_axi.status[4]$_SDFF_PP0_``         ``net28872``                ``hold28995``
-``u_register_file.u_regs_axi.abort_level$_SDFF_PP0_``       ``u_regs_axi._0628_``       a logic gate
-==========================================================  ==========================  =================
+==========================================================  ==========================  ====================
+Cell and pin                                                Net in 2.2                  Driver
+==========================================================  ==========================  ====================
+``u_register_file.u_regs_axi.go$_SDFFE_PP0P_/D``            ``net28862``                ``hold28985``
+``u_register_file.u_regs_axi.status[4]$_SDFF_PP0_/D``       ``net28872``                ``hold28995``
+``u_register_file.u_regs_axi.abort_level$_SDFF_PP0_/D``     ``u_regs_axi._0628_``       a logic gate
+``_12071_/C`` and ``u_register_file.u_regs_core._10_/A``    ``_02727_``                 the GO flop's Q
+==========================================================  ==========================  ====================
 
 Plan
 ----
 
-The plan was fixed before the first run of the stage. Three gates of one spare group
+The plan was fixed before the first run of the stage. Five gates of one spare group
 build the change, with A1 of the multiplexer left on its tie:
 
-* GO: a multiplexer, ``X = S ? A1 : A0``, with A0 on the old next state
+* GO next state: a multiplexer, ``X = S ? A1 : A0``, with A0 on the old next state
   (``net28862``), S on the ABORT write and A1 low, drives the GO flop's D pin.
-* ABORTED: an AND-OR-invert and an inverter, ``D = old next | (abort & old go next)``,
-  drive the STATUS bit 4 flop's D pin. An ABORT write sets no GO, so the old next state
-  of GO is exactly "GO set, not cleared by the slice start, both domains out of
-  reset" whenever the ABORT write is high.
+* ABORTED next state: an AND-OR-invert and an inverter, ``D = old next | (abort & old
+  GO next)``, drive the STATUS bit 4 flop's D pin. An ABORT write sets no GO, so the
+  old next state of GO is exactly "GO set, not cleared by the slice start, both
+  domains out of reset" whenever the ABORT write is high.
+* GO to the core: an inverter on GO and a NOR with the ABORT write, ``GO & ~abort``,
+  drive the two core gates that read GO.
 
-The stage takes the group whose free gates lie nearest the flops that they drive.
-Of the 68 groups, ``spare_27`` stands in the AXI register area, and the next one is
-about four times farther. Distances are Manhattan, between cell centres, from 2.2's
-routed DEF:
+The stage takes the group whose free gates lie nearest the cells that they join. Of
+the 68 groups, ``spare_27`` stands in the AXI register area, and the next one is
+about three times farther in sum. Distances are Manhattan, between cell centres, from
+2.2's routed DEF:
 
-=======================  ===================  ==========================  =========
-Spare                    Joins                Distance to its flop (um)   Next best
-=======================  ===================  ==========================  =========
-``spare_27_mux2``        GO next state        87.8                        178.1
-``spare_27_aoi21``       ABORTED next state   41.0                        224.9
-``spare_27_inv0``        ABORTED next state   33.8                        232.1
-=======================  ===================  ==========================  =========
+=======================  ====================  ==========================  ================
+Spare                    Joins                 Distance (um)               Next group (um)
+=======================  ====================  ==========================  ================
+``spare_27_mux2``        GO next state         87.8 to the GO flop         178.1
+``spare_27_aoi21``       ABORTED next state    41.0 to the STATUS flop     224.9
+``spare_27_inv0``        ABORTED next state    33.8 to the STATUS flop     232.1
+``spare_27_inv1``        GO to the core        76.1 to the GO flop         189.8
+``spare_27_nor2``        GO to the core        79.7 to the GO flop         186.2
+=======================  ====================  ==========================  ================
 
-The abort flop's D net gains two loads about 118 um from that flop. Nine nets are
-rerouted, and the sign-off configuration of the ECO allows no more:
+The abort flop's D net gains three loads about 118 um from that flop, and the NOR
+drives the two core gates 182 and 232 um away. Twelve nets are rerouted, and the
+sign-off configuration of the ECO allows no more:
 
 #. ``net28862``, the old GO next state, now to the multiplexer's A0 and the AOI's A2
 #. ``net28872``, the old ABORTED next state, now to the AOI's B1
-#. ``u_register_file.u_regs_axi._0628_``, the ABORT write, with the multiplexer's S
-   and the AOI's A1 added
+#. ``u_register_file.u_regs_axi._0628_``, the ABORT write, with the multiplexer's S,
+   the AOI's A1 and the NOR's B added
+#. ``_02727_``, the GO flop's output, which gives its two core loads to the NOR and
+   gains the inverter
 #. ``eco_spare_27_mux2``, the new GO next state, to the GO flop
-#. ``eco_spare_27_aoi21``, from the AOI to the inverter
+#. ``eco_spare_27_aoi21``, from the AOI to its inverter
 #. ``eco_spare_27_inv0``, the new ABORTED next state, to the STATUS bit 4 flop
+#. ``eco_spare_27_inv1``, from the inverter to the NOR
+#. ``eco_spare_27_nor2``, the GO level of the core
 #. ``spare_27_low0``, ``spare_27_low1`` and ``spare_27_low2``, the group's low ties,
    which lose the gates' inputs
 
