@@ -506,6 +506,7 @@ own-cases-fails:
 	@echo "own-cases-fails: every directed case failed on the dead-neighbour rule of release 1.0, as it must"
 
 include flow/eco.mk
+include flow/masks.mk
 
 # the pin places that 2.0 keeps from release 1.1, from the routed DEF of its rebuild
 .PHONY: kept-pins

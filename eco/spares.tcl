@@ -30,3 +30,4 @@ set eco_loads {
   pending.C  nor2.Y
   taken.A    nor2.Y
 }
+

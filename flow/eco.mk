@@ -1,14 +1,16 @@
-# Avignon-AEC functional ECO stage
+# Avignon-AEC ECO stage
 
 # An ECO on a signed-off level keeps that level's RTL and scripts. Its RTL and
 # testbench changes are patches in eco/, applied to a copy under build/eco, and the
 # ECO has its own sign-off configuration, signoff/avignon_aec_eco.toml, with the same
-# limits and a [frozen] table. The ECO of release 1.1 and its files stay at that
-# release's commit (make release-build RELEASE=1.1).
+# limits and a [frozen] table. Release 2.3 is a metal-only ECO on release 2.2. The
+# functional ECO of release 1.1 and its files stay at that release's commit (make
+# release-build RELEASE=1.1).
 
 # A functional ECO: a copy of the RTL, the testbench and the design description with
 # the patches of eco/ applied, and its synthesis with the frozen settings
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_BENCH_RUNS := +test=abort_go
 ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
 ECO_SYNTH := $(ECO)/synth
 
@@ -21,7 +23,7 @@ $(ECO_DESIGN): $(ECO)/stamps/source.inputs
 	mkdir -p $(ECO_SOURCE)
 	cp -r rtl tb $(ECO_SOURCE)/
 	for patch in $(ECO_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(ECO_SOURCE) < $$patch || exit 1; done
-	python3 scripts/eco_design.py $(DESIGN) $@ --source $(ECO_SOURCE)
+	python3 scripts/eco_design.py $(DESIGN) $@ --source $(ECO_SOURCE) --add-run $(ECO_BENCH_RUNS)
 
 eco-synth: $(ECO_SYNTH)/$(TOP).v
 $(ECO)/stamps/synth.inputs: $(ECO_DESIGN) FORCE
@@ -31,77 +33,55 @@ $(ECO_SYNTH)/$(TOP).v: $(ECO)/stamps/synth.inputs
 	$(call synthesize,$(ECO_SYNTH),$(CURDIR)/constraints/avignon_aec.sdc)
 	cat $(ECO_SYNTH)/units.rpt
 
-# ECO layout: the patch from the routed netlist to the resynthesized one, applied to
-# the routed database of the frozen level, then the flow's fill, report and GDS steps
+# ECO layout: the spare gates of eco/spares.tcl joined on the final database of the
+# frozen level in metal alone, then the flow's report and GDS steps. The stage changes
+# connections only, reroutes the nets that it touches around the other nets' wires and
+# the metal fill, and keeps both.
 ECO_ORFS = $(ORFS) FLOW_VARIANT=eco
 ECO_RESULTS := $(ORFS_DIR)/results/ihp-sg13g2/$(TOP)/eco
-ECO_LOGS := $(ORFS_DIR)/logs/ihp-sg13g2/$(TOP)/eco
-ECO_PATCH := $(ECO)/patch
+ECO_PLAN := eco/spares.tcl
+ECO_ROUTE := $(ECO)/route
 ECO_FINAL := $(ECO)/final
 FROZEN_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(TOP)_$(corner).spef)
 
-.PHONY: eco-patch eco-route eco-gds
-eco-patch: $(ECO_PATCH)/patch.tcl
-$(ECO)/stamps/patch.inputs: $(ECO_SYNTH)/$(TOP).v $(BUILD)/final/$(TOP).gds FORCE
-	$(call record_inputs,$(ECO_SYNTH)/$(TOP).v $(BUILD)/final/$(TOP).v scripts/eco_patch.py $(word 1,$(SYNTH_LIBS)))
-$(ECO_PATCH)/patch.tcl: $(ECO)/stamps/patch.inputs
-	mkdir -p $(@D)
-	python3 scripts/eco_patch.py --old $(BUILD)/final/$(TOP).v --new $(ECO_SYNTH)/$(TOP).v \
-	  --liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib --out $(@D)/patch.json --tcl $@.new \
-	  > $(@D)/patch.log 2>&1 || { tail -20 $(@D)/patch.log; exit 1; }
-	grep "^eco patch:" $(@D)/patch.log
-	mv $@.new $@
-
-eco-route: $(ECO_RESULTS)/5_route.odb
-$(ECO)/stamps/route.inputs: $(ECO_PATCH)/patch.tcl $(RESULTS)/6_final.gds $(FROZEN_SPEFS) FORCE
-	$(call record_inputs,$(ECO_PATCH)/patch.tcl $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(FROZEN_SPEFS) \
-	  flow/eco.tcl $(FLOW_SCRIPTS) $(ROUTE_SCRIPTS) $(FINISH_SCRIPTS))
-$(ECO_RESULTS)/5_route.odb: $(ECO)/stamps/route.inputs
-	mkdir -p $(@D)
-	cp $(RESULTS)/5_route.odb $(@D)/5_0_start.odb
-	cp $(RESULTS)/5_route.sdc $(@D)/5_0_start.sdc
-	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_eco \
-	  ECO_PATCH=$(abspath $(ECO_PATCH)/patch.tcl) ECO_GUIDES=$(abspath $(RESULTS)/route.guide) \
+.PHONY: eco-route eco-gds
+eco-route: $(ECO_RESULTS)/6_1_fill.odb
+$(ECO)/stamps/route.inputs: $(RESULTS)/6_final.gds $(FROZEN_SPEFS) FORCE
+	$(call record_inputs,$(ECO_PLAN) $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(RESULTS)/route.guide $(FROZEN_SPEFS) \
+	  flow/eco_metal.tcl $(FLOW_SCRIPTS) $(ROUTE_SCRIPTS))
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO)/stamps/route.inputs
+	rm -rf $(@D) && mkdir -p $(@D) $(ECO_ROUTE)
+	cp $(RESULTS)/6_final.odb $(@D)/5_0_start.odb
+	cp $(RESULTS)/6_final.sdc $(@D)/5_0_start.sdc
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_metal.tcl RUN_LOG_NAME_STEM=5_eco \
+	  ECO_PLAN=$(abspath $(ECO_PLAN)) ECO_GUIDES=$(abspath $(RESULTS)/route.guide) \
 	  SPEF_SLOW=$(abspath $(word 1,$(FROZEN_SPEFS))) SPEF_FAST=$(abspath $(word 3,$(FROZEN_SPEFS))) \
-	  > $(ECO_PATCH)/route.log 2>&1
-	grep "^eco:" $(ECO_PATCH)/route.log | grep -v "^eco: placed"
-	grep -q "^eco: done" $(ECO_PATCH)/route.log
+	  > $(ECO_ROUTE)/route.log 2>&1 || { tail -20 $(ECO_ROUTE)/route.log; exit 1; }
+	grep "^eco:" $(ECO_ROUTE)/route.log
+	grep -q "^eco: done" $(ECO_ROUTE)/route.log
 
 eco-gds: $(ECO_FINAL)/$(TOP).gds
-$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb
-	$(ECO_ORFS) do-finish do-gds
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
+	$(ECO_ORFS) do-6_final.sdc do-6_report do-gds
 $(ECO_FINAL)/$(TOP).gds: $(ECO_RESULTS)/6_final.gds
 	mkdir -p $(@D)
 	cp $(ECO_RESULTS)/6_final.def $(@D)/$(TOP).def
 	cp $(ECO_RESULTS)/6_final.v $(@D)/$(TOP).v
 	cp $< $@
 
-# The ECO's sign-off configuration lists the gates that the patch removes and the
-# planned cell and net counts; make eco-config writes them, eco-config-check compares
-.PHONY: eco-config eco-config-check eco-config-check-fails
-ECO_CONFIG_LIST = python3 scripts/eco_frozen_list.py $(ECO_PATCH)/patch.json --route-log $(ECO_PATCH)/route.log
-eco-config: $(ECO_RESULTS)/5_route.odb
-	$(ECO_CONFIG_LIST) signoff/$(TOP)_eco.toml
-eco-config-check: $(ECO_RESULTS)/5_route.odb
-	$(ECO_CONFIG_LIST) signoff/$(TOP)_eco.toml --check
-eco-config-check-fails: $(ECO_RESULTS)/5_route.odb
-	sed 's/^max = \([0-9]*\)$$/max = 1\1/' signoff/$(TOP)_eco.toml > $(ECO_PATCH)/bad_config.toml
-	! $(ECO_CONFIG_LIST) $(ECO_PATCH)/bad_config.toml --check > $(ECO_PATCH)/bad_config.log
-	grep -q "differs from the patch" $(ECO_PATCH)/bad_config.log
-	@echo "eco-config-check-fails: the configuration check failed on changed targets, as it must"
-
 # Views, sign-off and own checks of the ECO level: the targets of the frozen level,
-# run on the ECO layout. Its abstract and Liberty files are committed under views/eco/.
+# run on the ECO layout. Its abstract and Liberty files are committed under views/2.3/.
 # The frozen level's views come first, since the ECO stage reads their parasitics.
 ECO_LEVEL = LAYOUT_RESULTS=$(ECO_RESULTS) LAYOUT=$(ECO_FINAL) SIGNOFF_OUT=$(ECO)/signoff OWN=$(ECO)/own \
   VIEWS=$(ECO)/views VIEW_SIGNOFF_CONFIG=signoff/$(TOP)_eco.toml NO_X_RTL="$(ECO_RTL_FILES)"
 .PHONY: eco-views eco-views-update eco-signoff eco-own-checks eco-own-fails
 eco-views: $(ECO_DESIGN) views
 	$(MAKE) --no-print-directory views $(ECO_LEVEL)
+ECO_VIEWS_COMMITTED := views/2.3
 eco-views-update: eco-views
-	mkdir -p views/eco
-	cp $(ECO)/views/$(TOP).lef $(ECO)/views/$(TOP)_*.lib views/eco/
-eco-signoff: eco-views eco-config-check
+	mkdir -p $(ECO_VIEWS_COMMITTED)
+	cp $(ECO)/views/$(TOP).lef $(ECO)/views/$(TOP)_*.lib $(ECO_VIEWS_COMMITTED)/
+eco-signoff: eco-views
 	signoff run signoff/$(TOP)_eco.toml -j 4 --out $(ECO)/signoff
 	$(MAKE) --no-print-directory eco-own-checks
 eco-own-checks: $(ECO_DESIGN) views
@@ -115,3 +95,17 @@ eco-picture: $(ECO_FINAL)/$(TOP).gds
 	LEF_FILES="$(SYNTH_LEFS) $(SRAM_LEFS)" DEF_FILE=$(ECO_FINAL)/$(TOP).def IMAGE_FILE=doc/images/$(TOP)_eco_routed.png \
 	  IMAGE_WIDTH=900 QT_QPA_PLATFORM=offscreen $(PICTURE_EXE) -exit -no_init flow/picture.tcl > $(ECO_FINAL)/picture.log 2>&1
 	@echo "picture: doc/images/$(TOP)_eco_routed.png"
+
+# The worst path through each joined spare gate on sign-off's extraction of the ECO
+# layout: setup at the slow corner, hold at the fast one
+ECO_SPARES = $(shell sed -n 's/^eco: spare \([^ ]*\) for .*/\1/p' $(ECO_ROUTE)/route.log)
+spare_paths = LIB_FILES="$(1)" ODB_FILE=$(ECO_RESULTS)/6_final.odb SDC_FILE=constraints/func.sdc \
+  SPEF_FILE=$(ECO)/views/$(TOP)_$(2).spef CHECK=$(3) SPARE_CELLS="$(ECO_SPARES)" \
+  timeout 1200 $(OPENROAD_EXE) -exit -no_init -threads 4 flow/spare_paths.tcl > $(ECO_ROUTE)/spare_$(3).log 2>&1 \
+  || { tail $(ECO_ROUTE)/spare_$(3).log; false; }
+.PHONY: eco-spare-paths
+eco-spare-paths: eco-views
+	test -n "$(ECO_SPARES)"
+	$(call spare_paths,$(SLOW_CORNER_LIBS),slow_1p08V_125C,max)
+	$(call spare_paths,$(FAST_CORNER_LIBS),fast_1p32V_m40C,min)
+	grep -h "^spare paths: .* slack" $(ECO_ROUTE)/spare_max.log $(ECO_ROUTE)/spare_min.log

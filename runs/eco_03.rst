@@ -69,3 +69,51 @@ sign-off configuration of the ECO allows no more:
    which lose the gates' inputs
 
 No cell is added, removed, resized or moved, and the fill cells stay.
+
+Attempts
+--------
+
+All four runs start from the routed database of release 2.2 (``5_route.odb``, before
+the flow's metal fill) and take about 20 seconds each.
+
+===  ===============================================  ==================================================
+Run  Routing                                          Outcome
+===  ===============================================  ==================================================
+1    incremental global route, detailed route of the   routed clean, but net11678 was moved as well: its
+     whole design, the twelve nets' wires destroyed    Metal2 wire ran over the output pin of
+                                                       ``spare_27_mux2``, and the router jogged it one
+                                                       track aside. Sign-off's frozen check read 14 nets
+                                                       rerouted, against the 12 planned.
+2    every other net held as special wiring (84,047    stopped at pin access, DRT-0073: no access point
+     nets), its own wire detached meanwhile            for ``spare_27_mux2/X``
+3    as 2, with ``spare_27_mux2`` left out             the next multiplexer, ``spare_26_mux2``, 178 um
+                                                       away, had net ``u_scaler._1310_`` over its X pin
+                                                       and stopped the same way
+4    as 2, each gate taking the nearest spare whose    routed clean with no violation; 84,047 of 84,047
+     used pins no other net's Metal2 covers            held nets kept their wires
+===  ===============================================  ==================================================
+
+Run 1 showed that the detailed router moves neighbours of a new route where it finds
+a conflict, so holding the other nets is the fix. Runs 2 and 3 showed the cost: a
+spare pin under another net's Metal2 wire cannot be reached while that wire stays,
+and 158 of the spare gates of the plan's kinds lie under such wires. The stage
+therefore checks, before it chooses, which pins that the plan uses lie under another
+net's Metal2 wire or Via1 or Via2 cut, within 0.3 um, and takes the nearest spare of
+each kind without one. For the multiplexer that is ``spare_28_mux2``:
+
+=======================  ===================  =====================  ================================
+Spare                    Joins                Distance (um)          Left out, nearer
+=======================  ===================  =====================  ================================
+``spare_28_mux2``        GO next state        323.5 to the GO flop   ``spare_27_mux2`` (X under
+                                                                     net11678), ``spare_26_mux2`` (S
+                                                                     under ``u_scaler._1623_``)
+``spare_27_aoi21``       ABORTED next state   41.0                   none
+``spare_27_inv0``        ABORTED next state   33.8                   none
+``spare_27_inv1``        GO to the core       76.1                   none
+``spare_27_nor2``        GO to the core       79.7                   none
+=======================  ===================  =====================  ================================
+
+The rerouted nets are the twelve of the plan, with ``spare_28_low2`` in place of
+``spare_27_low2`` and ``eco_spare_28_mux2`` in place of ``eco_spare_27_mux2``. The
+routed DEF differs from 2.2's in those twelve nets alone, and the layer comparison of
+the GDS finds changes on Metal1 to Metal5 and Via1 to Via4 only.
