@@ -50,12 +50,12 @@ FINISH_SCRIPTS := flow/top_fill.tcl
 all: place
 
 # Record a stage's inputs by content. The record is rewritten, and so the stage
-# redone, only when some input's content changes, never for a newer date alone.
+# redone, only when some input's content changes, never for a newer date alone. The
+# scratch file is the shell's own, since the sign-off of both levels runs two makes.
 define record_inputs
 	@mkdir -p $(@D)
-	@sha256sum $(sort $(1)) > $@.new
-	@echo '$(2)' >> $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $(basename $@)): inputs changed"; fi
+	@scratch=$@.$$$$.new; sha256sum $(sort $(1)) > $$scratch && echo '$(2)' >> $$scratch && \
+	  if cmp -s $$scratch $@; then rm $$scratch; else mv $$scratch $@; echo "$(notdir $(basename $@)): inputs changed"; fi
 endef
 
 # memory list without the withdrawn shape, and no reference to that shape anywhere
@@ -280,14 +280,18 @@ test:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# sign-off: the whole flow to GDS and the views, the sign-off command and the own
-# checks, then the same for a functional ECO on this level's database, if there is one
-# SIGNOFF_ARGS=--record has the same run write its figures into runs/signoff.csv.
+# sign-off: the whole flow to GDS and the views, then the sign-off command and the own
+# checks, beside the same for the ECO on this level's database if there is one.
+# SIGNOFF_ARGS=--record has the run of this level write its figures into
+# runs/signoff.csv, and ECO_SIGNOFF_ARGS passes arguments to the ECO's run.
 SIGNOFF_ARGS ?=
-signoff: views
+ECO_CONFIG := $(wildcard signoff/$(TOP)_eco.toml)
+signoff: views $(if $(ECO_CONFIG),eco-views)
+	$(MAKE) --no-print-directory -j 2 signoff-frozen $(if $(ECO_CONFIG),signoff-eco)
+.PHONY: signoff-frozen
+signoff-frozen:
 	signoff run signoff/$(TOP).toml -j 4 $(SIGNOFF_ARGS) --out $(BUILD)/signoff
 	$(MAKE) --no-print-directory own-checks
-	$(if $(wildcard signoff/$(TOP)_eco.toml),$(MAKE) --no-print-directory eco-signoff)
 
 # Own checks on the final layout: scan shift through every chain, clock tree balance
 # at the slow and fast corners, and the four-state reset run. Each has a target
@@ -353,7 +357,8 @@ own-gating-fails:
 
 # every register of the motion units against the ungated RTL of release 1.1, cycle by
 # cycle in the twelve runs of the testbench (tests/unit/gating/README.rst)
-GATING_COMPARE = GATECMP_BUILD=$(abspath $(BUILD))/gating python3 tests/unit/gating/run.py
+GATING_BUILD = $(BUILD)/gating
+GATING_COMPARE = GATECMP_BUILD=$(abspath $(GATING_BUILD)) python3 tests/unit/gating/run.py
 gating-compare:
 	$(GATING_COMPARE)
 gating-compare-fails:
@@ -482,7 +487,7 @@ own-no-x-fails:
 # four-state simulator. The case corner_dead can fail only where the predictor's own
 # sink holds the second CTU command, which the command queue never does, so a
 # white-box module beside the testbench holds it there.
-CASES := $(BUILD)/cases
+CASES = $(BUILD)/cases
 CORE_PERIOD := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN)"))["clocks"][0]["period_ns"])')
 DIRECTED_CASES := left_2nxn left_2nxnd corner_dead
 play_cases = mkdir -p $(2) && failed=0; for name in $(DIRECTED_CASES); do \

@@ -1030,65 +1030,62 @@ by 1.1 in a copy of the slow view (``scripts/bad_liberty.py``) and requires the
 check to fail with ``bs_valid`` flagged. On the views of release 1.0 it failed
 with a difference of -236.8 ps for ``bs_valid`` at setup.
 
-Functional ECO
---------------
+ECO stage
+---------
 
-A functional ECO is made on the routed database of a signed-off level, whose RTL,
-testbench, flow scripts and sign-off configuration stay as they are, so ``make``
-rebuilds that level unchanged. Its RTL and testbench changes are patches in ``eco/``,
-and ``flow/eco.mk`` holds its stage, with every file under ``build/eco``. Release 1.1
-was made this way by functional ECO 1 on release 1.0. Derivative 2.0 carries that ECO
-in ``rtl/`` and ``tb/``, and the ECO's patches, its sign-off configuration and the
-views of 1.1 stay at the release commit 1cae620, where ``make release-build
-RELEASE=1.1`` rebuilds them. The stage serves the next ECO on 2.0.
+An ECO is made on a signed-off level, whose RTL, testbench, flow scripts and sign-off
+configuration stay as they are, so ``make`` rebuilds that level unchanged. Its RTL
+and testbench changes are patches in ``eco/``, and ``flow/eco.mk`` holds its stage,
+with every file under ``build/eco``. Release 1.1 was made by a functional ECO on
+release 1.0, which added and placed new cells; its patches, scripts and views stay at
+its release commit 1cae620. Release 2.3 is a metal-only ECO on release 2.2: it joins
+spare gates that 2.0 placed, and every base layer stays.
 
-=================  =============================================================================
-Target             Step
-=================  =============================================================================
-``eco-source``     copies ``rtl/``, ``tb/`` and ``design.json`` and applies every ``eco/*.patch``
-``eco-synth``      synthesizes the patched copy with the frozen level's settings
-``eco-patch``      finds the patch from the routed and the new netlist (``scripts/eco_patch.py``)
-``eco-route``      applies it to the routed database (``flow/eco.tcl``)
-``eco-gds``        runs the flow's fill, report and GDS steps on the result
-``eco-views``      writes the ECO level's views; ``eco-views-update`` copies them into ``views/eco/``
-``eco-config``     writes the removed gates and the planned targets into
-                   ``signoff/avignon_aec_eco.toml``; ``eco-config-check`` compares them
-``eco-signoff``    signs off the ECO level and runs its own checks; ``make signoff`` runs it
-                   whenever that configuration exists
-=================  =============================================================================
+=====================  =========================================================================
+Target                 Step
+=====================  =========================================================================
+``eco-source``         copies ``rtl/``, ``tb/`` and ``design.json``, applies every ``eco/*.patch``
+                       and adds the patched testbench's runs to the copy's bench
+``eco-synth``          synthesizes the patched copy with the frozen level's settings, for the
+                       equivalence check
+``eco-route``          joins the spare gates of ``eco/spares.tcl`` on the frozen level's final
+                       database in metal (``flow/eco_metal.tcl``)
+``eco-gds``            runs the flow's report and GDS steps on the result
+``eco-views``          writes the ECO level's views; ``eco-views-update`` copies the abstract and
+                       Liberty files into ``views/2.3/``
+``eco-spare-paths``    reports the worst path through each joined gate on sign-off's extraction
+``eco-masks``          compares the ECO GDS with the frozen one mask by mask
+``eco-abstract``       compares the ECO abstract's pins and obstructions with the frozen one's
+``eco-signoff``        signs off the ECO level and runs its own checks; ``make signoff`` runs it
+                       whenever ``signoff/avignon_aec_eco.toml`` exists
+=====================  =========================================================================
 
-The patch is found by function, because the two netlists share the names of their
-registers and macros but hardly any gate or net name. The script simulates both on
-the same random states of every register, macro output and input, with ``scan_en``
-held low, and a second set of states drawn around those in which an endpoint differs,
-so that rare differences show at every endpoint they reach. An endpoint is a register
-input, a macro input or an output port. It then walks the old netlist's cone of the
-changed endpoints in order and lets an old net take the function of a new one where
-its own function no longer exists in the new netlist. The new cells between that net
-and signals that the old netlist already has are copied in, cut at buffered copies
-before macro pins and within the fanout limit. Old gates left without a load are
-removed. Before it writes the patch, the script simulates the old netlist with the
-patch applied and fails if any endpoint still differs or a net has two drivers. The
-sign-off command's equivalence check then proves the ECO layout's netlist equal to
-the resynthesized one.
+``eco/spares.tcl`` states the change as gates: each gate names a spare kind, the cell
+that it joins, and the nets of its inputs as pins of existing cells (the net on a
+flop's D pin before the change, say) or outputs of other gates of the list, and the
+pins that move onto a gate's output. The stage reads the final database of the
+frozen level, with its metal fill, and the frozen level's SPEF views from sign-off's
+extraction. For each gate it takes the nearest spare of that kind to the cell it
+joins whose inputs are all still on their ties, whose output is open, and whose used
+pins no other net's Metal2 wire or Via1 or Via2 cut covers within 0.3 um, since such
+a pin has no access while that wire stays. It lifts dont_touch from the chosen gates,
+moves their inputs from the ties to the logic and the listed pins onto their outputs,
+and prints every choice with its distance.
 
-``flow/eco.tcl`` reads the routed database and the parasitics of the slow and
-fast views, takes the fill cells out and opens an incremental global route. It makes
-the new cells and nets, moves the drivers and removes the dead gates, then places the
-new cells with every old cell locked: a cell that replaces an old driver starts at
-that driver's place, and the others at the centre of the old cells on their nets.
-The timing repair that follows may only size the new cells, size up the old drivers
-of nets that new cells read, and buffer the changed nets. Any old cell that the
-repair shifts is put back, at its old size where its new one does not fit. The
-changed nets lose their wires and are routed again, with antenna violations cured by
-metal bridges, and the rows are filled again before the flow's finishing steps.
+The router then sees every other signal net as special wiring, a copy of its own
+wires, with the nets' regular wires detached meanwhile. The touched nets lose their
+wires and are routed again, around those nets and the metal fill, which the router
+takes as obstructions. Afterwards every held net gets its own wire back, and the
+stage fails if any of them differs from before. It writes the result as the ECO's
+filled database, so the flow's report and GDS steps follow without a new fill, and
+the routed DEF differs from the frozen one in the touched nets alone (run eco_03).
 
 The ECO's sign-off configuration includes the same limits as the frozen level, so
-every bar holds for the ECO. Its ``[frozen]`` table keeps the ports, pins, pin order,
-outline, clock tree and placement of the frozen DEF, with only the removed gates
-excepted, and its goals are ``cells_moved`` 0 and the planned cell and net counts (run
-eco_01 for ECO 1). Release 2.0 has no spare-cell rewiring step yet. A metal-only ECO
-would connect the spare groups by a script of its own on the routed database.
+every bar holds for the ECO. Its ``[frozen]`` table starts from the frozen level's
+routed DEF and keeps the base layers, placement, clock tree, pins, pin order and
+outline, and the layers TopMetal1 and TopVia1 of the supply grid. Its goals are no
+cell added, removed, resized or moved, and the count of rerouted nets that the plan
+gave before the first run.
 
 Integration notes
 -----------------

@@ -549,10 +549,10 @@ progress as aborted and revokes a grant in progress. From release 2.3 on it also
 withdraws a GO that is set and that the core has not taken: GO is 0 from the
 ``axi_clk`` edge at which the ABORT write takes effect, so every read taken after that
 edge returns GO 0, no slice starts from the withdrawn GO, the parameters can be
-written again from the next write on, and ABORTED is set at that edge. The core does
-not take GO in the ``axi_clk`` cycle that ends with the ABORT write's edge, so a GO
-that the write withdraws never starts a slice. An ABORT write that takes effect
-reaches the core even if an AXI reset follows it. An ABORT while no slice is in
+written again from the next write on, and ABORTED is set at that edge. The core
+samples GO at its own edges, so it can take GO at the very edge at which the ABORT
+write withdraws it. That slice starts and ends as aborted, as the table below gives.
+An ABORT write that takes effect reaches the core even if an AXI reset follows it. An ABORT while no slice is in
 progress and no GO is set, while a slice that ended normally waits for its END command
 to leave and no GO is set, or while the core domain is in reset has no effect.
 
@@ -562,12 +562,16 @@ downstream that counts slices by their END commands sees no slice for it.
 
 The withdrawal drops no bitstream beat. The next slice that starts reads the beats
 from where the bitstream buffer stands, so the beats of a withdrawn slice, if they
-have been sent, are read by the next slice. To decode the withdrawn slice after all,
-set GO again, since its parameters are kept. To skip it, set GO, wait until BUSY reads
-1 and write ABORT, which ends it as aborted and drops its beats up to its last beat.
-In both cases the source must send the slice up to its last beat. At a channel change
-with beats of the old channel still queued, reset the core instead (Core reset
-alone).
+have been sent, are read by the next slice. A slice that the core took at the edge of
+the ABORT write is aborted instead, and its beats are dropped up to its last beat.
+Software tells the two apart by BUSY, which a read of ``STATUS`` from the second
+``axi_clk`` edge after the ABORT write's edge shows as 1 for the aborted slice until
+its END record is queued, or by the slice's END command, since a withdrawn GO sends
+none. To decode a withdrawn slice after all, set GO again, since
+its parameters are kept. To skip it, set GO, wait until BUSY reads 1 and write ABORT,
+which ends it as aborted and drops its beats up to its last beat. In both cases the
+source must send the slice up to its last beat. At a channel change with beats of the
+old channel still queued, reset the core instead (Core reset alone).
 
 Release 2.2 and earlier
   A write of 1 to ABORT never changes GO, and the core takes GO whenever it is ready.
@@ -601,13 +605,17 @@ in release 2.3:
      - The core takes GO at R, and GO clears at or before E − 2. The ABORT ends the
        slice in progress as aborted, as in release 2.2: ABORTED is set when the
        parser takes the abort, and the slice's END command leaves with reason 2.
-   * - R at E − 2
-     - The core takes GO at E − 2, and the take clears GO at E, so the ABORT
-       withdraws nothing. BUSY reads 1 after E. The slice ends as aborted in the cycle
-       after its decoder starts, with ABORTED and its END command, reason 2.
-   * - R at E − 1 or E
-     - The core does not take GO, because GO is hidden from it in the cycle before
-       E. GO is withdrawn at E as in the next row.
+   * - R at E − 2 or E − 1
+     - The core takes GO at R, and the take clears GO at E, so the ABORT withdraws
+       nothing. The slice ends as aborted in the cycle after its decoder starts, with
+       ABORTED and its END command, reason 2.
+   * - R at E
+     - The core takes GO at the edge at which the ABORT withdraws it. GO is 0 from E
+       on, and ABORTED is set at E. The slice that started at E ends as aborted in the
+       cycle after its decoder starts, with its END command, reason 2, and BUSY rises
+       and falls as for any aborted slice. The parser's abort sets ABORTED once more,
+       so if you clear ABORTED in between, it is set again and ``irq`` rises again.
+       The GO ends with ABORTED alone.
    * - R at E + 1 or later, or the core not ready at all
      - GO is withdrawn. GO is 0 from E on, ABORTED is set at E, and ``irq`` rises at
        E + 2 if bit 4 of ``IRQ_ENABLE`` is set. No slice starts from the GO, no END
@@ -631,7 +639,8 @@ in release 2.3:
        neither (Core reset alone). An ABORT write at an edge at which the AXI domain
        sees the core domain in reset withdraws nothing and sets no ABORTED.
 
-In release 2.2 and earlier the core takes GO at R in every row. The ABORT then ends
+In release 2.2 and earlier the core takes GO at R in every row, and the ABORT changes
+neither GO nor ``STATUS`` at E, so GO clears through the take. The ABORT then ends
 the slice as aborted if R is at E + 1 or earlier, since the slice is then in progress
 when the abort request reaches the parser. For R at E + 2 or later GO stays set, and
 the slice runs with the parameters written before the ABORT and ends with SLICE_DONE
@@ -746,8 +755,9 @@ is fixed as below.
        taken (see ABORT against the take of GO).
    * - ABORT written while GO is set and not yet taken (2.3)
      - GO is withdrawn with ABORTED at the edge of the write, and no slice starts
-       from it. The core takes no GO in the ``axi_clk`` cycle before that edge (see
-       ABORT against the take of GO). In release 2.2 and earlier GO stays set.
+       from it, unless the core takes GO at that same edge, when the slice starts and
+       ends as aborted (see ABORT against the take of GO). In release 2.2 and earlier
+       GO stays set.
    * - GO written while the core domain is in reset
      - Refused with SLVERR, GO stays 0.
    * - A parameter write while GO is set, including the edge at which GO clears

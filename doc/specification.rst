@@ -1466,8 +1466,7 @@ about ten control bits.
 Signal              Direction        Crossing
 ==================  ===============  ==============================================================
 ``cfg_params``      AXI to core      registers, stable while ``go_pending`` is high
-GO                  AXI to core      level, ANDed with the AXI domain's reset, and from 2.3 low in the
-                                     cycle before an ABORT write takes effect
+GO                  AXI to core      level, ANDed with the AXI domain's reset
 ABORT               AXI to core      one ``axi_clk`` cycle, of which the core takes the first half
 SNAPSHOT, CLEAR     AXI to core      one ``axi_clk`` cycle, of which the core takes the first half
 ``rst_n_core``      core to AXI      level of at least three core cycles, clears GO
@@ -1485,12 +1484,11 @@ command, so a write during a core reset is not replayed.
 From release 2.3 on, the ABORT write also clears GO in ``regs_axi`` at the edge at
 which the write takes effect, unless the core domain is in reset. Where GO was set
 and the slice start does not clear it at that edge, the write sets the ABORTED bit
-of ``STATUS`` at the same edge, with no event from the core. ``go_level`` is low while
-the write is about to take effect, which is the whole ``axi_clk`` cycle before that
-edge, so the core cannot take a GO in the two core edges before the ABORT withdraws
-it. The timing of each case is in "Avignon-AEC interface", section ABORT against the
-take of GO. In release 2.2 and earlier the ABORT write changes neither GO nor
-``STATUS``.
+of ``STATUS`` at the same edge, with no event from the core. The core may take GO at
+that same edge, since it sampled GO high before it: the slice then starts and the
+abort request, one core cycle later, ends it as aborted. The timing of each case is
+in "Avignon-AEC interface", section ABORT against the take of GO. In release 2.2 and
+earlier the ABORT write changes neither GO nor ``STATUS``.
 
 ``reset_sync`` shifts its input through two flops of its own clock that have no reset.
 Both edges of the reset therefore reach the domain on a clock edge, two edges after the

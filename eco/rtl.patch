@@ -9,7 +9,7 @@
    logic        write_refused;
    logic        write_ok;
    logic [31:0] byte_mask;
-@@ -199,18 +201,28 @@
+@@ -199,17 +201,25 @@
      end
    end
  
@@ -30,18 +30,14 @@
      end
    end
  
--  assign go_level = go & rst_n;
 +  // An ABORT write withdraws a set GO that the slice start does not clear at the same
 +  // edge, unless the core domain is in reset, and the withdrawn GO ends with ABORTED
 +  assign go_withdrawn = abort_write & go & ~started_level & core_rst_n;
 +
-+  // Hide GO from the core while an ABORT write is about to take effect, so that the
-+  // core never takes a GO that the write withdraws
-+  assign go_level = go & rst_n & ~abort_write;
+   assign go_level = go & rst_n;
  
    // one-cycle commands to the core domain
-   always_ff @(posedge clk) begin
-@@ -219,7 +231,7 @@
+@@ -219,7 +229,7 @@
        snapshot_level <= 1'b0;
        clear_level <= 1'b0;
      end else begin
@@ -50,7 +46,7 @@
        snapshot_level <= write_fire & select_perf_ctrl & w_strb[0] & w_data[0];
        clear_level <= write_fire & select_perf_ctrl & w_strb[0] & w_data[1];
      end
-@@ -236,7 +248,7 @@
+@@ -236,7 +246,7 @@
        busy <= 1'b0;
        irq <= 1'b0;
      end else begin

@@ -2,11 +2,9 @@
 
 # cells that the gates join
 set eco_cells {
-  go       u_register_file.u_regs_axi.go$_SDFFE_PP0P_
-  abort    u_register_file.u_regs_axi.abort_level$_SDFF_PP0_
-  status   u_register_file.u_regs_axi.status[4]$_SDFF_PP0_
-  pending  _12071_
-  taken    u_register_file.u_regs_core._10_
+  go      u_register_file.u_regs_axi.go$_SDFFE_PP0P_
+  abort   u_register_file.u_regs_axi.abort_level$_SDFF_PP0_
+  status  u_register_file.u_regs_axi.status[4]$_SDFF_PP0_
 }
 
 # Each gate is a spare of one kind, placed near the cell named second. An input names
@@ -14,20 +12,14 @@ set eco_cells {
 # list (gate.PIN). Inputs not listed stay on their tie.
 #   GO next:       abort ? 0 : old GO next, on the multiplexer's tied A1
 #   ABORTED next:  old ABORTED next | (abort & old GO next)
-#   GO to core:    GO & ~abort, on the two core gates that read GO
 set eco_gates {
   mux2   go      {A0 go.D S abort.D}
   aoi21  status  {A1 abort.D A2 go.D B1 status.D}
   inv0   status  {A aoi21.Y}
-  inv1   go      {A go.Q}
-  nor2   go      {A inv1.Y B abort.D}
 }
 
 # pins moved onto a gate's output
 set eco_loads {
-  go.D       mux2.X
-  status.D   inv0.Y
-  pending.C  nor2.Y
-  taken.A    nor2.Y
+  go.D      mux2.X
+  status.D  inv0.Y
 }
-

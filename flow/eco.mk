@@ -73,7 +73,8 @@ $(ECO_FINAL)/$(TOP).gds: $(ECO_RESULTS)/6_final.gds
 # run on the ECO layout. Its abstract and Liberty files are committed under views/2.3/.
 # The frozen level's views come first, since the ECO stage reads their parasitics.
 ECO_LEVEL = LAYOUT_RESULTS=$(ECO_RESULTS) LAYOUT=$(ECO_FINAL) SIGNOFF_OUT=$(ECO)/signoff OWN=$(ECO)/own \
-  VIEWS=$(ECO)/views VIEW_SIGNOFF_CONFIG=signoff/$(TOP)_eco.toml NO_X_RTL="$(ECO_RTL_FILES)"
+  VIEWS=$(ECO)/views VIEW_SIGNOFF_CONFIG=signoff/$(TOP)_eco.toml NO_X_RTL="$(ECO_RTL_FILES)" \
+  CASES=$(ECO)/own/cases GATING_BUILD=$(ECO)/own/gating
 .PHONY: eco-views eco-views-update eco-signoff eco-own-checks eco-own-fails
 eco-views: $(ECO_DESIGN) views
 	$(MAKE) --no-print-directory views $(ECO_LEVEL)
@@ -81,9 +82,17 @@ ECO_VIEWS_COMMITTED := views/2.3
 eco-views-update: eco-views
 	mkdir -p $(ECO_VIEWS_COMMITTED)
 	cp $(ECO)/views/$(TOP).lef $(ECO)/views/$(TOP)_*.lib $(ECO_VIEWS_COMMITTED)/
+ECO_SIGNOFF_ARGS ?=
+ECO_CHECKS := eco-own-checks eco-spare-paths eco-masks eco-abstract
+ECO_FAILS := eco-masks-fails eco-abstract-fails
+.PHONY: signoff-eco
 eco-signoff: eco-views
-	signoff run signoff/$(TOP)_eco.toml -j 4 --out $(ECO)/signoff
-	$(MAKE) --no-print-directory eco-own-checks
+	$(MAKE) --no-print-directory signoff-eco
+signoff-eco:
+	signoff run signoff/$(TOP)_eco.toml -j 4 $(ECO_SIGNOFF_ARGS) --out $(ECO)/signoff
+	@failed=; for check in $(ECO_CHECKS) $(ECO_FAILS); do \
+	  echo "== $$check"; $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	  if [ -n "$$failed" ]; then echo "ECO checks failed:$$failed"; exit 1; fi; echo "ECO checks: all passed"
 eco-own-checks: $(ECO_DESIGN) views
 	$(MAKE) --no-print-directory own-checks $(ECO_LEVEL)
 eco-own-fails: $(ECO_DESIGN) views

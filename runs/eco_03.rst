@@ -117,3 +117,46 @@ The rerouted nets are the twelve of the plan, with ``spare_28_low2`` in place of
 ``spare_27_low2`` and ``eco_spare_28_mux2`` in place of ``eco_spare_27_mux2``. The
 routed DEF differs from 2.2's in those twelve nets alone, and the layer comparison of
 the GDS finds changes on Metal1 to Metal5 and Via1 to Via4 only.
+
+The GO level gate misses setup
+------------------------------
+
+Run 4 was timed on sign-off's extraction of its layout (``make eco-spare-paths``). The
+gate that hides GO from the core during an ABORT write puts the write's decode in
+front of the core's slice start, and that start reaches the motion units' scaler
+operands in the same core cycle:
+
+=======================  =====================================================================  ===========
+Gate output              Worst setup path at the slow corner                                    Slack (ns)
+=======================  =====================================================================  ===========
+``spare_27_nor2/Y``      ``u_regs_axi.aw_word[6]`` to ``g_unit[3].u_scaler.operand_factor[4]``    -3.130
+``spare_27_inv1/Y``      ``u_regs_axi.go`` to ``g_unit[3].u_scaler.operand_factor[4]``           +1.113
+=======================  =====================================================================  ===========
+
+A spare flop of the core clock could carry the write one core cycle later with no
+decode in the path, but it adds two nets and changes the rule again for a take at
+E − 1. The gate is therefore dropped, and release 2.3 keeps the first rule: a take at
+the edge of the ABORT write starts a slice that ends as aborted, and the interface
+states how software tells it from a withdrawal (BUSY, or its END command).
+
+Plan of the released logic
+--------------------------
+
+Fixed before run 5: the multiplexer, the AND-OR-invert and the inverter of the first
+plan, each on the nearest reachable spare, which the stage picks as in run 4. Nine
+nets are rerouted, and the configuration's goal is 9:
+
+=======================  ===================  =====================
+Spare                    Joins                Distance (um)
+=======================  ===================  =====================
+``spare_28_mux2``        GO next state        323.5 to the GO flop
+``spare_27_aoi21``       ABORTED next state   41.0 to the STATUS flop
+``spare_27_inv0``        ABORTED next state   33.8 to the STATUS flop
+=======================  ===================  =====================
+
+#. ``net28862``, ``net28872`` and ``u_register_file.u_regs_axi._0628_``, as in the
+   first plan
+#. ``eco_spare_28_mux2``, ``eco_spare_27_aoi21`` and ``eco_spare_27_inv0``, the new
+   gate outputs
+#. ``spare_28_low2``, ``spare_27_low1`` and ``spare_27_low0``, the ties that lose the
+   gates' inputs

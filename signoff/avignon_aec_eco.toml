@@ -170,15 +170,15 @@ max = 75000
 
 # The ECO keeps every cell of release 2.2 where it stands, the clock tree, the pins,
 # the outline and the supply grid on TopVia1 and TopMetal1. Only the connections of
-# five spare gates and the wires of the nets that they touch change.
+# three spare gates and the wires of the nets that they touch change.
 [frozen]
 start = "$build/final/avignon_aec.def"
 keep = ["base_layers", "placement", "clock_tree", "pins", "pin_order", "outline"]
 layers = ["TopMetal1", "TopVia1"]
 
-# ECO targets, from the plan of the spare gates before the first run (run eco_03):
-# twelve nets rerouted, the old nets on the GO, STATUS and abort flops' D pins and on
-# the GO flop's output, five new gate outputs and the three tie nets of the group
+# ECO targets, from the plan of the spare gates before the run of this logic (run
+# eco_03): nine nets rerouted, the old nets on the GO and STATUS flops' D pins, the
+# abort flop's D net, three new gate outputs and three tie nets of the spare groups
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -197,4 +197,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 12
+max = 9
