@@ -223,3 +223,101 @@ spare cells, was reviewed before its RTL was written.
        7.05 mW against 6.78 mW in 2.0 (runs clock_01 and release_04).
      - the own clock-balance check at the slow and fast corners (``make own-clocks``)
        in ``make signoff``; ``make clock-trace`` for the stage-by-stage comparison
+
+Release 2.3
+-----------
+
+The changed rule of Slice control, in which an ABORT write also withdraws a GO that the
+core has not taken, was worked cycle by cycle from the requirements and the changed
+interface and specification alone, before any layout work. The findings and what
+became of them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R19
+     - A take of GO at the edge of the ABORT write (R at E) starts a slice that ends
+       as aborted and drops its beats, while a take one edge later is a withdrawal that
+       keeps them. A read at E + 2 shows GO 0, BUSY 0 and ABORTED 1 in both, and the
+       parser's abort sets ABORTED a second time.
+     - serious
+     - A gate that hid GO from the core during the write was built and timed: it put
+       the write's decode in front of the slice start and missed setup by 3.130 ns
+       (run eco_03), so it was dropped. The interface gives the outcome of each
+       timing, the second ABORTED, and how software tells the two apart (BUSY from the
+       second ``axi_clk`` edge after E, or the END command).
+     - the sweep of R against E in the patched ``errors`` run (``+test=abort_go``
+       alone), which meets every row of the table
+   * - R20
+     - The beats of a withdrawn slice stay in the bitstream buffer, and the text gave
+       no way to decode or skip that slice.
+     - serious
+     - The interface gives both: set GO again to decode it, or set GO, wait for BUSY
+       and abort it to drop its beats; at a channel change reset the core.
+     - the patched ``errors`` run, which sets the withdrawn slice's GO again and checks
+       that it decodes in full
+   * - R21
+     - Software cannot tell release 2.3 from 2.2: ``ID`` is unchanged and no bit
+       selects the rule of 2.2, under which an ABORT lets a queued GO run next.
+     - medium
+     - Not changed: the new rule is the one asked for, and the rule of 2.2 is stated
+       beside it as that of 2.2 and earlier. Changing ``ID`` would take more spare
+       gates and nets. The release note says so.
+     - none; open
+   * - R22
+     - The note on release 2.2 said that its outcomes for a take at E or earlier were
+       those of the table, but a 2.2 ABORT changes neither GO nor ``STATUS`` at E.
+     - medium
+     - The note now gives the 2.2 outcome by R: aborted if R is at E + 1 or earlier,
+       otherwise the GO runs with the old parameters.
+     - the ``abort_go`` cases fail on the RTL of 2.2 (run abort_01)
+   * - R23
+     - "Every GO ends with exactly one of SLICE_DONE, TRUNCATED and ABORTED" was
+       false under an AXI reset, and the fate of an ABORT followed by an AXI reset was
+       not stated.
+     - medium
+     - The interface names the AXI reset beside the core reset and states that a write
+       that took effect reaches the core.
+     - not tested
+   * - R24
+     - The row of a GO waiting behind a slice said that slice ends as aborted even
+       where its syntax had already ended and only its END command waited.
+     - medium
+     - The row now separates a busy parser (aborted) from a slice whose syntax has
+       ended (it keeps SLICE_DONE or TRUNCATED, and the GO ends with ABORTED).
+     - the patched ``errors`` run: GO behind a running slice, and behind an END held
+       at the port with ``cmd_ready`` low; the truncated variant is not tested
+   * - R25
+     - The response to GO and ABORT in one write during a core reset was undefined.
+     - low
+     - OKAY, as ABORT alone.
+     - the patched ``errors`` run, a GO and ABORT written inside a 16-cycle core reset
+   * - R26
+     - "GO reads 0 from E" clashed with the rule that a read at the edge of a write
+       returns the value before it.
+     - low
+     - Every read taken after E returns GO 0.
+     - the patched ``errors`` run reads CTRL after each ABORT write
+   * - R27
+     - The decoder start is given as seven cycles after the take in one place and as
+       waiting for the previous slice's flush in another, so the end of a slice
+       aborted before its decoder starts can wait on the source.
+     - low
+     - Not changed in 2.3; the behaviour is that of 2.2.
+     - none; open
+   * - R28
+     - Found by the sweep of the patched testbench, on the RTL of 2.2 as well: an ABORT
+       that reaches a slice 23 core cycles before its END (``+test=abort_go
+       +sweep_before=30``) ends the slice right after a CU command and loses that CU's
+       PU command, where the interface has an aborted slice end at a command boundary.
+     - serious
+     - Not changed: the fault lies in the frozen motion predictor, outside a metal-only
+       change. The case stays in the testbench as a listed miss, outside the window of
+       the signed-off runs.
+     - none; open (listed in the release note)

@@ -1044,8 +1044,8 @@ spare gates that 2.0 placed, and every base layer stays.
 =====================  =========================================================================
 Target                 Step
 =====================  =========================================================================
-``eco-source``         copies ``rtl/``, ``tb/`` and ``design.json``, applies every ``eco/*.patch``
-                       and adds the patched testbench's runs to the copy's bench
+``eco-source``         copies ``rtl/``, ``tb/`` and ``design.json`` and applies every
+                       ``eco/*.patch``
 ``eco-synth``          synthesizes the patched copy with the frozen level's settings, for the
                        equivalence check
 ``eco-route``          joins the spare gates of ``eco/spares.tcl`` on the frozen level's final

@@ -895,6 +895,33 @@ Liberty files of the release are also committed in ``views/``, and ``make
 views-update`` renews them after a change of the layout. How each view is made is
 described in Implementation, Hand-off views.
 
+Release 2.3
+~~~~~~~~~~~
+
+Release 2.3 is release 2.2 with the ABORT rule of Slice control, made in metal alone:
+three spare gates are joined on Metal1 to Metal5 and Via1 to Via4 (Spare cells), and
+every other mask, the cells, pins, outline, grid and clock tree are those of 2.2.
+``make eco-views`` writes its views into ``build/eco/views``, and the abstract and
+Liberty files are committed in ``views/2.3/``. The abstract equals that of 2.2 byte
+for byte. The comparison of the Liberty views with those of 2.2 (``python3
+scripts/compare_views.py``) finds no arc added or removed, and at the first entry of
+each table:
+
+===================  ==================================================================
+View                 Release 2.2 to 2.3
+===================  ==================================================================
+``slow_1p08V_125C``  setup of ``rst_n`` against ``axi_clk`` +850 ps (2.40 to 3.25 ns),
+                     minimum period of ``axi_clk`` +828 ps (6.10 to 6.93 ns); every
+                     other arc within 2.3 ps
+``typ_1p20V_25C``    the same two arcs +483 and +470 ps
+``fast_1p32V_m40C``  the same two arcs +287 and +286 ps
+===================  ==================================================================
+
+Both arcs grow because the GO flop's next state now passes the multiplexer of spare
+group 28, about 320 um away. The minimum period stays far below the 17.39 ns of
+``axi_clk``. The ports, their budgets and every other arc are unchanged, so a top level
+timed with the views of 2.2 needs no change beyond the new files.
+
 Release 2.2
 ~~~~~~~~~~~
 
@@ -1302,6 +1329,24 @@ Group  x (um)   y (um)   Row  Group  x (um)   y (um)   Row  Group  x (um)   y (u
 60     815.04   1462.86  R0   61     1050.24  1462.86  R0   62     1285.92  1462.86  R0   63     1521.60  1508.22  R0
 64     1756.80  1508.22  R0   65     1992.48  1508.22  R0   66     2228.16  1481.76  MX   67     2463.36  1481.76  MX
 =====  =======  =======  ===  =====  =======  =======  ===  =====  =======  =======  ===  =====  =======  =======  ===
+
+Release 2.3 uses three spare gates, for the ABORT rule of Slice control. Each was the
+nearest of its kind to the flop that it drives whose used pins no other net's Metal2
+wire covers:
+
+=====================  ==========================================  ====================================
+Spare                  Function                                    Drives
+=====================  ==========================================  ====================================
+``spare_28_mux2``      GO next state, cleared by an ABORT write    D of ``u_regs_axi.go``
+``spare_27_aoi21``     ABORTED next state, inverted                ``spare_27_inv0``
+``spare_27_inv0``      ABORTED next state                          D of ``u_regs_axi.status[4]``
+=====================  ==========================================  ====================================
+
+That leaves 541 of the 544 spare gates and all 68 spare flops: 66 groups are
+complete, group 27 keeps every cell but its AND-OR-invert and first inverter, and
+group 28 every cell but its multiplexer. A spare pin under another net's Metal2 wire,
+as the output of ``spare_27_mux2`` lies under net11678, can be used only if that net
+is rerouted as well.
 
 Power
 ~~~~~

@@ -10,7 +10,6 @@
 # A functional ECO: a copy of the RTL, the testbench and the design description with
 # the patches of eco/ applied, and its synthesis with the frozen settings
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_BENCH_RUNS := +test=abort_go
 ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
 ECO_SYNTH := $(ECO)/synth
 
@@ -23,7 +22,7 @@ $(ECO_DESIGN): $(ECO)/stamps/source.inputs
 	mkdir -p $(ECO_SOURCE)
 	cp -r rtl tb $(ECO_SOURCE)/
 	for patch in $(ECO_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(ECO_SOURCE) < $$patch || exit 1; done
-	python3 scripts/eco_design.py $(DESIGN) $@ --source $(ECO_SOURCE) --add-run $(ECO_BENCH_RUNS)
+	python3 scripts/eco_design.py $(DESIGN) $@ --source $(ECO_SOURCE)
 
 eco-synth: $(ECO_SYNTH)/$(TOP).v
 $(ECO)/stamps/synth.inputs: $(ECO_DESIGN) FORCE

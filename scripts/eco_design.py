@@ -11,7 +11,6 @@ def main():
     parser.add_argument("design", help="design description of the frozen level")
     parser.add_argument("out", help="design description of the copy")
     parser.add_argument("--source", required=True, help="folder of the patched copy")
-    parser.add_argument("--add-run", nargs="*", default=[], help="bench runs that the patched testbench adds")
     args = parser.parse_args()
 
     design = json.load(open(args.design))
@@ -24,7 +23,6 @@ def main():
 
     design["files"] = [moved(path) for path in design["files"]]
     design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]
-    design["bench"]["plusargs"] += [run for run in args.add_run if run not in design["bench"]["plusargs"]]
 
     with open(args.out, "w") as out:
         json.dump(design, out, indent=2)
