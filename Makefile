@@ -286,7 +286,7 @@ test:
 # runs/signoff.csv, and ECO_SIGNOFF_ARGS passes arguments to the ECO's run.
 SIGNOFF_ARGS ?=
 ECO_CONFIG := $(wildcard signoff/$(TOP)_eco.toml)
-signoff: views $(if $(ECO_CONFIG),eco-views)
+signoff: views $(if $(ECO_CONFIG),eco-views eco-synth)
 	$(MAKE) --no-print-directory -j 2 signoff-frozen $(if $(ECO_CONFIG),signoff-eco)
 .PHONY: signoff-frozen
 signoff-frozen:

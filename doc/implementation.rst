@@ -1075,7 +1075,10 @@ and prints every choice with its distance.
 The router then sees every other signal net as special wiring, a copy of its own
 wires, with the nets' regular wires detached meanwhile. The touched nets lose their
 wires and are routed again, around those nets and the metal fill, which the router
-takes as obstructions. Afterwards every held net gets its own wire back, and the
+takes as obstructions. Since the kit keeps metal 0.42 um from fill, twice the spacing
+that the router holds to it, every fill shape within 20 um of the touched cells is
+covered by an obstruction 0.24 um wider on each side while the router runs, and the
+stage fails if a new wire comes closer than 0.42 um to any fill shape. Afterwards every held net gets its own wire back, and the
 stage fails if any of them differs from before. It writes the result as the ECO's
 filled database, so the flow's report and GDS steps follow without a new fill, and
 the routed DEF differs from the frozen one in the touched nets alone (run eco_03).

@@ -910,11 +910,11 @@ each table:
 ===================  ==================================================================
 View                 Release 2.2 to 2.3
 ===================  ==================================================================
-``slow_1p08V_125C``  setup of ``rst_n`` against ``axi_clk`` +850 ps (2.40 to 3.25 ns),
-                     minimum period of ``axi_clk`` +828 ps (6.10 to 6.93 ns); every
-                     other arc within 2.3 ps
-``typ_1p20V_25C``    the same two arcs +483 and +470 ps
-``fast_1p32V_m40C``  the same two arcs +287 and +286 ps
+``slow_1p08V_125C``  setup of ``rst_n`` against ``axi_clk`` +1,080 ps (2.40 to 3.48 ns),
+                     minimum period of ``axi_clk`` +1,028 ps (6.10 to 7.13 ns); every
+                     other arc within 2.5 ps
+``typ_1p20V_25C``    the same two arcs +610 and +575 ps
+``fast_1p32V_m40C``  the same two arcs +352 and +348 ps
 ===================  ==================================================================
 
 Both arcs grow because the GO flop's next state now passes the multiplexer of spare

@@ -259,6 +259,133 @@ The abort then reaches the core between its start of the slice and its decoder s
 The slice must end with its END command alone, and the next slice must decode in
 full.
 
+Release 2.3 patched testbench
+-----------------------------
+
+Release 2.3 withdraws a GO that the core has not taken when you write 1 to ABORT
+("Avignon-AEC interface", section Slice control). The locked testbench stays as it
+is, and its changes for 2.3 are the patch ``eco/tb.patch``, which make applies to the
+copy under ``build/eco/source``. The sign-off of 2.3 starts the patched testbench in
+the same twelve runs. The ``errors`` run plays its cases as above and then the
+``abort_go`` sequence below, and ``+test=abort_go`` plays that sequence alone after
+the first reset. Built without C++ optimization (``-O0``), the runs take these
+Verilator times on one core:
+
+=============================  ===========
+Runs                           Time (s)
+=============================  ===========
+``+test=errors``               11.9
+``+test=abort_go``             9.9
+the twelve runs together       45.5
+=============================  ===========
+
+The abort_go sequence
+~~~~~~~~~~~~~~~~~~~~~
+
+The sequence enables ABORTED onto ``irq`` and plays the case ``registers`` as two
+slices, with GO of the second set while the first runs. Every ABORT is written so
+that it takes effect at a chosen ``axi_clk`` edge E, the rise of ``s_axi_bvalid``,
+with a read of CTRL taken at E, which returns GO from before E. Each case prints a
+line ``abort_go case NAME`` with its timing, its outcome and ``pass`` or ``FAIL``.
+
+==========================  ================================================================
+Case                        ABORT and expected outcome
+==========================  ================================================================
+``behind_slice``            in the middle of the first slice: the waiting GO is withdrawn
+                            with ABORTED at E, and the first slice is aborted
+``one_write_pending``       GO and ABORT in one write at the same place, with the same
+                            outcome
+``one_write_running``       GO and ABORT in one write with no GO waiting: the slice is
+                            aborted, ABORTED is set after E, and no GO is set
+``one_write_idle``          GO and ABORT in one write with no slice and no GO: nothing
+                            changes, no status bit and no ``irq``
+``core_reset``              a core reset while the second GO waits: GO 0, the first slice
+                            dropped without END, no status bit
+``core_reset_abort``        the same, with GO and ABORT written inside the reset and
+                            answered OKAY
+``sweep``                   every point of the sweep below
+``at_edge_cleared``         the sweep's point with R at E again, with ABORTED cleared by the
+                            next write: ``irq`` rises at E + 2, falls, and rises again when
+                            the parser's abort sets ABORTED once more
+``behind_ended_slice``      the withdrawn point of the sweep nearest the take, with
+                            ``cmd_ready`` low from E, so that the first slice's END waits at
+                            the port: STATUS shows BUSY and ABORTED while it waits, and
+                            SLICE_DONE once it has left
+==========================  ================================================================
+
+After every ABORT the testbench reads STATUS at E + 4, writes the parameters of the
+next slice at once and expects OKAY for each write, and then expects GO to read 0.
+Each GO must end with exactly one status bit, and ``irq`` must be high until the bits
+are cleared and low after. A withdrawn GO must give no command, no grant and no
+BUSY. The testbench then sets GO again, requeuing the beats if a slice read them, and
+that slice must decode in full and end with SLICE_DONE alone.
+
+The sweep
+~~~~~~~~~
+
+A run without ABORT first gives the edge at which the first slice's END is accepted.
+The sweep then places E at every ``axi_clk`` edge from 16 core cycles before that
+edge to 10 after it, and plays the sweep twice: as it is, and with the first RELEASE
+of the first slice held back by one cycle, which moves R by one core cycle. E falls
+on every second core edge, so only the second pass can meet R at E. The testbench
+tells the outcome of each point from the ports:
+
+================================  ==========  ====================  ========================
+Outcome seen                      GO at E     ``irq`` at E + 2      Second slice
+================================  ==========  ====================  ========================
+taken, GO 0 before E              0           no                    aborted, END reason 2
+taken, GO 1 before E              1           no                    aborted, END reason 2
+taken and withdrawn at E          1           yes                   aborted, END reason 2
+withdrawn                         1           yes                   none, no command
+================================  ==========  ====================  ========================
+
+Each pass fails unless exactly one edge R explains every outcome by the rows of
+"Avignon-AEC interface", section ABORT against the take of GO. Every point is then
+checked against its row, and the run fails unless the two passes together meet
+every row and every R − E from −4 to 4. The first slice must end as it does without
+the ABORT in every row but the last. On the patched RTL R is 725 core cycles after
+the first GO in the first pass and 726 in the second:
+
+==============================  ====================================================  ======
+Row                             Expected at the ports                                  Points
+==============================  ====================================================  ======
+R at E − 3 or earlier           GO 0 before E, second slice aborted, ABORTED from     8
+                                the parser
+R at E − 2 or E − 1             GO 1 before E, BUSY 1 at E + 4, second slice          2
+                                aborted, ABORTED from the parser
+R at E                          GO 1 before E, ``irq`` at E + 2, BUSY 1 at E + 4,     1
+                                second slice aborted
+R at E + 1 or later             GO 1 before E, ``irq`` at E + 2, no second slice      17
+==============================  ====================================================  ======
+
+Options
+~~~~~~~
+
+``+sweep_before=N`` starts the sweep N core cycles before the first slice's END in
+place of 16. Wider sweeps reach into the end of the first slice, where the ABORT
+aborts it, and meet the miss below. ``+test=abort_go`` and ``+test=errors`` both take
+the option.
+
+Known miss
+~~~~~~~~~~
+
+An ABORT 23 core cycles before the END of a slice cuts the slice at a point that is
+not a command boundary: the slice ends right after the CU command of its command 37
+and drops that CU's PU command, against "Avignon-AEC interface", section Command
+port, Order. Release 2.2 does the same. The default sweep starts 16 core cycles
+before the END, so the signed-off runs pass, and the case stays in the testbench as
+a listed miss. With the patched copy built as in Running it, from
+``build/eco/source``::
+
+   obj_dir/sim +test=abort_go +sweep_before=30 +period_ns=8.695
+
+fails at the point ``ABORT at GO+702`` of the first pass with::
+
+   ERROR run=abort_go cycle=21518 case registers command 1104 (slice 26 of the run, its command 38) mismatch: expected 0000000000040000 received 600000000000043d
+
+and then with no transfer for 20,000 cycles, since the PU command that the block
+dropped is still expected.
+
 Limits
 ------
 

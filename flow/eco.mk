@@ -85,7 +85,7 @@ ECO_SIGNOFF_ARGS ?=
 ECO_CHECKS := eco-own-checks eco-spare-paths eco-masks eco-abstract
 ECO_FAILS := eco-masks-fails eco-abstract-fails
 .PHONY: signoff-eco
-eco-signoff: eco-views
+eco-signoff: eco-views eco-synth
 	$(MAKE) --no-print-directory signoff-eco
 signoff-eco:
 	signoff run signoff/$(TOP)_eco.toml -j 4 $(ECO_SIGNOFF_ARGS) --out $(ECO)/signoff

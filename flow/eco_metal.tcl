@@ -287,6 +287,36 @@ foreach net [$block getNets] {
 }
 puts "eco: [llength $held] nets held as special wiring"
 
+# The kit keeps metal 0.42 um from fill on the same layer, twice the spacing that the
+# router holds to fill. Cover each fill shape near the touched nets with an obstruction
+# 0.24 um wider on each side while they are routed.
+set fill_margin [expr {round(0.24 * $dbu)}]
+set fill_space [expr {round(0.42 * $dbu)}]
+set reach [expr {20 * $dbu}]
+set xs {}
+set ys {}
+foreach net $touched {
+  foreach iterm [$net getITerms] {
+    lassign [center [$iterm getInst]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+}
+set area [list [expr {[tcl::mathfunc::min {*}$xs] - $reach}] [expr {[tcl::mathfunc::min {*}$ys] - $reach}] \
+  [expr {[tcl::mathfunc::max {*}$xs] + $reach}] [expr {[tcl::mathfunc::max {*}$ys] + $reach}]]
+lassign $area ax0 ay0 ax1 ay1
+set fill_guards {}
+foreach fill [$block getFills] {
+  set rect [$fill getRect]
+  if {[$rect xMax] < $ax0 || [$rect xMin] > $ax1 || [$rect yMax] < $ay0 || [$rect yMin] > $ay1} {
+    continue
+  }
+  lappend fill_guards [odb::dbObstruction_create $block [$fill getTechLayer] \
+    [expr {[$rect xMin] - $fill_margin}] [expr {[$rect yMin] - $fill_margin}] \
+    [expr {[$rect xMax] + $fill_margin}] [expr {[$rect yMax] + $fill_margin}]]
+}
+puts "eco: [llength $fill_guards] fill shapes guarded within [format %.0f [expr {($ax1 - $ax0) / double($dbu)}]] x [format %.0f [expr {($ay1 - $ay0) / double($dbu)}]] um"
+
 # reroute the touched nets alone, with every cell where it stands
 source $::env(FASTROUTE_TCL)
 read_guides $::env(ECO_GUIDES)
@@ -318,6 +348,38 @@ puts "eco: [expr {[llength $held] - $changed}] of [llength $held] held nets keep
 if {$changed > 0} {
   utl::error FLW 965 "eco: $changed held nets changed"
 }
+foreach guard $fill_guards {
+  odb::dbObstruction_destroy $guard
+}
+
+# check the new wires against the fill, the whole die over
+set near 0
+set fills_by_layer [dict create]
+foreach fill [$block getFills] {
+  set rect [$fill getRect]
+  dict lappend fills_by_layer [[$fill getTechLayer] getName] [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+}
+foreach net $touched {
+  foreach item [wire_shapes [$net getWire]] {
+    lassign $item kind name x0 y0 x1 y1
+    if {$kind ne "wire" || ![dict exists $fills_by_layer $name]} {
+      continue
+    }
+    foreach box [dict get $fills_by_layer $name] {
+      lassign $box fx0 fy0 fx1 fy1
+      set dx [expr {max($fx0 - $x1, $x0 - $fx1, 0)}]
+      set dy [expr {max($fy0 - $y1, $y0 - $fy1, 0)}]
+      if {$dx * $dx + $dy * $dy < $fill_space * $fill_space} {
+        incr near
+        puts "eco: [$net getName] on $name lies within 0.42 um of fill at ($fx0, $fy0)"
+      }
+    }
+  }
+}
+if {$near > 0} {
+  utl::error FLW 966 "eco: $near wire shapes lie within 0.42 um of fill"
+}
+puts "eco: every new wire keeps 0.42 um from fill"
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 if {![design_is_routed]} {
   utl::error FLW 963 "eco: the design has unrouted nets"

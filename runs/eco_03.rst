@@ -160,3 +160,28 @@ Spare                    Joins                Distance (um)
    gate outputs
 #. ``spare_28_low2``, ``spare_27_low1`` and ``spare_27_low0``, the ties that lose the
    gates' inputs
+
+Fill spacing
+------------
+
+Run 5 routed the nine nets clean in the router's view, and sign-off passed frozen
+(nine nets in the DEF), routing, antenna, LVS, equivalence and timing on it, but the
+kit's DRC deck found 22 markers where new wires passed metal fill:
+
+.. code-block:: text
+
+   fail rule/M3Fil.c: 6 of '5.18. M3Fil.c : Min. Metal3:filler space to Metal3 is 0.42 um'
+   fail rule/M4Fil.c: 3 of '5.18. M4Fil.c : Min. Metal4:filler space to Metal4 is 0.42 um'
+   fail rule/M5Fil.c: 13 of '5.18. M5Fil.c : Min. Metal5:filler space to Metal5 is 0.42 um'
+
+The router held fill at the LEF's spacing of 0.21 um. In run 6 the stage covers each
+fill shape within 20 um of the touched cells (2,574 shapes over 391 x 108 um) with an
+obstruction 0.24 um wider on each side while it routes, removes the obstructions
+afterwards, and then checks every new wire against every fill shape of its layer: each
+keeps at least 0.42 um. The fill itself is unchanged, and the routed DEF still differs
+from 2.2's in the nine planned nets alone. Run 6 is the layout of release 2.3.
+
+The check was seen to fail: the same stage with the obstructions left at the fill's
+own size stopped with 24 wire shapes of the nine nets within 0.42 um of fill (FLW-966),
+first ``u_register_file.u_regs_axi._0628_`` on Metal5 beside the fill at (2200.68,
+588.34).
