@@ -283,7 +283,8 @@ test:
 # sign-off: the whole flow to GDS and the views, then the sign-off command and the own
 # checks, beside the same for the ECO on this level's database if there is one.
 # SIGNOFF_ARGS=--record has the run of this level write its figures into
-# runs/signoff.csv, and ECO_SIGNOFF_ARGS passes arguments to the ECO's run.
+# runs/signoff.csv, and ECO_SIGNOFF_ARGS passes arguments to the ECO's run (--release
+# and --record each need a run of their own).
 SIGNOFF_ARGS ?=
 ECO_CONFIG := $(wildcard signoff/$(TOP)_eco.toml)
 signoff: views $(if $(ECO_CONFIG),eco-views eco-synth)
@@ -521,7 +522,7 @@ kept-pins:
 
 # Releases rebuilt from their commits in a folder of build/, with their files
 # compared to the checksums of their release notes: make release-build RELEASE=1.1
-# (or 1.0, 2.0, 2.1, 2.2)
+# (or 1.0, 2.0, 2.1, 2.2, 2.3)
 RELEASE ?= 1.1
 RELEASE_DIR = build/release/$(RELEASE)
 RELEASE_COMMIT_1.0 := 574ce48
@@ -539,9 +540,12 @@ RELEASE_FILES_2.1 := build/flow/$(TOP)/views build/flow/$(TOP)/final/$(TOP).def
 RELEASE_COMMIT_2.2 := 327bdc5
 RELEASE_TARGET_2.2 := views
 RELEASE_FILES_2.2 := build/flow/$(TOP)/views build/flow/$(TOP)/final/$(TOP).def
+RELEASE_COMMIT_2.3 := 8ca824f
+RELEASE_TARGET_2.3 := eco-views
+RELEASE_FILES_2.3 := build/eco/views build/eco/final/$(TOP).def
 .PHONY: release-build
 release-build:
-	@test -n "$(RELEASE_COMMIT_$(RELEASE))" || { echo "release-build: RELEASE must be 1.0, 1.1, 2.0, 2.1 or 2.2"; exit 1; }
+	@test -n "$(RELEASE_COMMIT_$(RELEASE))" || { echo "release-build: RELEASE must be 1.0, 1.1, 2.0, 2.1, 2.2 or 2.3"; exit 1; }
 	rm -rf $(RELEASE_DIR) && mkdir -p $(RELEASE_DIR)
 	git archive $(RELEASE_COMMIT_$(RELEASE)) | tar -x -C $(RELEASE_DIR)
 	$(MAKE) -C $(RELEASE_DIR) $(RELEASE_TARGET_$(RELEASE)) > $(RELEASE_DIR)/build.log 2>&1 \

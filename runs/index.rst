@@ -48,6 +48,10 @@ route_12    GDS, whole sign-off  +0.370      0         +0.081     0         0   
 route_13    GDS, whole sign-off  +0.370      0         +0.081     0         0    1.30        release 2.2 (327bdc5): --release PASS, own checks pass
 rebuild_03  GDS and views        -           -         -          -         -    -           2.2 rebuilt from 327bdc5, 5 of 5 checksums equal
 route_14    GDS, whole sign-off  +0.370      0         +0.081     0         0    1.30        make signoff on dd0ba30: PASS, own checks pass
+eco_03      ECO layout, 6 runs   +0.370      0         +0.081     0         0    1.30        release 2.3: 3 spares, 9 nets, fill kept
+abort_01    ABORT cases          -           -         -          -         -    -           new cases fail on 2.2, pass on 2.3
+route_15    both levels, whole   +0.370      0         +0.081     0         0    1.30        2.2 and 2.3 (8ca824f): both SIGNOFF PASS
+rebuild_04  GDS and views        -           -         -          -         -    -           2.3 rebuilt from 8ca824f, 5 of 5 equal
 ==========  ===================  ==========  ========  =========  ========  ===  ==========  =============================================
 
 "est" marks an estimate: the synthesis tool's of the layout, or in clock_01 the flow's after the tree. The global-route overflow

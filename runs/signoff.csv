@@ -27,17 +27,17 @@ avignon_aec_eco,bench_cmd_latency,11
 avignon_aec_eco,bench_cycles,17987
 avignon_aec_eco,bench_short_slices_bin_rate,0.9584
 avignon_aec_eco,bench_wide_skip_bin_rate,0.2182
-avignon_aec_eco,cell_area_um2,1.35346e+06
+avignon_aec_eco,cell_area_um2,1.29689e+06
 avignon_aec_eco,core_area_um2,4.17153e+06
 avignon_aec_eco,die_area_um2,4.26017e+06
-avignon_aec_eco,excepted_endpoints,14068
-avignon_aec_eco,exceptions,6
-avignon_aec_eco,hold_slack_ns,0.053538
+avignon_aec_eco,excepted_endpoints,27394
+avignon_aec_eco,exceptions,8
+avignon_aec_eco,hold_slack_ns,0.080749
 avignon_aec_eco,max_delays_ns,57.39
 avignon_aec_eco,outline_aspect,1.6
 avignon_aec_eco,period_ns,8.695
-avignon_aec_eco,power_mw,58.7949
-avignon_aec_eco,setup_slack_ns,0.096352
-avignon_aec_eco,synth_cells,80162
-avignon_aec_eco,timed_endpoints,38664
-avignon_aec_eco,wire_length_um,5.17698e+06
+avignon_aec_eco,power_mw,25.0849
+avignon_aec_eco,setup_slack_ns,0.370313
+avignon_aec_eco,synth_cells,70187
+avignon_aec_eco,timed_endpoints,57858
+avignon_aec_eco,wire_length_um,5.01628e+06

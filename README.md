@@ -8,18 +8,42 @@ and collocated motion, and issues 64-bit CTU, CU and PU commands to reconstructi
 Between CUs it lends the decoder to the coefficient parser over a bin port. The block
 is one flat level, `avignon_aec`, on IHP SG13G2 at 115 MHz, with ten SRAM macros.
 
-![Routed layout of avignon_aec, releases 2.1 and 2.2](doc/images/avignon_aec_routed.png)
+![Routed layout of avignon_aec, release 2.3](doc/images/avignon_aec_eco_routed.png)
 
-The picture shows the routed block of releases 2.1 and 2.2 (one layout), drawn by
-`make picture-final` from the layout of commit f3c8daa (the layout of runs release_04,
-route_11, route_12 and route_13): the bitstream buffer, context banks and CU store in
+The picture shows the routed block of release 2.3, drawn by `make eco-picture` from
+the ECO layout of commit 8ca824f: the bitstream buffer, context banks and CU store in
 the north row, the motion line store and the command FIFO halves in the wall and the
 south row, the two logic bands between them, and the vertical TopMetal1 supply
-straps. Outline, macros, pins and straps are those of releases 1.1 and 2.0.
+straps. It is the layout of releases 2.1 and 2.2 (`doc/images/avignon_aec_routed.png`)
+with nine nets routed again, which the picture's scale does not show. Outline,
+macros, pins and straps are those of releases 1.1 and 2.0.
+
+## Release 2.3
+
+Release 2.3 is the current release, commit 8ca824f: release 2.2 with one change of
+function made in metal alone. A write of 1 to ABORT also withdraws a GO that the core
+has not taken, so that a GO left over at a channel change no longer starts a slice
+with the old parameters (document "Avignon-AEC interface", section Slice control,
+which gives the outcome for every timing of the write against the core's take of GO
+and keeps the rule of 2.2 beside it). Three spare gates of those that 2.0 placed carry
+the change: `spare_28_mux2` clears GO on the write, and `spare_27_aoi21` with
+`spare_27_inv0` sets ABORTED when the write withdraws a GO. Nine nets are routed
+again on Metal1 to Metal5, every other net keeps its wires, and the cells, the metal
+fill, pins, outline, grid and clock tree are those of 2.2 (run eco_03). The RTL of the
+frozen level stays at b2c5e0e, and `eco/` holds the change as patches of the RTL and
+the testbench and the list of spare gates. The release note, document "Avignon-AEC
+release 2.3", gives the checksums of the views and the masks that change.
+
+| Run | Commit | What was run | Verdict |
+|---|---|---|---|
+| route_15 | 8ca824f | clean clone: `make signoff`, which rebuilt 2.2 and the ECO and signed off 2.2 with its own checks; its ECO half stopped on `--release --record` in one run, so `make signoff-eco ECO_SIGNOFF_ARGS=--record` followed in the same clone | 2.2: SIGNOFF PASS, 31 passed, every own check passes; 2.3: SIGNOFF PASS, 31 passed, frozen check 0 cells changed and 9 nets, every own and ECO check passes, the clock balance, scan shift, Liberty check, masks and abstract included |
+| rebuild_04 | 8ca824f | `make release-build RELEASE=2.3` | 5 of 5 checksums equal the release note (compared by hand after the target's own comparison missed the note's DEF line) |
+| abort_01 | development checkout | the cases of the new rule on the RTL of 2.2 and with the patch | fail on 2.2, pass with the patch; one listed miss |
+| eco_03 | development checkout | the plans of the spare gates and six runs of the metal-only stage | layout of 2.3 |
 
 ## Release 2.2
 
-Release 2.2 is the current release, commit 327bdc5: the layout of release 2.1 with
+Release 2.2, commit 327bdc5, is the layout of release 2.1 with
 its Liberty and SPEF views written from sign-off's extraction. The views of 2.1 came
 from the flow's own extraction, which reads wire resistance two to three times lower
 than sign-off's, so they reached the registers' clock pins early and stated up to
@@ -54,36 +78,41 @@ a miss that run liberty_01 traced to the check). The RTL stays frozen at b2c5e0e
 place_03); the function, ports, pins, pin order, outline, macro places, power grid,
 the locked limits and the skew targets are those of 2.0.
 
-Release 2.1 (commit f3c8daa), 2.0 (commit 4745042), 1.1 (commit 1cae620) and 1.0
-(commit 574ce48) stay buildable: `make release-build RELEASE=2.1` (or `2.2`, `2.0`,
-`1.1`, `1.0`) exports the release commit into `build/release/` and rebuilds it there.
-The views of 2.1 are in `views/` of commit f3c8daa, those of 2.0 in `views/` of
-commit 4745042 (and of 775ad54, the same files), those of 1.1 in `views/eco1/` of
-1cae620 and those of 1.0 in `views/` of 574ce48; the release notes stay in `doc/`.
+Release 2.2 (commit 327bdc5), 2.1 (commit f3c8daa), 2.0 (commit 4745042), 1.1
+(commit 1cae620) and 1.0 (commit 574ce48) stay buildable: `make release-build
+RELEASE=2.2` (or `2.3`, `2.1`, `2.0`, `1.1`, `1.0`) exports the release commit into
+`build/release/` and rebuilds it there. The views of 2.3 are in `views/2.3/`, those of
+2.2 in `views/` (this commit and 327bdc5), those of 2.1 in `views/` of commit f3c8daa,
+those of 2.0 in `views/` of commit 4745042 (and of 775ad54, the same files), those of
+1.1 in `views/eco1/` of 1cae620 and those of 1.0 in `views/` of 574ce48; the release
+notes stay in `doc/`.
 Release 2.0 gated the clocks of the motion units (141 gates serve 92% of the flops,
 and the workload power fell from 58.8 to 24.8 mW), kept the SRAMs idle during scan
 shift, added the scan capture mode and 68 spare groups.
 
 ## Targets and results
 
-Every figure of 2.2 is from run route_13 unless the row names another run; the
-layout is that of 2.1, whose runs route_11 and route_12 gave the same figures. Where
-2.0 differs, its figure from run route_09 is given beside.
+Every figure of 2.3 is from run route_15, the sign-off of the ECO level, unless the
+row names another run. Where 2.2 differs, its figure from run route_13 is given
+beside; the figures of 2.0 are in the document "Avignon-AEC release 2.2" and in
+run route_09.
 
-| Target | Specification | Measured, 2.2 | 2.0 |
+| Target | Specification | Measured, 2.3 | 2.2, where it moved |
 |---|---|---|---|
-| Core clock, setup at the slow corner (1.08 V, 125 C), 5% OCV, 260 ps uncertainty | slack at least 0 at 8.695 ns | +0.370 ns | +0.229 ns |
-| Hold at the slow and fast corners, 50 ps | slack at least 0 | slow +0.296 ns, fast +0.081 ns | +0.234, +0.061 ns |
+| Core clock, setup at the slow corner (1.08 V, 125 C), 5% OCV, 260 ps uncertainty | slack at least 0 at 8.695 ns | +0.370 ns | |
+| Hold at the slow and fast corners, 50 ps | slack at least 0 | slow +0.296 ns, fast +0.081 ns | |
 | AXI4-Lite clock 57.5 MHz, synchronous to the core | timed with the core | in the slack above | |
-| Scan shift at 25 MHz (shift mode) | slack at least 0 | setup +27.000 ns, hold +0.083 ns | +27.130, +0.061 ns |
-| Scan capture at 25 MHz (capture mode, `test_mode` high) | slack at least 0 | setup +27.000 ns (a port path), hold +0.083 ns; worst register path +31.675 ns setup (run capture_01) | +27.130, +0.061 ns |
+| Scan shift at 25 MHz (shift mode) | slack at least 0 | setup +27.000 ns, hold +0.083 ns | |
+| Scan capture at 25 MHz (capture mode, `test_mode` high) | slack at least 0 | setup +27.000 ns (a port path), hold +0.083 ns; worst register path +31.675 ns setup (run capture_01) | |
 | Port budgets, drivers and loads | as the limits give them, and the capture mode's in the configuration | sdc check pass | |
-| Clock skew at the registers (own check) | core_clk within 250 ps slow, 150 ps fast; the two trees within 150 ps | core_clk 214 ps slow, 97 ps fast; trees 75 ps apart slow, 32 ps fast | 311 ps (miss), 124 ps; 95 and 66 ps |
+| Clock skew at the registers (own check) | core_clk within 250 ps slow, 150 ps fast; the two trees within 150 ps | core_clk 214 ps slow, 97 ps fast; trees 75 ps apart slow, 32 ps fast | |
 | Outline | 1.6:1, 1.584 to 1.616; die area goal 4,259,000 to 4,261,500 um2 | 1.600, die 2,610.80 x 1,631.75 um, kept from 1.1 | |
-| Utilization at the first placement | 52% for the kept outline (53% at 1.1's RTL freeze) | 52.1%, 52.8% in the final layout | 52.1%, 52.7% |
-| Static IR drop per rail | at most 2% | 0.09% (1.12 mV), the block's own | 0.17% (2.07 mV, run ir_01) |
+| Utilization at the first placement | 52% for the kept outline (53% at 1.1's RTL freeze) | 52.1%, 52.8% in the final layout | |
+| Static IR drop per rail | at most 2% | 0.09% (1.12 mV), the block's own | |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | routing check pass, nothing on TopMetal2 | |
-| Cells | about 31,000 | 70,162 in synthesis (goal at most 75,000), 84,422 placed without fill and decap cells (miss against the estimate, pending) | 70,162 and 84,239 |
+| Metal-only ECO (release 2.3) | cells added, removed, resized, moved 0; nets rerouted at most 9 (plan of run eco_03); base layers, placement, clock tree, pins, outline, TopMetal1 and TopVia1 kept | frozen check pass: 0, 0, 0, 0 cells, 9 nets; mask comparison: Metal1 to Metal5 and Via1 to Via4 alone differ; abstract equal to 2.2's | |
+| Paths through the joined spares (own report) | setup and hold slack at least 0 | worst setup +2.500 ns (slow, through `spare_28_mux2`), worst hold +0.308 ns (fast, through `spare_27_aoi21`) | |
+| Cells | about 31,000 | 70,187 in the synthesis of the patched RTL (goal at most 75,000), 84,422 placed without fill and decap cells, none added, removed, resized or moved (miss against the estimate, pending) | 70,162 in synthesis |
 | Flops behind a clock gate (own check) | goal at least 90% | 91.6% of the final netlist's flops, spare flops included | |
 | Bin rate, workload | at least 0.85 | 1.0468: the parser's own bins over the cycles in which the decoder is not granted; 0.7404 over every cycle with a slice open | |
 | Command latency | at most 13 cycles | 11 | |
@@ -91,16 +120,32 @@ layout is that of 2.1, whose runs route_11 and route_12 gave the same figures. W
 | DRC and LVS | clean | drc pass (0 markers), lvs pass | |
 | Coverage | 90% of lines and branches | 97.9% of lines and 97.2% of branches | |
 | Mutants | 85% of 30 and 70% of 20 | 96.7% (29 of 30) and 95.0% (19 of 20) | |
-| Power, workload, typical corner | goal at most 27.0 mW (run power_01) | 25.08 mW: clock network 7.05, registers 8.36, logic 2.94, macros 6.73 | 24.83 mW: 6.78, 8.39, 2.94, 6.73 |
-| Power, fast corner, and peak estimate | none | 31.1 mW at the workload, 478 mW at the peak (run grid_01) | from 1.0's layout: 71.3 and 474 mW |
-| Spare cells | about 1% of the placed cells | 68 groups of 13 cells, 884 cells, 1.03% of the placed cells, unchanged after repair, tree and routing | 1.02% |
-| Hand-off views (own checks) | abstract, Liberty, SPEF, SDC of three modes, netlists | Liberty and SPEF from sign-off's extraction; test-views pass; Liberty check pass at three corners, largest difference -6.2 ps (slow), -2.1 ps (typical), -1.5 ps (fast) under the condition the view is characterized at; the inputs' arcs carry up to 11.2 ps of pessimism from that condition; 413 pins with the shapes of 2.0 | views from the flow's extraction; Liberty check pass, largest -10.0 ps, compared at slew 0 alone |
+| Power, workload, typical corner | goal at most 27.0 mW (run power_01) | 25.08 mW: clock network 7.05, registers 8.36, logic 2.94, macros 6.73 | |
+| Power, fast corner, and peak estimate | none | 31.1 mW at the workload, 478 mW at the peak (run grid_01) | |
+| Spare cells | about 1% of the placed cells | 68 groups of 13 cells, 884 cells, 1.03% of the placed cells, in the places of 2.0; 3 gates used, 541 of 544 gates and all 68 flops left | none used |
+| Hand-off views (own checks) | abstract, Liberty, SPEF, SDC of three modes, netlists | Liberty and SPEF from sign-off's extraction; test-views pass; Liberty check pass at three corners, largest difference -6.2 ps (slow), -2.1 ps (typical), -1.5 ps (fast) under the condition the view is characterized at; the inputs' arcs carry up to 11.2 ps of pessimism from that condition; 413 pins with the shapes of 2.0 | |
 
 The static IR drop is the block's own share, with every TopMetal1 pin held as an
 ideal source, so the chip's drop to the straps and along them comes on top
 (Avignon-AEC interface, Integration notes).
 
 ## What is closed and what is open
+
+Closed in 2.3: a GO left set at an ABORT no longer starts a slice with the old
+parameters. The reading of the changed rule cycle by cycle, before any layout work,
+gave nine findings (document "Design review", items R19 to R27); a gate that would
+have hidden GO from the core during the ABORT write missed setup by 3.1 ns and was
+dropped, so a take of GO at the edge of the write still starts a slice that ends as
+aborted, which the interface states with the way software tells it apart. The
+metal-only stage needed three attempts to leave every other net as it was (run
+eco_03): the router moves a neighbour unless the other nets are held, a held wire
+over a spare's pin leaves it no access, and fill must stay 0.42 um from new wires.
+
+Open in 2.3, beside the rows below: the new cases found that an ABORT 23 core cycles
+before the end of a slice ends it after a CU command whose PU command is lost, on the
+RTL of 2.2 as well (R28, run abort_01, a listed miss of the testbench); `ID` reads the
+same in 2.3 as in 2.2 (R21); an ABORT followed by an AXI reset and the truncated
+variant of a GO behind an ended slice are not tested.
 
 Closed in 2.2: the views of 2.1 were written from the flow's own extraction, which
 reads wire resistance two to three times lower than sign-off's (run clock_01); the
@@ -164,6 +209,8 @@ generated files, and sign-off proves them equal to a rebuild. Document
 "Avignon-AEC interface", section Integration notes, what the chip team needs and what
 changed since 2.0. The SPEF views are sign-off's own extraction (`make views` runs
 `signoff run --only parasitics`), and the Liberty views are written from them.
+`make eco-views` writes the views of release 2.3 from the ECO layout into
+`build/eco/views`, and its abstract and Liberty files are committed in `views/2.3/`.
 
 ## Using the repository
 
@@ -179,10 +226,11 @@ Python 3 and the machine's `signoff` command, which is the project's sign-off.
 | `make timing`, `make timing-repaired` | the slow-corner timing of the first placement, raw and after setup repair at the placement |
 | `make views` | GDS, LEF, Liberty and SPEF for each corner, netlists and SDC by mode for hand-off |
 | `make views-update` | copies the built LEF and Liberty files into `views/` after a layout change |
-| `make signoff` | the flow to GDS and the views, every check of `signoff` and the own checks; `SIGNOFF_ARGS=--record` records the figures in `runs/signoff.csv` |
+| `make signoff` | the flow to GDS and the views of 2.2 and of the ECO, then every check of `signoff` and the own checks of both levels side by side; `SIGNOFF_ARGS` and `ECO_SIGNOFF_ARGS` pass `--record` or `--release` to each level's run (one of the two a run) |
+| `make eco-route`, `make eco-gds`, `make eco-views` | the metal-only stage of release 2.3 on 2.2's final database, its GDS and its views; `make eco-masks`, `eco-abstract` and `eco-spare-paths` compare it with 2.2 and time the joined spares |
 | `make clock-trace`, `make capture-paths` | the clock paths to the earliest and latest flops stage by stage on the estimates and on sign-off's extraction; the worst register paths of capture mode (after `make signoff`) |
 | `make gating-compare` | every register of the motion units against the ungated RTL of release 1.1, in the twelve runs of the testbench |
-| `make release-build RELEASE=2.2` | exports a release commit (1.0, 1.1, 2.0, 2.1 or 2.2) into `build/release/` and rebuilds it, then compares its DEF, LEF and Liberty files with the checksums of its release note |
+| `make release-build RELEASE=2.3` | exports a release commit (1.0, 1.1, 2.0, 2.1, 2.2 or 2.3) into `build/release/` and rebuilds it, then compares its DEF, LEF and Liberty files with the checksums of its release note |
 | `python3 model/make_cases.py` | writes the test cases of `tests/cases/` from the reference model |
 
 `build/` holds every result and is never committed. Make it a link to a folder of
@@ -198,8 +246,9 @@ your own if you want the results outside the checkout.
 | `tests/cases/` | the generated test cases; `tests/unit/` the unit benches |
 | `constraints/` | the constraints by mode, arranged by clock and interface |
 | `flow/`, `scripts/` | the flow settings, floorplan, grid, scan and clock-tree scripts, and the checks |
+| `eco/` | the ECO of release 2.3 on the frozen level: the RTL and testbench patches and the spare gates of the metal-only stage |
 | `tools/` | everything that names the team's tools, with their versions |
-| `views/` | the committed LEF abstract and Liberty views of release 2.2, generated by `make views`; those of 2.1 stay in `views/` of commit f3c8daa, those of 2.0 in `views/` of commit 4745042, those of 1.1 in `views/eco1/` of commit 1cae620 and those of 1.0 in `views/` of commit 574ce48 |
+| `views/` | the committed LEF abstract and Liberty views of release 2.2, generated by `make views`, and in `views/2.3/` those of release 2.3, generated by `make eco-views`; those of 2.1 stay in `views/` of commit f3c8daa, those of 2.0 in `views/` of commit 4745042, those of 1.1 in `views/eco1/` of commit 1cae620 and those of 1.0 in `views/` of commit 574ce48 |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `doc/` | the specification, the interface, the memory plan, the review table, the implementation, testbench and clock-gating notes |
 | `runs/` | the table of runs and a record of each run that decided something |
