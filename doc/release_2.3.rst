@@ -41,6 +41,9 @@ route_15       clean clone of the release commit: ``make signoff`` rebuilt 2.2  
                signoff-eco ECO_SIGNOFF_ARGS=--record``                          check passes
 rebuild_04     ``make release-build RELEASE=2.3``                               5 of 5 checksums
                                                                                 equal
+route_16       ``signoff run signoff/avignon_aec_eco.toml --release`` in the    SIGNOFF PASS, 32
+               clone of route_15, with its recorded figures (commit e1ef124)    passed, release bars
+CI             ``.ci/run`` on a clean clone of e1ef124, empty home              11 passed, 0 failed
 =============  ===============================================================  ====================
 
 The records of these runs are in ``runs/``.

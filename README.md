@@ -37,9 +37,15 @@ release 2.3", gives the checksums of the views and the masks that change.
 | Run | Commit | What was run | Verdict |
 |---|---|---|---|
 | route_15 | 8ca824f | clean clone: `make signoff`, which rebuilt 2.2 and the ECO and signed off 2.2 with its own checks; its ECO half stopped on `--release --record` in one run, so `make signoff-eco ECO_SIGNOFF_ARGS=--record` followed in the same clone | 2.2: SIGNOFF PASS, 31 passed, every own check passes; 2.3: SIGNOFF PASS, 31 passed, frozen check 0 cells changed and 9 nets, every own and ECO check passes, the clock balance, scan shift, Liberty check, masks and abstract included |
+| route_16 | 8ca824f with the figures of e1ef124 | `signoff run signoff/avignon_aec_eco.toml --release` in the clone of route_15 | SIGNOFF PASS, 32 passed, release bars included |
+| CI | e1ef124 | `.ci/run` on a clean clone, empty home | 11 passed, 0 failed, 10 minutes |
 | rebuild_04 | 8ca824f | `make release-build RELEASE=2.3` | 5 of 5 checksums equal the release note (compared by hand after the target's own comparison missed the note's DEF line) |
 | abort_01 | development checkout | the cases of the new rule on the RTL of 2.2 and with the patch | fail on 2.2, pass with the patch; one listed miss |
 | eco_03 | development checkout | the plans of the spare gates and six runs of the metal-only stage | layout of 2.3 |
+
+The commits after 8ca824f add the records of these runs, the ECO's recorded figures,
+the release note and documents, and change no input of the layout or the views. No
+whole `make signoff` ran on them; route_15 ran it on the release commit.
 
 ## Release 2.2
 
