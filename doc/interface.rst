@@ -184,8 +184,9 @@ Without a demand, the block loads ahead only the CTU that follows the one in use
 next raster address with the same parity) and discards nothing, so the words of a
 later slice or picture are never lost while the current slice ends. After a truncated
 or aborted slice, or a core reset, the stream realigns on the first word of the CTU
-that the next slice needs. The commands of a CTU wait until its words have arrived,
-and that wait does not count towards the command latency.
+that the next slice needs. The CU commands of a CTU wait until its words have
+arrived, and that wait does not count towards the command latency. Its two CTU
+commands do not wait for them.
 
 Command port
 ------------
@@ -222,10 +223,92 @@ skip or direct, temporal, 8x8 CU                1
 skip or direct, temporal, larger CU             4, quadrants in raster order
 ==============================================  ===================================
 
-A truncated slice ends with the commands of the last CU whose syntax was complete. An aborted slice
-ends with a prefix of its commands that depends on timing, always at a command
-boundary, followed by its END command. Its CTU field names the last CTU sent or the
-next one.
+A truncated slice ends with the commands of the last CU whose syntax was complete.
+
+Where an aborted slice ends
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+An aborted slice ends with a prefix of its commands that depends on timing, followed
+by its END command, whose CTU field names the last CTU sent or the next one. From
+release 2.4 on the prefix ends at a CTU or CU boundary: it holds both CTU commands of
+every CTU that it holds, and every CU whose CU command it holds comes with all of its
+PU commands. The END command therefore follows part 1 of a CTU command, an intra CU's
+command, the last PU command of a CU, or, for a slice aborted before its first CTU
+record reaches the motion predictor, the END command of the slice before:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 25 25
+
+   * - Commands
+     - Count
+     - The END command may follow (2.4)
+     - Release 2.3 and earlier
+   * - CTU command, parts 0 and 1
+     - 2
+     - part 1
+     - part 0 or part 1
+   * - intra CU
+     - CU alone
+     - the CU command
+     - the CU command
+   * - ``CU_2NX2N``, skip or direct spatial, skip or direct temporal 8x8
+     - CU and 1 PU
+     - PU 0
+     - the CU command or PU 0
+   * - ``CU_2NXN`` to ``CU_NRX2N``
+     - CU and 2 PUs
+     - PU 1
+     - the CU command, PU 0 or PU 1
+   * - skip or direct, temporal, larger CU
+     - CU and 4 PUs
+     - PU 3
+     - the CU command or any of PU 0 to PU 2 as well
+
+You can check an aborted slice at the command port: its commands are the reference
+model's commands of the slice up to one of these boundaries, followed by its END
+command with reason 2.
+
+The parser takes the abort in one core cycle A, the cycle in which ABORTED is
+raised, and the motion predictor sees it in the same cycle. A record counts as taken
+in A when the predictor takes it at the edge that ends A. The record in hand in A,
+after that edge's take, and a record taken in A are each completed or dropped:
+
+* A CTU record whose part 1 has not left sends its remaining parts, which wait only
+  for ``cmd_ready``. Once both parts have left, the record is dropped, together with
+  the wait for the above-row motion of its CU records.
+* A CU record is taken only after its CTU record is done. It is completed when its
+  CTU's collocated words are loaded (every CU of an I slice, and a CU of a P, F or B
+  slice once the words of its CTU have arrived or its CTU was closed as mismatched):
+  its CU command and all its PU commands leave, also those that wait for the
+  motion-vector scaling units, for the quadrant words that it reads from the CTU
+  buffer, or for ``cmd_ready``.
+* A CU record whose CTU's collocated words are not loaded is dropped without any of
+  its commands, so the end of an aborted slice never waits on the collocated port.
+* Every record taken after A, up to the slice's END record, is dropped. The END
+  record is never dropped.
+
+An abort therefore ends a slice up to one CTU's or one CU's commands later than in
+release 2.3, and those commands wait for ``cmd_ready`` like any others. No bound in
+cycles is given, since the last command of the prefix and the END command can wait
+for the command sink. On the parser's side ABORTED is set in A as before, and
+``binrsp_revoke`` rises during a grant. BUSY falls once the parser has queued the END
+record. That can take longer than in 2.3, because the parser's record places stay
+full while the predictor completes the record in hand: a stalled command sink then
+holds BUSY high, and only the END command at the port marks the end of the prefix.
+
+The abort does not change the grant. A CU whose grant the abort revokes can be in the
+prefix with its residual cut short, and the coefficient parser can have been granted
+a CU that is not in the prefix. Reconstruction must therefore drop the residual of
+every CU of an aborted slice whose grant ended in the revoke. A core reset still ends
+the command stream anywhere, also inside a CU (Core reset alone), so the command
+sink must drop a CU whose commands a core reset cut.
+
+Release 2.3 and earlier
+  The predictor drops the record in hand as the abort reaches it, whatever its
+  commands have done. An aborted slice can therefore end after part 0 of a CTU
+  command, or after the CU command of a CU with PU commands and before the last of
+  them, so reconstruction receives a CU without the motion of its PUs.
 
 CTU command
 ~~~~~~~~~~~
@@ -462,7 +545,8 @@ Register map
 =========  =====================  ======  ======  ======  ==========================================================
 Address    Register               Bits    Access  Reset   Field
 =========  =====================  ======  ======  ======  ==========================================================
-``0x000``  ``ID``                 31:0    RO      fixed   identification, always ``0x41454331``
+``0x000``  ``ID``                 31:8    RO      fixed   identification, ``0x414543`` ("AEC")
+                                  7:0     RO      fixed   revision, below
 ``0x004``  ``CTRL``               0       W1S     0       GO: the parameters are complete, start the next slice
                                   1       WO      0       ABORT: end the slice in progress and withdraw a GO
                                                           that the core has not taken (2.3), reads 0
@@ -495,6 +579,20 @@ Address    Register               Bits    Access  Reset   Field
 ``0x054``  ``PERF_COEF_BINS``     31:0    RO      0       snapshot of the bins decoded for the coefficient parser
 ``0x058``  ``PERF_GRANT_CYCLES``  31:0    RO      0       snapshot of the cycles granted to the coefficient parser
 =========  =====================  ======  ======  ======  ==========================================================
+
+The revision in bits 7:0 of ``ID`` changes with every release that changes what the
+ports or the registers show:
+
+========  ==========  ======================
+Release   Revision    ``ID``
+========  ==========  ======================
+1.0–2.3   ``0x31``    ``0x41454331``
+2.4       ``0x33``    ``0x41454333``
+========  ==========  ======================
+
+Releases 2.2 and 2.3 read the same ``ID``, so one read cannot tell them apart. Their
+ABORT differs only while a GO waits (Slice control), and a chip that must know which
+of the two it carries has to record it outside the block.
 
 The parameter registers are ``PIC_SIZE`` to ``BWD_DIST``.
 The picture has ceil(``width8``/8) CTUs per row and ceil(``height8``/8) CTU rows. It
@@ -545,7 +643,8 @@ queue, which can be before that command leaves the port. GO clears at the first
 one slice.
 
 A write of 1 to ABORT gives the core one abort request. It ends the slice in
-progress as aborted and revokes a grant in progress. From release 2.3 on it also
+progress as aborted, from release 2.4 on at a CTU or CU boundary (Command port, Where
+an aborted slice ends), and revokes a grant in progress. From release 2.3 on it also
 withdraws a GO that is set and that the core has not taken: GO is 0 from the
 ``axi_clk`` edge at which the ABORT write takes effect, so every read taken after that
 edge returns GO 0, no slice starts from the withdrawn GO, the parameters can be
@@ -553,8 +652,9 @@ written again from the next write on, and ABORTED is set at that edge. The core
 samples GO at its own edges, so it can take GO at the very edge at which the ABORT
 write withdraws it. That slice starts and ends as aborted, as the table below gives.
 An ABORT write that takes effect reaches the core even if an AXI reset follows it. An ABORT while no slice is in
-progress and no GO is set, while a slice that ended normally waits for its END command
-to leave and no GO is set, or while the core domain is in reset has no effect.
+progress and no GO is set, while a slice whose syntax has ended, normally, by
+truncation or by an earlier abort, waits for its END command and no GO is set, or
+while the core domain is in reset has no effect.
 
 Every GO ends with exactly one of SLICE_DONE, TRUNCATED and ABORTED, unless a core
 reset or an AXI reset drops it. A withdrawn GO sends no END command, so a unit
@@ -593,7 +693,7 @@ rises, so E − 1 and E + 1 are the core edges halfway between ``axi_clk`` edges
 the first core edge at which the core is ready to take GO. The abort request reaches
 the parser in the core cycle that ends at E + 2, as in release 2.2, with the outcome
 that Concurrent requests gives for an ABORT against the end of a slice. The outcome
-in release 2.3:
+in release 2.3 and later:
 
 .. list-table::
    :header-rows: 1
@@ -604,7 +704,8 @@ in release 2.3:
    * - R at E − 3 or earlier
      - The core takes GO at R, and GO clears at or before E − 2. The ABORT ends the
        slice in progress as aborted, as in release 2.2: ABORTED is set when the
-       parser takes the abort, and the slice's END command leaves with reason 2.
+       parser takes the abort, and the slice's END command leaves with reason 2,
+       from release 2.4 on after a CTU or CU boundary (Where an aborted slice ends).
    * - R at E − 2 or E − 1
      - The core takes GO at R, and the take clears GO at E, so the ABORT withdraws
        nothing. The slice ends as aborted in the cycle after its decoder starts, with

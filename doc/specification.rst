@@ -988,10 +988,21 @@ until its last command has been taken, and the next record can enter in the same
 cycle. The MVDs, the intra modes and the CTU payload share one 128-bit field of the
 input register, since a record carries at most one of them. A ``REC_CTU`` record
 gives the two CTU commands and the request for the CTU's collocated words, and a
-``REC_END`` record gives the END command. From ``slice_abort`` on, the predictor drops
-the record in hand and every record before the slice's ``REC_END``, whose END command
-it still sends. A truncated slice needs no ``slice_abort``, since its records are
-complete and its collocated words are present.
+``REC_END`` record gives the END command. ``slice_abort`` is high in the one cycle in
+which the parser takes the abort, and every record that the predictor takes after
+that cycle is dropped up to the slice's ``REC_END``, whose END command it still sends.
+From release 2.4 on the record in hand after the take at the end of that cycle is
+dropped only when ``abort_open`` is low. ``abort_open`` is high in the run state, in
+the fetch state with the setup done and the CTU's collocated words loaded, in the CTU
+state until part 1 has been taken, and in the END state. Until it falls, and while a
+record is taken, ``abort_wait`` holds the abort. The internal ``mp_abort`` then clears
+the record in hand, the collocated request and the CU's bookkeeping, and ``abort_wait``
+with it. The outcome at the ports is in "Avignon-AEC interface", section Where an
+aborted slice ends. In release 2.3 and earlier ``slice_abort`` cleared the record in
+hand at once, which could cut a CU between its CU command and its last PU command, and
+a CTU between its two commands. A truncated slice needs no ``slice_abort``, since its
+records are complete. Its end waits for the collocated words of its CTUs, like every
+CU record.
 
 Neighbour store
 ~~~~~~~~~~~~~~~
