@@ -317,7 +317,127 @@ became of them:
        +sweep_before=30``) ends the slice right after a CU command and loses that CU's
        PU command, where the interface has an aborted slice end at a command boundary.
      - serious
-     - Not changed: the fault lies in the frozen motion predictor, outside a metal-only
-       change. The case stays in the testbench as a listed miss, outside the window of
-       the signed-off runs.
-     - none; open (listed in the release note)
+     - Not changed in 2.3: the fault lies in the frozen motion predictor, outside a
+       metal-only change of the register file. Fixed in release 2.4 (R29 to R42
+       below).
+     - in 2.3 none; from 2.4 the abort cases of the patched testbench's default runs
+
+Release 2.4
+-----------
+
+The rule of Command port, Where an aborted slice ends, under which an aborted slice
+ends only at a CTU or CU boundary, was worked cycle by cycle against each point of a
+CU's command sequence from the requirements and the changed interface and
+specification alone, before any layout work. The motion predictor's abort had cut the
+record in hand wherever its commands stood (R28). The findings and what became of
+them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R29
+     - A CTU whose part 0 has not left when the abort arrives and whose collocated
+       words never come would hold the abort forever, if CTU commands waited for the
+       words, as the tag rule's text could be read.
+     - serious
+     - CTU commands never wait for collocated words, only a CTU's CU commands do. The
+       tag rule and the abort rule now say so, and a CTU whose two parts have left is
+       dropped with the wait for its above-row motion.
+     - the abort sweep of the patched testbench, which places the ABORT in every
+       cycle from the first bin of a slice's last two CUs to its END
+   * - R30
+     - The abort does not change the grant, so a revoked CU can be in the prefix with
+       its residual cut short, and a granted CU can be missing from it.
+     - serious
+     - Not changed: the grant and the revoke are those of 2.3. The interface states the
+       outcome, and that reconstruction must drop the residual of every CU of an
+       aborted slice whose grant ended in the revoke.
+     - the patched ``errors`` run checks the revoke after an abort during a grant;
+       the pairing of residual and prefix is not checked
+   * - R31
+     - The cycle of the abort, the record taken in it and the cycle in which the
+       predictor acts were not defined to the edge, and nothing kept ``mp_abort`` off
+       an END record taken meanwhile.
+     - medium
+     - The interface defines cycle A and a record taken in A. The predictor holds the
+       abort while a record is taken and while the END state lasts, and never drops
+       the END record.
+     - the abort sweep, every cycle of each kind of CU's commands
+   * - R32
+     - The interface and the specification finished different CUs: one named the
+       collocated words, the other the fetch state with the setup done.
+     - medium
+     - Both state one rule: a CU record is completed when its CTU's collocated words
+       are loaded, and taken only after its CTU record is done.
+     - the abort sweep on P, F and B slices
+   * - R33
+     - BUSY of an aborted slice now waits for the command sink, because the parser's
+       record places stay full while the predictor completes the record in hand.
+     - medium
+     - Not changed in metal. The interface states it, and that only the END command
+       marks the end of the prefix.
+     - not tested with the sink stalled
+   * - R34
+     - An abort against a truncation in the same cycle ends the slice as truncated,
+       and the end of a truncated slice waits for collocated words, against the
+       specification's claim that they are present.
+     - medium
+     - The specification now says that a truncated slice's end waits for the words of
+       its CTUs. The outcome of the meeting is that of 2.3 (Concurrent requests).
+     - not tested in 2.4
+   * - R35
+     - The revoke of an abort during a grant and the next slice's first grant: the
+       Grant and Revoke sections differ on whether a grant waits for the RELEASE of
+       any revoke.
+     - medium
+     - Not changed; the behaviour is that of 2.3.
+     - none; open
+   * - R36
+     - ``ID`` cannot tell 2.2 from 2.3, and its revision field was undefined.
+     - medium
+     - ``ID`` bits 31:8 read ``0x414543`` and bits 7:0 a revision, ``0x33`` from 2.4.
+       The interface states that 2.2 and 2.3 read the same ``ID``.
+     - the patched ``registers`` run and every ID read of the patched testbench
+   * - R37
+     - The prefix could not be checked at the ports.
+     - medium
+     - The interface states the rule a testbench can check: the model's commands of the
+       slice up to a CTU or CU boundary, then the END command with reason 2.
+     - the testbench's check of every aborted slice against the model's end points
+   * - R38
+     - Release 2.4 had no integration note, and the interface cited the design review.
+     - low
+     - Integration notes, Release 2.4, in the form of 2.3's, and the fault stated in
+       the interface's own words.
+     - the view comparison of make eco24-masks and eco24-abstract
+   * - R39
+     - A second ABORT while the prefix is completed had no stated outcome, and the
+       ABORT-against-GO table was headed as the outcome of 2.3.
+     - low
+     - An ABORT after the slice's syntax has ended, for any reason, has no effect on its
+       commands and withdraws a waiting GO. The table holds for 2.3 and later.
+     - the 2.3 abort_go sweep, which the patched testbench keeps
+   * - R40
+     - The list of commands that END may follow left out the previous slice's END.
+     - low
+     - Added.
+     - the abort sweep, whose window starts before the first CTU record
+   * - R41
+     - The collocated wording read as a wait on the port while a CU reads its quadrant
+       words, and left out a CTU closed as mismatched.
+     - low
+     - Reworded: the quadrant words come from the CTU buffer, and a mismatched CTU
+       counts as loaded.
+     - the abort sweep on temporal CUs with four PUs
+   * - R42
+     - A core reset still cuts a CU.
+     - low
+     - The interface states it and that the sink must drop a CU that a core reset cut.
+     - the ``reset_core`` run
+
