@@ -23,10 +23,12 @@ RESULTS := $(ORFS_DIR)/results/ihp-sg13g2/$(TOP)/base
 REPORTS := $(ORFS_DIR)/reports/ihp-sg13g2/$(TOP)/base
 MEMORY_LIST := $(BUILD)/memory/export.yml
 
-# the patched copy of a functional ECO and its build (flow/eco.mk)
+# the patched copy of a functional ECO, its build and its sign-off configuration
+# (flow/eco.mk), those of release 2.3 unless make is given another level's
 ECO := build/eco
 ECO_SOURCE := $(ECO)/source
 ECO_DESIGN := $(ECO_SOURCE)/design.json
+ECO_CONFIG_FILE := signoff/$(TOP)_eco.toml
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(abspath $(ORFS_DIR)) SYNTH_DIR=$(abspath $(SYNTH_DIR))
@@ -281,14 +283,16 @@ test:
 	[ $$failed -eq 0 ]
 
 # sign-off: the whole flow to GDS and the views, then the sign-off command and the own
-# checks, beside the same for the ECO on this level's database if there is one.
-# SIGNOFF_ARGS=--record has the run of this level write its figures into
-# runs/signoff.csv, and ECO_SIGNOFF_ARGS passes arguments to the ECO's run (--release
-# and --record each need a run of their own).
+# checks, beside the same for each ECO level on this database: release 2.3 on the
+# frozen level and release 2.4 on 2.3. SIGNOFF_ARGS=--record has the run of this
+# level write its figures into runs/signoff.csv, and ECO_SIGNOFF_ARGS and
+# ECO24_SIGNOFF_ARGS pass arguments to the ECO levels' runs (--release and --record
+# each need a run of their own).
 SIGNOFF_ARGS ?=
 ECO_CONFIG := $(wildcard signoff/$(TOP)_eco.toml)
-signoff: views $(if $(ECO_CONFIG),eco-views eco-synth)
-	$(MAKE) --no-print-directory -j 2 signoff-frozen $(if $(ECO_CONFIG),signoff-eco)
+ECO24_CONFIG := $(wildcard signoff/$(TOP)_2.4.toml)
+signoff: views $(if $(ECO_CONFIG),eco-views eco-synth) $(if $(ECO24_CONFIG),eco24-views eco24-synth)
+	$(MAKE) --no-print-directory -j 3 signoff-frozen $(if $(ECO_CONFIG),signoff-eco) $(if $(ECO24_CONFIG),signoff-eco24)
 .PHONY: signoff-frozen
 signoff-frozen:
 	signoff run signoff/$(TOP).toml -j 4 $(SIGNOFF_ARGS) --out $(BUILD)/signoff

@@ -36,22 +36,27 @@ $(ECO_SYNTH)/$(TOP).v: $(ECO)/stamps/synth.inputs
 # frozen level in metal alone, then the flow's report and GDS steps. The stage changes
 # connections only, reroutes the nets that it touches around the other nets' wires and
 # the metal fill, and keeps both.
-ECO_ORFS = $(ORFS) FLOW_VARIANT=eco
-ECO_RESULTS := $(ORFS_DIR)/results/ihp-sg13g2/$(TOP)/eco
+# The stage starts from the routed database in ECO_START, timed on the views in
+# ECO_START_VIEWS.
+ECO_VARIANT := eco
+ECO_ORFS = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT)
+ECO_RESULTS := $(ORFS_DIR)/results/ihp-sg13g2/$(TOP)/$(ECO_VARIANT)
 ECO_PLAN := eco/spares.tcl
 ECO_ROUTE := $(ECO)/route
 ECO_FINAL := $(ECO)/final
-FROZEN_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(TOP)_$(corner).spef)
+ECO_START := $(RESULTS)
+ECO_START_VIEWS := $(BUILD)/views
+FROZEN_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(ECO_START_VIEWS)/$(TOP)_$(corner).spef)
 
 .PHONY: eco-route eco-gds
 eco-route: $(ECO_RESULTS)/6_1_fill.odb
-$(ECO)/stamps/route.inputs: $(RESULTS)/6_final.gds $(FROZEN_SPEFS) FORCE
-	$(call record_inputs,$(ECO_PLAN) $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(RESULTS)/route.guide $(FROZEN_SPEFS) \
+$(ECO)/stamps/route.inputs: $(ECO_START)/6_final.gds $(FROZEN_SPEFS) FORCE
+	$(call record_inputs,$(ECO_PLAN) $(ECO_START)/6_final.odb $(ECO_START)/6_final.sdc $(RESULTS)/route.guide $(FROZEN_SPEFS) \
 	  flow/eco_metal.tcl $(FLOW_SCRIPTS) $(ROUTE_SCRIPTS))
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO)/stamps/route.inputs
 	rm -rf $(@D) && mkdir -p $(@D) $(ECO_ROUTE)
-	cp $(RESULTS)/6_final.odb $(@D)/5_0_start.odb
-	cp $(RESULTS)/6_final.sdc $(@D)/5_0_start.sdc
+	cp $(ECO_START)/6_final.odb $(@D)/5_0_start.odb
+	cp $(ECO_START)/6_final.sdc $(@D)/5_0_start.sdc
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_metal.tcl RUN_LOG_NAME_STEM=5_eco \
 	  ECO_PLAN=$(abspath $(ECO_PLAN)) ECO_GUIDES=$(abspath $(RESULTS)/route.guide) \
 	  SPEF_SLOW=$(abspath $(word 1,$(FROZEN_SPEFS))) SPEF_FAST=$(abspath $(word 3,$(FROZEN_SPEFS))) \
@@ -72,7 +77,7 @@ $(ECO_FINAL)/$(TOP).gds: $(ECO_RESULTS)/6_final.gds
 # run on the ECO layout. Its abstract and Liberty files are committed under views/2.3/.
 # The frozen level's views come first, since the ECO stage reads their parasitics.
 ECO_LEVEL = LAYOUT_RESULTS=$(ECO_RESULTS) LAYOUT=$(ECO_FINAL) SIGNOFF_OUT=$(ECO)/signoff OWN=$(ECO)/own \
-  VIEWS=$(ECO)/views VIEW_SIGNOFF_CONFIG=signoff/$(TOP)_eco.toml NO_X_RTL="$(ECO_RTL_FILES)" \
+  VIEWS=$(ECO)/views VIEW_SIGNOFF_CONFIG=$(ECO_CONFIG_FILE) NO_X_RTL="$(ECO_RTL_FILES)" \
   CASES=$(ECO)/own/cases GATING_BUILD=$(ECO)/own/gating
 .PHONY: eco-views eco-views-update eco-signoff eco-own-checks eco-own-fails
 eco-views: $(ECO_DESIGN) views
@@ -88,7 +93,7 @@ ECO_FAILS := eco-masks-fails eco-abstract-fails
 eco-signoff: eco-views eco-synth
 	$(MAKE) --no-print-directory signoff-eco
 signoff-eco:
-	signoff run signoff/$(TOP)_eco.toml -j 4 $(ECO_SIGNOFF_ARGS) --out $(ECO)/signoff
+	signoff run $(ECO_CONFIG_FILE) -j 4 $(ECO_SIGNOFF_ARGS) --out $(ECO)/signoff
 	@failed=; for check in $(ECO_CHECKS) $(ECO_FAILS); do \
 	  echo "== $$check"; $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	  if [ -n "$$failed" ]; then echo "ECO checks failed:$$failed"; exit 1; fi; echo "ECO checks: all passed"
@@ -117,3 +122,20 @@ eco-spare-paths: eco-views
 	$(call spare_paths,$(SLOW_CORNER_LIBS),slow_1p08V_125C,max)
 	$(call spare_paths,$(FAST_CORNER_LIBS),fast_1p32V_m40C,min)
 	grep -h "^spare paths: .* slack" $(ECO_ROUTE)/spare_max.log $(ECO_ROUTE)/spare_min.log
+
+# Release 2.4: a second metal-only ECO, on the routed layout and views of release 2.3,
+# with the patches of both releases. make eco24-NAME runs eco-NAME on that level, once
+# the level of 2.3 has its layout and views.
+ECO24 := build/eco24
+ECO24_SIGNOFF_ARGS ?=
+ECO24_LEVEL = ECO=$(ECO24) ECO_PATCHES="$(ECO_PATCHES) $(sort $(wildcard eco/2.4/*.patch))" \
+  ECO_PLAN=eco/2.4/spares.tcl ECO_VARIANT=eco24 ECO_START=$(ECO_RESULTS) ECO_START_VIEWS=$(ECO)/views \
+  ECO_CONFIG_FILE=signoff/$(TOP)_2.4.toml ECO_VIEWS_COMMITTED=views/2.4 ECO_PREVIOUS_GDS=$(ECO_GDS) \
+  ECO_SIGNOFF_ARGS="$(ECO24_SIGNOFF_ARGS)"
+.PHONY: signoff-eco24
+eco24-source eco24-synth:
+	$(MAKE) --no-print-directory $(patsubst eco24-%,eco-%,$@) $(ECO24_LEVEL)
+eco24-%: eco-views
+	$(MAKE) --no-print-directory eco-$* $(ECO24_LEVEL)
+signoff-eco24:
+	$(MAKE) --no-print-directory signoff-eco $(ECO24_LEVEL)

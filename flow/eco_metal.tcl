@@ -13,8 +13,14 @@ foreach corner {slow fast} {
   puts "eco: before, $corner corner: setup [format %.3f [worst_slack -max -corner $corner]] ns, hold [format %.3f [worst_slack -min -corner $corner]] ns"
 }
 
-# read the plan
+# read the plan. A plan of one gate per kind names each gate after its kind.
 source $::env(ECO_PLAN)
+if {![info exists eco_gate_list]} {
+  set eco_gate_list {}
+  foreach {kind anchor inputs} $eco_gates {
+    lappend eco_gate_list $kind $kind $anchor $inputs
+  }
+}
 set cells [dict create]
 foreach {key name} $eco_cells {
   set inst [$block findInst $name]
@@ -52,8 +58,9 @@ proc wire_shapes {wire} {
 }
 
 # A spare is free while every input sits on one of its group's ties and its output
-# has no net. Each gate of the plan takes the nearest free and reachable spare of its
-# kind to the cell that it joins.
+# has no net. The flop's clock and its reset tie count as free. Each gate of the plan
+# takes the nearest free and reachable spare of its kind to the cell that it joins, or
+# the one of the group that the plan names.
 proc free_spare {block name} {
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
@@ -63,6 +70,9 @@ proc free_spare {block name} {
     set net [$iterm getNet]
     if {[$iterm isOutputSignal] && $net ne "NULL"} {
       return 0
+    }
+    if {[$iterm getSigType] eq "CLOCK" || ($net ne "NULL" && [string match "spare_*_high" [$net getName]])} {
+      continue
     }
     if {[$iterm isInputSignal] && ($net eq "NULL" || ![string match "spare_*_low*" [$net getName]])} {
       return 0
@@ -82,7 +92,7 @@ foreach inst [$block getInsts] {
 set bucket [expr {5 * $dbu}]
 set margin [expr {round(0.3 * $dbu)}]
 set used_pins [dict create]
-foreach {kind anchor inputs} $eco_gates {
+foreach {gate kind anchor inputs} $eco_gate_list {
   foreach prefix $groups {
     set inst [$block findInst ${prefix}_$kind]
     if {$inst eq "NULL"} {
@@ -140,14 +150,28 @@ foreach net [$block getNets] {
 }
 
 set spares [dict create]
-foreach {kind anchor inputs} $eco_gates {
+set chosen [dict create]
+foreach {gate kind anchor inputs} $eco_gate_list {
+  if {[regexp {^spare_[0-9]+$} $anchor]} {
+    set name ${anchor}_$kind
+    if {![free_spare $block $name] || [dict exists $chosen $name]} {
+      utl::error FLW 967 "eco: $name is not free"
+    }
+    if {[dict exists $covered $name]} {
+      utl::error FLW 968 "eco: $name has its pin [dict get $covered $name]"
+    }
+    dict set spares $gate [$block findInst $name]
+    dict set chosen $name 1
+    puts "eco: spare $name for $gate, in its group"
+    continue
+  }
   lassign [center [dict get $cells $anchor]] fx fy
   set best {}
   set best_distance inf
   set skipped {}
   foreach prefix [lsort $groups] {
     set name ${prefix}_$kind
-    if {![free_spare $block $name]} {
+    if {![free_spare $block $name] || [dict exists $chosen $name]} {
       continue
     }
     lassign [center [$block findInst $name]] x y
@@ -162,7 +186,8 @@ foreach {kind anchor inputs} $eco_gates {
   if {$best eq {}} {
     utl::error FLW 961 "eco: no free spare $kind"
   }
-  dict set spares $kind [$block findInst $best]
+  dict set spares $gate [$block findInst $best]
+  dict set chosen $best 1
   foreach item [lsort -real -index 0 $skipped] {
     lassign $item distance name
     if {$distance < $best_distance} {
@@ -183,7 +208,7 @@ proc pin_net {block cells reference} {
   return [$iterm getNet]
 }
 set old_nets [dict create]
-foreach {kind anchor inputs} $eco_gates {
+foreach {gate kind anchor inputs} $eco_gate_list {
   foreach {pin reference} $inputs {
     if {[dict exists $cells [lindex [split $reference .] 0]]} {
       dict set old_nets $reference [pin_net $block $cells $reference]
@@ -193,10 +218,10 @@ foreach {kind anchor inputs} $eco_gates {
 
 # each gate's output gets a net of its own when first used
 set gate_outputs [dict create]
-foreach {kind anchor inputs} $eco_gates {
-  foreach iterm [[dict get $spares $kind] getITerms] {
+foreach {gate kind anchor inputs} $eco_gate_list {
+  foreach iterm [[dict get $spares $gate] getITerms] {
     if {[$iterm isOutputSignal]} {
-      dict set gate_outputs $kind.[[$iterm getMTerm] getName] [list $iterm eco_[[dict get $spares $kind] getName]]
+      dict set gate_outputs $gate.[[$iterm getMTerm] getName] [list $iterm eco_[[dict get $spares $gate] getName]]
     }
   }
 }
@@ -216,17 +241,20 @@ set touched {}
 
 # take the gates' inputs off their ties and join them to the logic. The spares are
 # dont_touch against repair, which also bars new connections, so lift it meanwhile.
-foreach {kind anchor inputs} $eco_gates {
-  [dict get $spares $kind] setDoNotTouch 0
+foreach {gate kind anchor inputs} $eco_gate_list {
+  [dict get $spares $gate] setDoNotTouch 0
 }
-foreach {kind anchor inputs} $eco_gates {
-  set inst [dict get $spares $kind]
+foreach {gate kind anchor inputs} $eco_gate_list {
+  set inst [dict get $spares $gate]
   foreach {pin reference} $inputs {
     set iterm [$inst findITerm $pin]
     lappend touched [$iterm getNet]
     $iterm disconnect
     if {[dict exists $old_nets $reference]} {
       set net [dict get $old_nets $reference]
+    } elseif {$reference eq "high"} {
+      regexp {^spare_[0-9]+} [$inst getName] prefix
+      set net [$block findNet ${prefix}_high]
     } else {
       set net [output_net $block $gate_outputs $reference]
     }
@@ -248,8 +276,8 @@ foreach {reference output} $eco_loads {
   lappend touched $net
   puts "eco: [$inst getName]/$pin from [[lindex $touched end-1] getName] to [$net getName]"
 }
-foreach {kind anchor inputs} $eco_gates {
-  [dict get $spares $kind] setDoNotTouch 1
+foreach {gate kind anchor inputs} $eco_gate_list {
+  [dict get $spares $gate] setDoNotTouch 1
 }
 set touched [lsort -unique $touched]
 puts "eco: [llength $touched] nets touched: [lsort [lmap net $touched {$net getName}]]"
@@ -360,6 +388,9 @@ foreach fill [$block getFills] {
   dict lappend fills_by_layer [[$fill getTechLayer] getName] [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
 }
 foreach net $touched {
+  if {[$net getWire] eq "NULL"} {
+    continue
+  }
   foreach item [wire_shapes [$net getWire]] {
     lassign $item kind name x0 y0 x1 y1
     if {$kind ne "wire" || ![dict exists $fills_by_layer $name]} {

@@ -17,10 +17,13 @@ COMPARE_ABSTRACTS := python3 scripts/compare_abstracts.py
 
 .PHONY: eco-masks eco-masks-fails eco-abstract eco-abstract-fails
 
-# the ECO layout against the frozen one, mask by mask
+# the ECO layout against the frozen one, mask by mask, and against the ECO level that
+# it starts from, if that is another
+ECO_PREVIOUS_GDS :=
 eco-masks:
 	mkdir -p $(MASKS)
 	$(call compare_masks,$(FROZEN_GDS),$(ECO_GDS),$(MASKS)/masks.txt)
+	$(if $(ECO_PREVIOUS_GDS),$(call compare_masks,$(ECO_PREVIOUS_GDS),$(ECO_GDS),$(MASKS)/masks_previous.txt))
 
 # A shape added on Activ must fail, one on Metal3 pass and be listed, and a layer the
 # kit does not name stop the comparison. The bad copies are removed once checked.
