@@ -386,6 +386,197 @@ fails at the point ``ABORT at GO+702`` of the first pass with::
 and then with no transfer for 20,000 cycles, since the PU command that the block
 dropped is still expected.
 
+Release 2.4 patched testbench
+-----------------------------
+
+Release 2.4 ends an aborted slice only at a CTU or CU boundary ("Avignon-AEC
+interface", section Command port, Where an aborted slice ends). Its testbench
+changes are the patch ``eco/2.4/tb.patch``. It applies after ``eco/tb.patch``, in the
+order of the ECO stage, to the copy that also holds ``eco/rtl.patch`` and
+``eco/2.4/rtl.patch``. ``tools/bench_levels.sh`` makes that copy, builds it and plays
+the runs of a level. The locked
+testbench and the patch of 2.3 stay as they are. The sign-off plays the same twelve
+runs, so each new case sits in one existing run, spread so that every run stays well
+within the time limit.
+
+End places
+~~~~~~~~~~
+
+The testbench reads ``ends.hex`` of every case beside ``commands.hex`` (see the
+fields of ``ends.hex`` in "Test cases"), and a case without it fails at its load.
+Every aborted slice of every run is checked against it, the abort cases of 2.3
+included:
+
+============  ==========================================================================
+Check         Rule
+============  ==========================================================================
+Place         an END with reason 2 in place of command i is allowed only when bit 12 of
+              line i is set
+Cut CU        an END with reason 2 where a PU command is due fails as a CU cut short, and
+              the slice is taken as ended there
+CTU           the END names the CTU in bits 8:0 of the line, or the next one when bit 9 is
+              set
+ID            every read of ``ID`` returns ``0x41454333``
+============  ==========================================================================
+
+The locked testbench keeps ``0x41454331`` and its own prefix check.
+
+New cases
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - Run
+     - Case
+     - Content
+   * - ``workload``
+     - workload aborts
+     - 30 ABORTs at random points, one in each of the five slices of six plays,
+       after the figures
+   * - ``registers``
+     - GO behind a truncated slice
+     - the truncated variant of R24
+   * - ``registers``
+     - end sweep of ``ends_intra``
+     - the ABORT in every core cycle of the window
+   * - ``stalls``
+     - sink stalled
+     - ABORT with ``cmd_ready`` held low
+   * - ``stalls``
+     - words missing
+     - ABORT while the CUs wait for collocated words
+   * - ``stalls``
+     - end sweep of ``ends_temporal_8x8``
+     - as above
+   * - ``sao_alf``
+     - end sweep of ``ends_two_pus``
+     - as above
+   * - ``wide_skip``
+     - end sweep of ``ends_spatial``
+     - as above
+   * - ``short_slices``
+     - end sweep of ``ends_2nx2n``
+     - as above
+   * - ``edges``
+     - end sweep of ``ends_temporal_four``
+     - as above
+   * - ``reset_axi``
+     - ABORT, then AXI reset
+     - the AXI reset 0 to 3 core cycles after the ABORT's write response (R23)
+   * - ``errors``
+     - ``near_end`` of the abort_go sequence
+     - the ABORT of R28, 23 core cycles before the END of the first slice
+
+Each case prints one line with its outcome and ``pass`` or ``FAIL``. The cases first
+switch off the random gaps and stalls of their run, so that every slice runs the same
+way from its GO.
+
+The end sweep
+~~~~~~~~~~~~~
+
+An ``ends_`` case is one slice that ends on two CUs of one kind of the order table.
+The sweep plays it once for every point, from a copy held in memory, and offers its
+beats from 16 core cycles after the GO, so that the decoder waits for them. Beats
+offered one cycle later move the whole slice by one core cycle against ``axi_clk``.
+One run without ABORT for each of the two offsets gives the window. It opens 16 core
+cycles before the handshake of the CU command of the CU ahead of the last two, since
+the parser decodes the first bin of the last two CUs after that CU's syntax, and the
+command follows the syntax within the latency bound of 13 cycles. It closes at the
+handshake of the END. The parser takes an abort two core cycles after the edge E of
+the ABORT write, so E at every ``axi_clk`` edge of both offsets places the abort in
+every core cycle of the window.
+
+Every point must end its slice at an end place of the model, or normally at the
+cycle of the run without ABORT, with STATUS showing ABORTED or SLICE_DONE alone. The
+sweep fails unless the second run without ABORT moved by exactly one cycle, some
+point dropped the last CU whole, and the window reached the END. It prints how many
+points ended at each place. On the 2.4 copy (run abort_02):
+
+======================  ==================  ======  =======  ======  ===============
+Case                    Window              Points  Aborted  Normal  During a grant
+======================  ==================  ======  =======  ======  ===============
+``ends_intra``          GO+254 to GO+308    55      50       5       0
+``ends_2nx2n``          GO+277 to GO+458    182     177      5       112
+``ends_two_pus``        GO+224 to GO+468    245     237      8       114
+``ends_spatial``        GO+166 to GO+255    90      85       5       50
+``ends_temporal_8x8``   GO+350 to GO+385    36      30       6       0
+``ends_temporal_four``  GO+100 to GO+167    68      59       9       30
+======================  ==================  ======  =======  ======  ===============
+
+Directed cases
+~~~~~~~~~~~~~~
+
+The workload aborts start each slice of ``workload`` alone, after the END of the one
+before, and write ABORT at an even offset from 8 core cycles after its GO up to 64
+past its length in the clean play, drawn with the fixed seed ``0x2404``. Each slice
+after an aborted one must decode as the model has it, so the collocated stream must
+realign after every abort.
+
+The sink-stalled case holds ``cmd_ready`` low once the first CU of ``ends_two_pus``
+has left and writes ABORT 200 cycles later. ABORTED must be set while the sink
+stalls and no command may leave. Once the sink resumes, the END must come at an end
+place, and STATUS must show ABORTED alone with BUSY 0. The case prints BUSY as read
+during the stall.
+
+The words-missing case holds the collocated source back while ``ends_2nx2n``
+starts. Both CTU commands must leave and no CU command, the ABORT must bring the END
+right after part 1, and the next copy of the slice must decode in full from the
+words left queued.
+
+The AXI reset case writes ABORT in the middle of the slice of ``registers`` and
+asserts the AXI reset for its minimum length 0 to 3 core cycles after the write
+response. The slice must end as aborted, every register but ``ID`` must read 0, and
+the next slice must decode in full.
+
+The truncated variant plays the abort_go trial with ``truncated_end`` as the first
+slice and places E at every ``axi_clk`` edge from 16 core cycles before that slice's
+END to 2 after it. Each GO must end with one status bit, TRUNCATED for a first slice
+whose syntax had ended before the abort. The last point that withdrew the GO behind
+the truncated slice is played again with ``cmd_ready`` low for 60 cycles from E.
+While the END waits, STATUS must read TRUNCATED and ABORTED without BUSY, since a
+truncated slice drops BUSY once its END record is queued.
+
+``near_end`` places the ABORT where the option ``+sweep_before=30`` of 2.3 met the
+known miss above. The first slice must end as aborted at an end place, and the GO
+behind it must be withdrawn. The sweep keeps its window of 16 cycles, because a
+window of 30 cycles took the ``errors`` run to 36 to 38 seconds four at a time.
+
+Times
+~~~~~
+
+Built by ``tools/bench_levels.sh`` without C++ optimization and started four at a
+time on one machine that other jobs shared, the twelve runs of the 2.4 copy took
+(run abort_02):
+
+=====================  ========  ==================  ========
+Run                    Time (s)  Run                 Time (s)
+=====================  ========  ==================  ========
+``workload``           15.1      ``derived``         13.7
+``stalls``             10.7      ``sao_alf``         19.6
+``registers``          11.0      ``short_slices``    15.3
+``reset_core``         11.6      ``wide_skip``       5.3
+``reset_axi``          8.8       ``errors``          20.5
+``reset_both``         6.9       ``edges``           15.4
+=====================  ========  ==================  ========
+
+Untested
+~~~~~~~~
+
+* BUSY held high by a stalled sink (R33). While the command queue has room the
+  predictor does not wait for the sink, so the stalled case reads BUSY 0, and it
+  checks ABORTED and the held END only.
+* An abort while the command queue or its latency marks are full, or while a CU
+  waits for the motion-vector scaling units. The sweeps place the abort in every
+  cycle, but the ports do not show whether these states occurred.
+* The pairing of a revoked CU's residual with the prefix (R30), an abort against a
+  truncation in the same cycle (R34), and the first grant of the next slice after a
+  revoke (R35).
+* A second ABORT while the prefix is completed (R39), and an abort during a core
+  reset.
+* The new cases in the four-state simulator.
+
 Limits
 ------
 
