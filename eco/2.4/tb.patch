@@ -22,7 +22,7 @@
          end
        end
 +
-+      // Take the end places of an aborted slice, one per command
++      // End places, one per command
 +      n = count_lines32({directory, "ends.hex"});
 +      check_lines("ends.hex", n, counts[3]);
 +      for (int i = 0; i < n; i++) begin
@@ -31,15 +31,13 @@
        commands_loaded += n;
  
        n = count_lines32({directory, "grants.hex"});
-@@ -704,8 +712,16 @@
+@@ -704,8 +712,14 @@
    int slice_outcome [longint];
    longint slice_end_cycle [longint];
  
-+  // Handshake cycle of every command, and the commands of each aborted slice before
-+  // its END
++  // Handshake cycles and kept commands
 +  longint command_cycle [longint];
 +  longint slice_kept [longint];
-+  longint end_misplaced;
 +
    always @(posedge clk) begin
      bit boundary;
@@ -48,20 +46,19 @@
  
      if (slices_opened > slices_closed) begin
        open_cycles = open_cycles + 1;
-@@ -716,16 +732,46 @@
+@@ -716,16 +730,44 @@
  
      if (cmd_valid === 1'b1 && cmd_ready === 1'b1 && watching && !core_in_reset) begin
        boundary = (received_pu_left == 0);
 -      if (received_pu_left > 0) begin
 +      command_cycle[cmd_index] = cycle;
 +
-+      // An abort END where a PU command is due cuts a CU, which 2.4 forbids
++      // An abort END where a PU command is due cuts a CU
 +      cuts_cu = !boundary && cmd_data[63:61] == 3'b011 && cmd_data[60:11] == '0
 +               && cmd_data[10:9] == 2'd2 && slice_end_commands.size() > 0
 +               && (slices_ended == abort_slice || abort_any_slice)
 +               && (cmd_expected.size() == 0 || cmd_data !== cmd_expected[0]);
 +      if (cuts_cu) begin
-+        end_misplaced++;
 +        fail($sformatf("case %s: the aborted slice ended inside a CU, END %h in place of %s, %0d PU commands of the CU missing",
 +                       case_name, cmd_data, command_place(cmd_index), received_pu_left));
 +        received_pu_left = 0;
@@ -77,14 +74,13 @@
                || (abort_any_slice && (cmd_index != slice_end_commands[0]
 -                                      || cmd_data[10:9] == 2'd2)))) begin
 +                                      || cmd_data[10:9] == 2'd2))))) begin
-+        // Check the place against the model's end places
++        // Check the end place
 +        if (!cuts_cu && !end_place.exists(cmd_index)) begin
 +          fail($sformatf("case %s: no end place for %s, so the abort END cannot be checked",
 +                         case_name, command_place(cmd_index)));
 +        end else if (!cuts_cu) begin
 +          place = end_place[cmd_index];
 +          if (!place[12]) begin
-+            end_misplaced++;
 +            fail($sformatf("case %s: the aborted slice ended with END %h in place of %s, which is not a CTU or CU boundary",
 +                           case_name, cmd_data, command_place(cmd_index)));
 +          end
@@ -98,18 +94,17 @@
          // Cut the aborted slice at its early END
          if (cmd_data[60:11] != '0 || cmd_data[10:9] != 2'd2) begin
            fail($sformatf("END command %h of the aborted slice does not give the abort reason (2) in bits 10:9 with zeros above",
-@@ -1766,6 +1812,10 @@
+@@ -1766,6 +1808,9 @@
      irq_rise = -1;
      irq_rise_again = -1;
      abort_clear_behind = 1'b0;
 +    first_slice_case = "";
 +    first_end_status = STATUS_SLICE_DONE;
-+    end_misplaced = 0;
 +    cached_queued = 1'b0;
      grant_base = 0;
      bin_base = 0;
      cycle = 0;
-@@ -2748,6 +2798,7 @@
+@@ -2748,6 +2793,7 @@
    localparam int SWEEP_BEFORE = 16;
    localparam int SWEEP_AFTER = 10;
    localparam int SPAN = 4;
@@ -117,11 +112,11 @@
    localparam int SETTLE_CYCLES = 200;
    localparam int END_HOLD_CYCLES = 60;
    localparam logic [31:0] STATUS_ENDS = STATUS_ERRORS | STATUS_SLICE_DONE | STATUS_BUSY;
-@@ -2974,24 +3025,36 @@
+@@ -2974,24 +3020,36 @@
      repeat (2) @(posedge axi_clk);
    endtask
  
-+  // The first slice of the two, when it is not the case's, and its status bit
++  // Other first slice and its status bit
 +  string first_slice_case;
 +  logic [31:0] first_end_status;
 +
@@ -157,7 +152,7 @@
      play_registers_to_go();
      if (second_go) begin
        ctrl_write(CTRL_GO, 0, 1'b0, unused_edge, unused_go);
-@@ -3067,7 +3130,7 @@
+@@ -3067,7 +3125,7 @@
        wait_drained(100);
        trial.first_end = slice_outcome.exists(first) ? slice_outcome[first] : 0;
        trial.first_end_offset = slice_end_cycle[first] - go_edge;
@@ -166,7 +161,7 @@
        clear_status();
        release_stall = 0;
        return;
-@@ -3121,8 +3184,10 @@
+@@ -3121,8 +3179,10 @@
        if (!trial.end_held) begin
          problems = {problems, "; the first slice's END had left before the end of the hold"};
        end
@@ -179,7 +174,7 @@
        end
        @(negedge clk);
        cmd_hold_low = 1'b0;
-@@ -3167,7 +3232,7 @@
+@@ -3167,7 +3227,7 @@
  
      // Every GO ends with one status bit
      axi_read(REG_STATUS, status);
@@ -188,7 +183,7 @@
      if ((status & STATUS_ENDS) != expected) begin
        problems = {problems, $sformatf("; STATUS %h after the ABORT, expected %h", status & STATUS_ENDS, expected)};
      end
-@@ -3447,6 +3512,8 @@
+@@ -3447,6 +3507,8 @@
      bit have_best;
      bit have_at_edge;
      int errors_before;
@@ -197,7 +192,7 @@
  
      $display("abort_go: ABORT against the take of GO");
      abort_any_slice = 1'b1;
-@@ -3461,6 +3528,9 @@
+@@ -3461,6 +3523,9 @@
      abort_trial("calibration", 0, -1, CTRL_ABORT, 1'b1, 1'b0, trial);
      mid = trial.first_end_offset / 2;
      mid = mid - (mid % 2);
@@ -207,11 +202,11 @@
  
      errors_before = errors;
      abort_trial("GO behind a slice in progress", 0, mid, CTRL_ABORT, 1'b1, 1'b0, trial);
-@@ -3492,6 +3562,16 @@
+@@ -3492,6 +3557,16 @@
      core_reset_behind_slice("core_reset", mid, 1'b0);
      core_reset_behind_slice("core_reset_abort", mid, 1'b1);
  
-+    // The ABORT of R28, late in the first slice, where 2.3 cut a CU
++    // ABORT late in the first slice
 +    errors_before = errors;
 +    abort_trial("ABORT late in the first slice", 0, near_end, CTRL_ABORT, 1'b1, 1'b0, trial);
 +    if (trial.seen != SEEN_WITHDRAWN || trial.first_end != END_ABORTED) begin
@@ -224,7 +219,7 @@
      // Sweep with R on both parities
      for (int shift = 0; shift < 2; shift++) begin
        sweep_abort(shift, trials, fitted[shift], ready[shift]);
-@@ -3575,6 +3655,665 @@
+@@ -3575,6 +3650,658 @@
      $display("abort_go: %0d cases, %0d failed", abort_cases, abort_cases_failed);
    endtask
  
@@ -243,7 +238,7 @@
 +  localparam int AXI_RESET_DELAYS = 4;
 +  localparam int BEAT_DELAY = 16;
 +
-+  // A case kept in memory, so that a sweep queues it again without reading its files
++  // Case held in memory for repeated plays
 +  string cached_name;
 +  bit cached_queued;
 +  logic [79:0] cached_beats [$];
@@ -320,9 +315,9 @@
 +    cached_queued = 1'b1;
 +  endtask
 +
-+  // Queue the cached case as load_case does. The first call after cache_case finds
-+  // it queued already.
++  // Queue the cached case like load_case
 +  task automatic queue_cached();
++    // Skip the first call, since cache_case has queued the case already
 +    if (cached_queued) begin
 +      cached_queued = 1'b0;
 +      return;
@@ -343,7 +338,7 @@
 +    regs_next = 0;
 +    case_go_writes = 0;
 +
-+    // Append the expected outputs at the run's current counts
++    // Append the expected outputs
 +    foreach (cached_first_command[i]) begin
 +      slice_first_command.push_back(commands_loaded + cached_first_command[i]);
 +      slice_first_grant.push_back(grants_loaded + cached_first_grant[i]);
@@ -374,7 +369,7 @@
 +    case_cus = cached_counts[3];
 +  endtask
 +
-+  // Wait for a slice's END, up to the progress limit
++  // Wait for a slice's END
 +  task automatic wait_slice_end(input longint slice, input string what);
 +    longint start;
 +    start = cycle;
@@ -387,7 +382,7 @@
 +    end
 +  endtask
 +
-+  // Expect the one status bit of a slice that ended as seen at the port, then clear it
++  // Check and clear the slice's status bit
 +  task automatic expect_slice_status(input longint slice, input string what);
 +    logic [31:0] status;
 +    logic [31:0] expected;
@@ -400,8 +395,7 @@
 +    clear_status();
 +  endtask
 +
-+  // Wait until the grants and bin requests of a slice that ended are done or dropped,
-+  // while later slices of its case stay queued
++  // Wait out the grants of an ended slice
 +  task automatic wait_slice_quiet();
 +    while (cut_drop_pending || bin_in_grant || bin_revoked) begin
 +      @(posedge clk);
@@ -426,8 +420,7 @@
 +    bs_enable = 1'b1;
 +  endtask
 +
-+  // Write ABORT so that it takes effect at edge target and note whether a grant
-+  // was in progress when the parser took it, two core cycles later
++  // Write ABORT for edge target
 +  task automatic abort_at(input longint target, output bit in_grant);
 +    longint abort_edge;
 +    bit unused_go;
@@ -446,8 +439,7 @@
 +    end
 +  endtask
 +
-+  // One slice of the cached case, with an ABORT at edge GO + offset, or none when
-+  // offset is negative
++  // Play one slice, ABORT at GO + offset
 +  task automatic end_trial(input int shift, input longint offset, output longint slice,
 +                           output longint go_edge, output bit in_grant);
 +    in_grant = 1'b0;
@@ -465,7 +457,7 @@
 +    return (command[36:35] == 2'd3) ? 4 : int'(command[36:35]);
 +  endfunction
 +
-+  // Name the command in front of an END place of the cached case
++  // Name the command before an END place
 +  function automatic string place_name(input longint kept);
 +    int pu_left;
 +    int pu;
@@ -496,8 +488,7 @@
 +    return name;
 +  endfunction
 +
-+  // Place the ABORT in every core cycle from the first bin of the slice's last two
-+  // CUs to its END, on the two parities of the slice against axi_clk
++  // Sweep the ABORT over the last two CUs
 +  task automatic end_sweep(input string name);
 +    longint cus [$];
 +    longint open_offset [2];
@@ -580,7 +571,7 @@
 +      end
 +    end
 +
-+    // Report the places, and check that the window spans the last CU
++    // Report places and check the window
 +    foreach (places[kept]) begin
 +      $display("end sweep %s: END after %s at %0d points", name, place_name(kept), places[kept]);
 +    end
@@ -595,7 +586,7 @@
 +             (errors == errors_before) ? "pass" : $sformatf("FAIL, %0d errors", errors - errors_before));
 +  endtask
 +
-+  // ABORT at random points across the workload's slices, each slice started alone
++  // ABORT at random points of the workload
 +  task automatic workload_aborts();
 +    longint durations [$];
 +    longint first;
@@ -615,7 +606,7 @@
 +    errors_before = errors;
 +    abort_any_slice = 1'b1;
 +
-+    // Take each slice's length from the clean play
++    // Slice lengths from the clean play
 +    slices = case_slices;
 +    previous = 0;
 +    for (int k = 0; k < slices; k++) begin
@@ -631,7 +622,7 @@
 +      for (int k = 0; k < slices; k++) begin
 +        slice = first + k;
 +
-+        // Write the slice's parameters, set GO and skip the poll behind it
++        // Write parameters and GO, skip the poll
 +        play_registers_to_go();
 +        regs_next++;
 +        while (regs_next < regs_lines.size() && regs_lines[regs_next][47:44] == REGOP_POLL) begin
@@ -639,7 +630,7 @@
 +        end
 +        ctrl_write(CTRL_GO, 0, 1'b0, go_edge, unused_go);
 +
-+        // Place the ABORT on an axi_clk edge within the slice or just after it
++        // Draw an even offset
 +        state = shuffle(state);
 +        offset = 8 + 2 * longint'(state % ((durations[k] + RANDOM_SLACK) / 2));
 +        abort_at(go_edge + offset, in_grant);
@@ -665,8 +656,7 @@
 +             (errors == errors_before) ? "pass" : $sformatf("FAIL, %0d errors", errors - errors_before));
 +  endtask
 +
-+  // An ABORT with the command sink stalled: ABORTED is set at once, and the END
-+  // leaves only after the sink resumes
++  // ABORT with the command sink stalled
 +  task automatic abort_stalled_sink();
 +    longint slice;
 +    longint go_edge;
@@ -682,7 +672,7 @@
 +    cache_case("ends_two_pus");
 +    start_cached_slice(0, slice, go_edge);
 +
-+    // Stall the sink once the slice's first CU has left, then abort
++    // Stall the sink, then abort
 +    while (cmd_index < slice_first_command[slice] + 4) begin
 +      @(posedge clk);
 +    end
@@ -701,7 +691,7 @@
 +      fail("abort with the sink stalled: a command left with cmd_ready low");
 +    end
 +
-+    // Let the sink go and check the end
++    // Release the sink and check the end
 +    @(negedge clk);
 +    cmd_hold_low = 1'b0;
 +    wait_slice_end(slice, "abort with the sink stalled");
@@ -717,8 +707,7 @@
 +             (errors == errors_before) ? "pass" : "FAIL");
 +  endtask
 +
-+  // An ABORT while the CUs wait for collocated words drops them, and the END follows
-+  // part 1 of the CTU command without waiting on the collocated port
++  // ABORT while the CUs wait for collocated words
 +  task automatic abort_waiting_words();
 +    longint slice;
 +    longint go_edge;
@@ -750,7 +739,7 @@
 +    wait_drained(20);
 +    expect_slice_status(slice, "abort while words are missing");
 +
-+    // The next copy decodes in full from the words left queued
++    // Play the next copy in full
 +    end_trial(0, -1, slice, go_edge, in_grant);
 +    if (slice_outcome[slice] != END_NORMAL) begin
 +      fail("abort while words are missing: the next slice did not decode in full");
@@ -759,7 +748,7 @@
 +             (errors == errors_before) ? "pass" : "FAIL");
 +  endtask
 +
-+  // An ABORT followed by an AXI reset still reaches the core
++  // ABORT followed by an AXI reset
 +  task automatic abort_then_axi_reset();
 +    longint slice;
 +    longint go_edge;
@@ -791,7 +780,7 @@
 +      expect_status(STATUS_BUSY, 32'h0, "BUSY after the aborted slice and the AXI reset");
 +      clear_status();
 +
-+      // A slice after the reset decodes in full
++      // Play a clean slice after it
 +      end_trial(0, -1, slice, go_edge, in_grant);
 +      $display("abort followed by an AXI reset %0d core cycles after the write response: slice aborted after %s, next slice %s: %s",
 +               delay, place_name(kept),
@@ -799,8 +788,7 @@
 +    end
 +  endtask
 +
-+  // A GO withdrawn behind a slice whose syntax ended by truncation: that slice keeps
-+  // TRUNCATED, and its END waits at the port with cmd_ready low
++  // GO withdrawn behind a truncated slice
 +  task automatic truncated_behind_sequence();
 +    abort_trial_t trial;
 +    abort_trial_t best;
@@ -849,7 +837,7 @@
 +    first_end_status = STATUS_SLICE_DONE;
 +  endtask
 +
-+  // The release 2.4 cases that each default run adds, on quiet ports
++  // Release 2.4 cases of each run, on quiet ports
 +  task automatic run_cases_24();
 +    string sweep;
 +    bs_gap_pct = 0;
@@ -872,7 +860,7 @@
 +      end
 +    endcase
 +
-+    // Each end sweep in a run of its own, for the time limit of a run
++    // Spread the end sweeps, one a run, to keep each run within its time limit
 +    case (test_name)
 +      "registers": sweep = "ends_intra";
 +      "sao_alf": sweep = "ends_two_pus";
@@ -890,7 +878,7 @@
  
    // Main sequence
  
-@@ -3614,6 +4353,7 @@
+@@ -3614,6 +4341,7 @@
      if (test_name == "errors" || test_name == "abort_go") begin
        abort_go_sequence();
      end
