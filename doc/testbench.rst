@@ -548,17 +548,17 @@ Times
 
 Built by ``tools/bench_levels.sh`` without C++ optimization and started four at a
 time on one machine that other jobs shared, the twelve runs of the 2.4 copy took
-(run abort_02):
+these times (run abort_02). They vary by several seconds with the load.
 
 =====================  ========  ==================  ========
 Run                    Time (s)  Run                 Time (s)
 =====================  ========  ==================  ========
-``workload``           15.1      ``derived``         13.7
-``stalls``             10.7      ``sao_alf``         19.6
-``registers``          11.0      ``short_slices``    15.3
-``reset_core``         11.6      ``wide_skip``       5.3
-``reset_axi``          8.8       ``errors``          20.5
-``reset_both``         6.9       ``edges``           15.4
+``workload``           14.9      ``derived``         10.9
+``stalls``             7.6       ``sao_alf``         18.0
+``registers``          14.0      ``short_slices``    22.4
+``reset_core``         9.6       ``wide_skip``       4.5
+``reset_axi``          8.5       ``errors``          25.5
+``reset_both``         6.5       ``edges``           10.5
 =====================  ========  ==================  ========
 
 Untested

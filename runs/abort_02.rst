@@ -100,18 +100,21 @@ Run times
 ---------
 
 Times of the 2.4 level, four runs at a time on a machine that other jobs shared. The
-limit of a run is 40 seconds. ``errors`` alone, with the same load, took 26.7 s in an
-earlier build that differed only in the label of ``near_end``.
+limit of a run is 40 seconds. Earlier plays of the same code, whose patch differed
+only in comments and one unused counter, gave ``errors`` 20.5 s, 26.7 s alone, and
+once 43.7 s of processor time while other jobs loaded every core. The testbench of
+2.3 alone took 25.6 s for ``errors`` four at a time on this machine, so that run has
+the least margin, and the new cases add one trial of about 0.6 s to it.
 
 =====================  ========  ==================  ========
 Run                    Time (s)  Run                 Time (s)
 =====================  ========  ==================  ========
-``workload``           15.1      ``derived``         13.7
-``stalls``             10.7      ``sao_alf``         19.6
-``registers``          11.0      ``short_slices``    15.3
-``reset_core``         11.6      ``wide_skip``       5.3
-``reset_axi``          8.8       ``errors``          20.5
-``reset_both``         6.9       ``edges``           15.4
+``workload``           14.9      ``derived``         10.9
+``stalls``             7.6       ``sao_alf``         18.0
+``registers``          14.0      ``short_slices``    22.4
+``reset_core``         9.6       ``wide_skip``       4.5
+``reset_axi``          8.5       ``errors``          25.5
+``reset_both``         6.5       ``edges``           10.5
 =====================  ========  ==================  ========
 
 Locked testbench
@@ -136,6 +139,14 @@ that folder on the 2.4 build:
    ERROR run=registers cycle=26830 case ends_intra: END 6000000000000423 in place of command 1129 (slice 30 of the run, its command 16) names CTU 35, expected 37 or the next
    ERROR run=short_slices cycle=7181 case ends_2nx2n: ends.hex has 0 lines, counts.hex says 17
 
+The truncated variant failed on the RTL of 2.2, which lets a waiting GO run after
+an ABORT, with ``tools/bench_levels.sh 2.2-tb2.4 build/levels/2.2-tb2.4
++test=registers``:
+
+.. code-block:: text
+
+   ERROR run=registers cycle=6750 truncated slice ahead, ABORT at GO+716; the second slice ran in full after the ABORT; STATUS 00000011 after the ABORT, expected 00000010
+
 The check that the later beats move the window by one cycle failed on
 ``ends_temporal_four`` in a first version that held back the first RELEASE instead,
 because that case's first RELEASE falls inside the window.
@@ -143,8 +154,8 @@ because that case's first RELEASE falls inside the window.
 Not checked
 -----------
 
-The sink-stalled, words-missing, truncated and AXI reset cases pass on both RTLs or
-are not reached on 2.3, so no bad input has made them fail. The sweep's checks that
+The sink-stalled, words-missing and AXI reset cases pass on both RTLs or are not
+reached on 2.3, so no bad input has made them fail. The sweep's checks that
 some point drops the last CU and that the window reaches the END have not failed
 either. The sink-stalled case reads BUSY 0 during the stall, so the high BUSY of R33
 is not seen. The sign-off command's bench check on the 2.4 configuration was not run,
