@@ -394,10 +394,9 @@ interface", section Command port, Where an aborted slice ends). Its testbench
 changes are the patch ``eco/2.4/tb.patch``. It applies after ``eco/tb.patch``, in the
 order of the ECO stage, to the copy that also holds ``eco/rtl.patch`` and
 ``eco/2.4/rtl.patch``. ``tools/bench_levels.sh`` makes that copy, builds it and plays
-the runs of a level. The locked
-testbench and the patch of 2.3 stay as they are. The sign-off plays the same twelve
-runs, so each new case sits in one existing run, spread so that every run stays well
-within the time limit.
+the runs of a level. The locked testbench and the patch of 2.3 stay as they are. The
+sign-off plays the same twelve runs, so each new case sits in one existing run, and
+the cases are spread over the runs for the time limit of each.
 
 End places
 ~~~~~~~~~~
@@ -527,8 +526,8 @@ words left queued.
 
 The AXI reset case writes ABORT in the middle of the slice of ``registers`` and
 asserts the AXI reset for its minimum length 0 to 3 core cycles after the write
-response. The slice must end as aborted, every register but ``ID`` must read 0, and
-the next slice must decode in full.
+response. The slice must end as aborted, ``CTRL`` and the parameter registers must
+read 0 and ``ID`` its value, and the next slice must decode in full.
 
 The truncated variant plays the abort_go trial with ``truncated_end`` as the first
 slice and places E at every ``axi_clk`` edge from 16 core cycles before that slice's
