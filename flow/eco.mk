@@ -104,10 +104,11 @@ eco-own-fails: $(ECO_DESIGN) views
 
 # the routed layout picture of the ECO level, drawn from its DEF
 .PHONY: eco-picture
+ECO_PICTURE := doc/images/$(TOP)_eco_routed.png
 eco-picture: $(ECO_FINAL)/$(TOP).gds
-	LEF_FILES="$(SYNTH_LEFS) $(SRAM_LEFS)" DEF_FILE=$(ECO_FINAL)/$(TOP).def IMAGE_FILE=doc/images/$(TOP)_eco_routed.png \
+	LEF_FILES="$(SYNTH_LEFS) $(SRAM_LEFS)" DEF_FILE=$(ECO_FINAL)/$(TOP).def IMAGE_FILE=$(ECO_PICTURE) \
 	  IMAGE_WIDTH=900 QT_QPA_PLATFORM=offscreen $(PICTURE_EXE) -exit -no_init flow/picture.tcl > $(ECO_FINAL)/picture.log 2>&1
-	@echo "picture: doc/images/$(TOP)_eco_routed.png"
+	@echo "picture: $(ECO_PICTURE)"
 
 # The worst path through each joined spare gate on sign-off's extraction of the ECO
 # layout: setup at the slow corner, hold at the fast one
@@ -131,6 +132,7 @@ ECO24_SIGNOFF_ARGS ?=
 ECO24_LEVEL = ECO=$(ECO24) ECO_PATCHES="$(ECO_PATCHES) $(sort $(wildcard eco/2.4/*.patch))" \
   ECO_PLAN=eco/2.4/spares.tcl ECO_VARIANT=eco24 ECO_START=$(ECO_RESULTS) ECO_START_VIEWS=$(ECO)/views \
   ECO_CONFIG_FILE=signoff/$(TOP)_2.4.toml ECO_VIEWS_COMMITTED=views/2.4 ECO_PREVIOUS_GDS=$(ECO_GDS) \
+  ECO_PICTURE=doc/images/$(TOP)_2.4_routed.png \
   ECO_SIGNOFF_ARGS="$(ECO24_SIGNOFF_ARGS)"
 .PHONY: signoff-eco24
 eco24-source eco24-synth:

@@ -1,7 +1,17 @@
 # Avignon-AEC paths through the joined spare gates
 
-source [file join [file dirname [info script]] load_timing.tcl]
+# load the routed database and its extraction
+foreach lib $::env(LIB_FILES) {
+  read_liberty $lib
+}
+read_db $::env(ODB_FILE)
 read_spef $::env(SPEF_FILE)
+
+# Read the constraints after the extraction and with the tree marked as built, so that
+# the port budgets count from the mean clock arrival at the registers, as in sign-off.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
 
 # report the worst path through each gate's output
 set check $::env(CHECK)
