@@ -268,8 +268,9 @@ became of them:
      - medium
      - Not changed: the new rule is the one asked for, and the rule of 2.2 is stated
        beside it as that of 2.2 and earlier. Changing ``ID`` would take more spare
-       gates and nets. The release note says so.
-     - none; open
+       gates and nets. The release note says so. Fixed in release 2.4: ``ID`` reads
+       ``0x41454333`` and its bits 7:0 give the revision (R36).
+     - in 2.3 none; from 2.4 every ``ID`` read of the patched testbench
    * - R22
      - The note on release 2.2 said that its outcomes for a take at E or earlier were
        those of the table, but a 2.2 ABORT changes neither GO nor ``STATUS`` at E.
@@ -284,7 +285,8 @@ became of them:
      - medium
      - The interface names the AXI reset beside the core reset and states that a write
        that took effect reaches the core.
-     - not tested
+     - in 2.3 not tested; from 2.4 the ``reset_axi`` run, an ABORT followed by an AXI
+       reset at four points (run abort_02)
    * - R24
      - The row of a GO waiting behind a slice said that slice ends as aborted even
        where its syntax had already ended and only its END command waited.
@@ -292,7 +294,8 @@ became of them:
      - The row now separates a busy parser (aborted) from a slice whose syntax has
        ended (it keeps SLICE_DONE or TRUNCATED, and the GO ends with ABORTED).
      - the patched ``errors`` run: GO behind a running slice, and behind an END held
-       at the port with ``cmd_ready`` low; the truncated variant is not tested
+       at the port with ``cmd_ready`` low; the truncated variant from 2.4, in the
+       ``registers`` run, which fails on the RTL of 2.2 (run abort_02)
    * - R25
      - The response to GO and ABORT in one write during a core reset was undefined.
      - low
@@ -349,8 +352,9 @@ them:
      - CTU commands never wait for collocated words, only a CTU's CU commands do. The
        tag rule and the abort rule now say so, and a CTU whose two parts have left is
        dropped with the wait for its above-row motion.
-     - the abort sweep of the patched testbench, which places the ABORT in every
-       cycle from the first bin of a slice's last two CUs to its END
+     - the end sweeps of the patched testbench, which place the ABORT in every cycle
+       from the first bin of a slice's last two CUs to its END, for a slice ending on
+       each kind of CU (run abort_02)
    * - R30
      - The abort does not change the grant, so a revoked CU can be in the prefix with
        its residual cut short, and a granted CU can be missing from it.
@@ -358,8 +362,9 @@ them:
      - Not changed: the grant and the revoke are those of 2.3. The interface states the
        outcome, and that reconstruction must drop the residual of every CU of an
        aborted slice whose grant ended in the revoke.
-     - the patched ``errors`` run checks the revoke after an abort during a grant;
-       the pairing of residual and prefix is not checked
+     - the end sweeps place ABORTs during grants (114 of 245 points in
+       ``ends_two_pus``) and check the revoke; the pairing of residual and prefix is
+       not checked
    * - R31
      - The cycle of the abort, the record taken in it and the cycle in which the
        predictor acts were not defined to the edge, and nothing kept ``mp_abort`` off
@@ -368,21 +373,22 @@ them:
      - The interface defines cycle A and a record taken in A. The predictor holds the
        abort while a record is taken and while the END state lasts, and never drops
        the END record.
-     - the abort sweep, every cycle of each kind of CU's commands
+     - the end sweeps, every cycle of each kind of CU's commands
    * - R32
      - The interface and the specification finished different CUs: one named the
        collocated words, the other the fetch state with the setup done.
      - medium
      - Both state one rule: a CU record is completed when its CTU's collocated words
        are loaded, and taken only after its CTU record is done.
-     - the abort sweep on P, F and B slices
+     - the end sweeps and the 30 random aborts of the ``workload`` run
    * - R33
      - BUSY of an aborted slice now waits for the command sink, because the parser's
        record places stay full while the predictor completes the record in hand.
      - medium
      - Not changed in metal. The interface states it, and that only the END command
        marks the end of the prefix.
-     - not tested with the sink stalled
+     - not tested: the ``stalls`` run aborts with the sink stalled and checks ABORTED
+       and the held END, but BUSY reads 0 there, so the wait of BUSY is not seen
    * - R34
      - An abort against a truncation in the same cycle ends the slice as truncated,
        and the end of a truncated slice waits for collocated words, against the
@@ -409,7 +415,8 @@ them:
      - medium
      - The interface states the rule a testbench can check: the model's commands of the
        slice up to a CTU or CU boundary, then the END command with reason 2.
-     - the testbench's check of every aborted slice against the model's end points
+     - the testbench's check of every aborted slice against the model's end places
+       (``ends.hex`` of each case)
    * - R38
      - Release 2.4 had no integration note, and the interface cited the design review.
      - low
@@ -427,14 +434,16 @@ them:
      - The list of commands that END may follow left out the previous slice's END.
      - low
      - Added.
-     - the abort sweep, whose window starts before the first CTU record
+     - the end sweeps, whose window starts at the first bin of the last two CUs; an
+       END right after the previous slice's END is not seen in them
    * - R41
      - The collocated wording read as a wait on the port while a CU reads its quadrant
        words, and left out a CTU closed as mismatched.
      - low
      - Reworded: the quadrant words come from the CTU buffer, and a mismatched CTU
        counts as loaded.
-     - the abort sweep on temporal CUs with four PUs
+     - the ``ends_temporal_four`` end sweep; a CTU closed as mismatched is not
+       aborted in any case
    * - R42
      - A core reset still cuts a CU.
      - low

@@ -1039,7 +1039,11 @@ and testbench changes are patches in ``eco/``, and ``flow/eco.mk`` holds its sta
 with every file under ``build/eco``. Release 1.1 was made by a functional ECO on
 release 1.0, which added and placed new cells; its patches, scripts and views stay at
 its release commit 1cae620. Release 2.3 is a metal-only ECO on release 2.2: it joins
-spare gates that 2.0 placed, and every base layer stays.
+spare gates that 2.0 placed, and every base layer stays. Release 2.4 is a second
+metal-only ECO, on the routed database of 2.3, with the patches of both releases and
+its own plan ``eco/2.4/spares.tcl``. ``make eco24-NAME`` runs the target ``eco-NAME``
+on that level, with every file under ``build/eco24`` and the views committed in
+``views/2.4/``.
 
 =====================  =========================================================================
 Target                 Step
@@ -1071,6 +1075,12 @@ pins no other net's Metal2 wire or Via1 or Via2 cut covers within 0.3 um, since 
 a pin has no access while that wire stays. It lifts dont_touch from the chosen gates,
 moves their inputs from the ties to the logic and the listed pins onto their outputs,
 and prints every choice with its distance.
+
+The plan of 2.4 is a list of named gates. Each may name the spare group that it must
+come from, where the nearest spare would leave the gates of one function far apart,
+and an input may be the group's high tie or the output of another gate of the list.
+A spare flop serves as a register of the clock leaf that it sits on, and its CLK and
+RESET_B pins stay as they are.
 
 The router then sees every other signal net as special wiring, a copy of its own
 wires, with the nets' regular wires detached meanwhile. The touched nets lose their

@@ -996,6 +996,45 @@ Liberty files of the release are also committed in ``views/``, and ``make
 views-update`` renews them after a change of the layout. How each view is made is
 described in Implementation, Hand-off views.
 
+Release 2.4
+~~~~~~~~~~~
+
+Release 2.4 is release 2.3 with the abort rule of Command port (Where an aborted
+slice ends) and the revision in ``ID``, made in metal alone: fifteen spare gates and
+one spare flop are joined on Metal1 to Metal5 and Via1 to Via4 (Spare cells), and
+every other mask, the cells, pins, outline, grid and clock tree are those of 2.3.
+``make eco24-views`` writes its views into ``build/eco24/views``, and the abstract and
+Liberty files are committed in ``views/2.4/``. The abstract has the pins, antenna
+data and obstructions of 2.2 and 2.3. The comparison of the Liberty views with those
+of 2.3 (``python3 scripts/compare_views.py``, run eco_04) finds no arc added or
+removed, and at the first entry of each table:
+
+===================  ==================================================================
+View                 Release 2.3 to 2.4
+===================  ==================================================================
+``slow_1p08V_125C``  minimum period of ``clk`` +193 ps (8.06 to 8.26 ns) and of
+                     ``axi_clk`` +21 ps, setup of ``axi_rst_n`` up to +345 ps (4.65
+                     to 4.99 ns), of ``s_axi_araddr`` up to +263 ps, of ``test_mode``
+                     +63 ps and of ``rst_n`` +29 ps, rising hold of ``s_axi_araddr``
+                     up to +91 ps (0.63 to 0.72 ns, the falling hold stays 0.75 ns),
+                     every other arc within 16 ps
+``typ_1p20V_25C``    minimum period of ``clk`` +21 ps, setup of ``s_axi_araddr`` up to
+                     +171 ps and of ``axi_rst_n`` up to +135 ps, rising hold of
+                     ``s_axi_araddr`` up to +92 ps, every other arc within 17 ps
+``fast_1p32V_m40C``  rising hold of ``s_axi_araddr`` up to +75 ps (0.28 to 0.36 ns,
+                     the falling hold stays 0.33 ns), setup of ``axi_rst_n`` up to
+                     +70 ps and of ``s_axi_araddr`` up to +64 ps, every other arc
+                     within 7 ps
+===================  ==================================================================
+
+The core clock's minimum period grows because the predictor's abort now passes the
+spare gates of groups 36 and 37. The AXI read address reaches bit 1 of the read data
+through ``spare_27_nand2`` and ``spare_27_oai21`` on a path shorter than the old one,
+which passed a hold buffer, so its rising hold grows; the largest hold of each
+address input is still its falling one at the slow corner and within 30 ps of 2.3's
+at the fast corner. The ports and their budgets are unchanged, so a top level timed
+with the views of 2.3 needs only the new files.
+
 Release 2.3
 ~~~~~~~~~~~
 
@@ -1448,6 +1487,40 @@ complete, group 27 keeps every cell but its AND-OR-invert and first inverter, an
 group 28 every cell but its multiplexer. A spare pin under another net's Metal2 wire,
 as the output of ``spare_27_mux2`` lies under net11678, can be used only if that net
 is rerouted as well.
+
+Release 2.4 uses fifteen spare gates and one spare flop, for the abort rule of
+Command port (Where an aborted slice ends) and the revision in ``ID``. Groups 36 and
+37 lie nearest the motion predictor's state logic, group 26 south of them, and group
+27 beside the AXI read path:
+
+=====================  ==========================================  ====================================
+Spare                  Function                                    Drives
+=====================  ==========================================  ====================================
+``spare_36_aoi21``     FETCH with its words, or RUN, inverted      ``spare_26_oai21``
+``spare_36_mux2``      CTU before its part 1 is taken              ``spare_36_nor2``
+``spare_36_nor2``      neither END nor that CTU                    ``spare_26_oai21``
+``spare_26_oai21``     the predictor's record under way            ``spare_37_mux2``, ``spare_37_aoi21``
+``spare_37_flop``      abort waiting                               ``spare_37_inv0``
+``spare_37_inv0``      abort not waiting                           ``spare_37_nand2``
+``spare_37_nand2``     abort pending                               ``spare_37_mux2``, ``spare_37_inv1``
+``spare_37_mux2``      abort pending, record not under way         ``spare_36_oai21``, ``spare_37_oai21``
+``spare_37_aoi21``     neither under way nor a record taken        ``spare_37_nor2``
+``spare_37_inv1``      abort not pending                           ``spare_37_nor2``
+``spare_37_nor2``      next state of the waiting abort             D of ``spare_37_flop``
+``spare_36_oai21``     predictor's abort, inverted                 three predictor gates
+``spare_37_oai21``     predictor's abort, inverted                 one predictor gate
+``spare_27_nand2``     ``ID`` read out of AXI reset, inverted      ``spare_27_oai21``
+``spare_27_inv1``      read data bit 1, inverted                   ``spare_27_oai21``
+``spare_27_oai21``     read data bit 1 with the revision           D of ``u_regs_axi.r_data[1]``
+=====================  ==========================================  ====================================
+
+``spare_37_aoi21`` takes its second input from the group's high tie. The used flop
+keeps its place on the ungated ``clk`` tree and its RESET_B on the high tie, and it is
+in no scan chain, so a scan test does not reach the waiting abort. That leaves 526 of
+the 544 spare gates and 67 of the 68 spare flops: 63 groups are complete, group 26
+keeps every cell but its OR-AND-invert, group 27 its buffer, nor2 and
+multiplexer, group 28 every cell but its multiplexer, group 36 its two inverters, its
+nand2, buffer and flop, and group 37 its buffer alone.
 
 Power
 ~~~~~
