@@ -401,8 +401,48 @@ the cases are spread over the runs for the time limit of each.
 End places
 ~~~~~~~~~~
 
-The testbench reads ``ends.hex`` of every case beside ``commands.hex`` (see the
-fields of ``ends.hex`` in "Test cases"), and a case without it fails at its load.
+The testbench reads ``ends.hex`` of every case beside ``commands.hex``, and a case
+without it fails at its load. The file has one line for each line of
+``commands.hex``, after three comment lines that name its generator, and tells where
+the END command of an aborted slice may stand in place of that command. The
+reference model writes it with ``end_places`` in ``model/avignon_model.py``, and
+``python3 model/make_cases.py`` writes every case again:
+
+=======  ===========================================================================
+Bits     Field
+=======  ===========================================================================
+13       the rule of release 2.3 and earlier allows the place (every place)
+12       the rule of release 2.4 allows it: the place follows part 1 of a CTU
+         command, an intra CU's command, the last PU command of a CU, or nothing of
+         the slice
+9        the END may also name the CTU after the one in bits 8:0
+8:0      the CTU that the END names: the last CTU sent, or the slice's first CTU
+         when none was sent
+=======  ===========================================================================
+
+The cases that release 2.4 adds, and the run that plays each:
+
+======================  ======================  ==============================================
+Case                    Testbench run           Content
+======================  ======================  ==============================================
+``ends_intra``          ``registers``           a P slice of one CTU that ends on two 8x8
+                                                intra CUs
+``ends_2nx2n``          ``short_slices``        a B slice of one CTU that ends on two 16x16
+                                                2Nx2N CUs
+``ends_two_pus``        ``sao_alf``             an F slice of one CTU that ends on two 16x16
+                                                CUs of two PUs
+``ends_spatial``        ``wide_skip``           a B slice of one CTU that ends on two 16x16
+                                                skip or direct CUs with ``skip_index`` 1 to 3
+``ends_temporal_8x8``   ``stalls``              a P slice of one CTU that ends on two 8x8
+                                                temporal skip or direct CUs
+``ends_temporal_four``  ``edges``               an F slice of one CTU that ends on two 16x16
+                                                temporal skip or direct CUs of four PUs
+``truncated_end``       ``registers``           a P slice cut inside the parser's syntax
+======================  ======================  ==============================================
+
+Each ``ends_`` case holds three 32x32 CUs and a bottom-right quadrant split into
+16x16 CUs, the last of them split into 8x8 CUs for the 8x8 kinds. Only the last two
+CUs are forced to their kind.
 Every aborted slice of every run is checked against it, the abort cases of 2.3
 included:
 
