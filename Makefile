@@ -526,7 +526,7 @@ kept-pins:
 
 # Releases rebuilt from their commits in a folder of build/, with their files
 # compared to the checksums of their release notes: make release-build RELEASE=1.1
-# (or 1.0, 2.0, 2.1, 2.2, 2.3)
+# (or 1.0, 2.0, 2.1, 2.2, 2.3, 2.4; the commit of 2.4 is its tag)
 RELEASE ?= 1.1
 RELEASE_DIR = build/release/$(RELEASE)
 RELEASE_COMMIT_1.0 := 574ce48
@@ -547,9 +547,12 @@ RELEASE_FILES_2.2 := build/flow/$(TOP)/views build/flow/$(TOP)/final/$(TOP).def
 RELEASE_COMMIT_2.3 := 8ca824f
 RELEASE_TARGET_2.3 := eco-views
 RELEASE_FILES_2.3 := build/eco/views build/eco/final/$(TOP).def
+RELEASE_COMMIT_2.4 := v2.4
+RELEASE_TARGET_2.4 := eco24-views
+RELEASE_FILES_2.4 := build/eco24/views build/eco24/final/$(TOP).def
 .PHONY: release-build
 release-build:
-	@test -n "$(RELEASE_COMMIT_$(RELEASE))" || { echo "release-build: RELEASE must be 1.0, 1.1, 2.0, 2.1, 2.2 or 2.3"; exit 1; }
+	@test -n "$(RELEASE_COMMIT_$(RELEASE))" || { echo "release-build: RELEASE must be 1.0, 1.1, 2.0, 2.1, 2.2, 2.3 or 2.4"; exit 1; }
 	rm -rf $(RELEASE_DIR) && mkdir -p $(RELEASE_DIR)
 	git archive $(RELEASE_COMMIT_$(RELEASE)) | tar -x -C $(RELEASE_DIR)
 	$(MAKE) -C $(RELEASE_DIR) $(RELEASE_TARGET_$(RELEASE)) > $(RELEASE_DIR)/build.log 2>&1 \

@@ -20,6 +20,27 @@ avignon_aec,setup_slack_ns,0.370313
 avignon_aec,synth_cells,70162
 avignon_aec,timed_endpoints,57858
 avignon_aec,wire_length_um,5.01516e+06
+avignon_aec_2.4,bench_bin_latency,5
+avignon_aec_2.4,bench_bin_rate,1.0468
+avignon_aec_2.4,bench_bin_rate_all,0.7404
+avignon_aec_2.4,bench_cmd_latency,11
+avignon_aec_2.4,bench_cycles,17987
+avignon_aec_2.4,bench_short_slices_bin_rate,0.9584
+avignon_aec_2.4,bench_wide_skip_bin_rate,0.2182
+avignon_aec_2.4,cell_area_um2,1.29689e+06
+avignon_aec_2.4,core_area_um2,4.17153e+06
+avignon_aec_2.4,die_area_um2,4.26017e+06
+avignon_aec_2.4,excepted_endpoints,27398
+avignon_aec_2.4,exceptions,8
+avignon_aec_2.4,hold_slack_ns,0.081396
+avignon_aec_2.4,max_delays_ns,57.39
+avignon_aec_2.4,outline_aspect,1.6
+avignon_aec_2.4,period_ns,8.695
+avignon_aec_2.4,power_mw,24.7014
+avignon_aec_2.4,setup_slack_ns,0.180286
+avignon_aec_2.4,synth_cells,69728
+avignon_aec_2.4,timed_endpoints,57861
+avignon_aec_2.4,wire_length_um,5.01987e+06
 avignon_aec_eco,bench_bin_latency,5
 avignon_aec_eco,bench_bin_rate,1.0468
 avignon_aec_eco,bench_bin_rate_all,0.7404
