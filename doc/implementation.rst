@@ -1061,7 +1061,8 @@ Target                 Step
 ``eco-masks``          compares the ECO GDS with the frozen one mask by mask
 ``eco-abstract``       compares the ECO abstract's pins and obstructions with the frozen one's
 ``eco-signoff``        signs off the ECO level and runs its own checks; ``make signoff`` runs it
-                       whenever ``signoff/avignon_aec_eco.toml`` exists
+                       whenever ``signoff/avignon_aec_eco.toml`` exists, and that of 2.4
+                       whenever ``signoff/avignon_aec_2.4.toml`` exists
 =====================  =========================================================================
 
 ``eco/spares.tcl`` states the change as gates: each gate names a spare kind, the cell

@@ -192,8 +192,10 @@ Gate output             Slack (ns)       Worst path
 
 The worst new path is the one of run 2, now +0.177 ns at the slow corner against
 -0.004 ns, because the take passes one gate and each copy of ``mp_abort`` drives its
-own loads. The same path has a hold slack of +0.583 ns or more at the fast corner,
-where the worst hold through any joined gate is the waiting flop's own loop, +0.200 ns.
+own loads. Timed alone at the fast corner, with the same extraction and constraints
+(``report_checks`` from ``in_record[148]`` through ``spare_37_oai21/Y`` to
+``status_col_mismatch``), the same path has +1.688 ns of hold. The worst hold through
+any joined gate is the waiting flop's own loop, +0.200 ns.
 The report first read the constraints before the extraction and without the built
 tree, so port paths counted from the ideal clock edge and showed -0.465 ns of hold at
 ``s_axi_araddr[4]``. Sign-off's timing counts port budgets from the mean clock

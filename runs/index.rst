@@ -55,6 +55,7 @@ rebuild_04  GDS and views        -           -         -          -         -   
 route_16    ECO, --release       +0.370      0         +0.081     0         0    1.30        signoff --release on 2.3: SIGNOFF PASS, 32
 abort_02    ABORT end places     -           -         -          -         -    -           end places fail on 2.3, pass on 2.4, 12 runs
 eco_04      ECO layout, 3 runs   +0.180      0         +0.081     0         0    1.30        release 2.4: 16 spares, 38 nets, fill kept
+route_17    2.4, --record        +0.180      0         +0.081     0         0    1.30        21 figures of 2.4 recorded; lock failed, fixed
 ==========  ===================  ==========  ========  =========  ========  ===  ==========  =============================================
 
 "est" marks an estimate: the synthesis tool's of the layout, or in clock_01 the flow's after the tree. The global-route overflow
