@@ -393,7 +393,7 @@ Release 2.4 ends an aborted slice only at a CTU or CU boundary ("Avignon-AEC
 interface", section Command port, Where an aborted slice ends). Its testbench
 changes are the patch ``eco/2.4/tb.patch``. It applies after ``eco/tb.patch``, in the
 order of the ECO stage, to the copy that also holds ``eco/rtl.patch`` and
-``eco/2.4/rtl.patch``. ``tools/bench_levels.sh`` makes that copy, builds it and plays
+``eco/2.4/rtl.patch``. ``scripts/bench_levels.sh`` makes that copy, builds it and plays
 the runs of a level. The locked testbench and the patch of 2.3 stay as they are. The
 sign-off plays the same twelve runs, so each new case sits in one existing run, and
 the cases are spread over the runs for the time limit of each.
@@ -585,7 +585,7 @@ window of 30 cycles took the ``errors`` run to 36 to 38 seconds four at a time.
 Times
 ~~~~~
 
-Built by ``tools/bench_levels.sh`` without C++ optimization and started four at a
+Built by ``scripts/bench_levels.sh`` without C++ optimization and started four at a
 time on one machine that other jobs shared, the twelve runs of the 2.4 copy took
 these times (run abort_02). They vary by several seconds with the load.
 

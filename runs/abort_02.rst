@@ -6,15 +6,15 @@ interface", section Command port, Where an aborted slice ends). The patched
 testbench of 2.4 (``eco/2.4/tb.patch``) checks every aborted slice against the end
 places that the reference model writes into ``ends.hex``, and adds the cases of
 "Testbench", section Release 2.4 patched testbench, to the default runs. It was built
-and run from the repository root with ``tools/bench_levels.sh``, which makes the
+and run from the repository root with ``scripts/bench_levels.sh``, which makes the
 patched copy of a level, builds the simulator without C++ optimization and plays the
 twelve default runs four at a time with ``+period_ns=8.695``:
 
 .. code-block:: text
 
-   tools/bench_levels.sh 2.4 build/levels/2.4
-   tools/bench_levels.sh 2.3-tb2.4 build/levels/2.3-tb2.4
-   tools/bench_levels.sh frozen build/levels/frozen
+   scripts/bench_levels.sh 2.4 build/levels/2.4
+   scripts/bench_levels.sh 2.3-tb2.4 build/levels/2.3-tb2.4
+   scripts/bench_levels.sh frozen build/levels/frozen
 
 Level 2.4 holds ``eco/rtl.patch``, ``eco/tb.patch``, ``eco/2.4/rtl.patch`` and
 ``eco/2.4/tb.patch`` in that order. Level 2.3-tb2.4 leaves out ``eco/2.4/rtl.patch``,
@@ -140,7 +140,7 @@ that folder on the 2.4 build:
    ERROR run=short_slices cycle=7181 case ends_2nx2n: ends.hex has 0 lines, counts.hex says 17
 
 The truncated variant failed on the RTL of 2.2, which lets a waiting GO run after
-an ABORT, with ``tools/bench_levels.sh 2.2-tb2.4 build/levels/2.2-tb2.4
+an ABORT, with ``scripts/bench_levels.sh 2.2-tb2.4 build/levels/2.2-tb2.4
 +test=registers``:
 
 .. code-block:: text
