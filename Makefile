@@ -288,11 +288,18 @@ test:
 # level write its figures into runs/signoff.csv, and ECO_SIGNOFF_ARGS and
 # ECO24_SIGNOFF_ARGS pass arguments to the ECO levels' runs (--release and --record
 # each need a run of their own).
+# Run at most two sign-off runs at once, the ECO levels one after the other. A run of
+# this block takes up to 12 GB beside its DRC decks, and three side by side ran out
+# of the machine's 47 GB (run route_18).
 SIGNOFF_ARGS ?=
 ECO_CONFIG := $(wildcard signoff/$(TOP)_eco.toml)
 ECO24_CONFIG := $(wildcard signoff/$(TOP)_2.4.toml)
 signoff: views $(if $(ECO_CONFIG),eco-views eco-synth) $(if $(ECO24_CONFIG),eco24-views eco24-synth)
-	$(MAKE) --no-print-directory -j 3 signoff-frozen $(if $(ECO_CONFIG),signoff-eco) $(if $(ECO24_CONFIG),signoff-eco24)
+	$(MAKE) --no-print-directory -j 2 signoff-frozen signoff-eco-levels
+.PHONY: signoff-eco-levels
+signoff-eco-levels:
+	$(if $(ECO_CONFIG),$(MAKE) --no-print-directory signoff-eco)
+	$(if $(ECO24_CONFIG),$(MAKE) --no-print-directory signoff-eco24)
 .PHONY: signoff-frozen
 signoff-frozen:
 	signoff run signoff/$(TOP).toml -j 4 $(SIGNOFF_ARGS) --out $(BUILD)/signoff
