@@ -60,6 +60,11 @@ The lock check of each run in the clone reads N/A, because the clone has no lock
 files beside it; the lock check passed in the development checkout at the same
 commit (the ``--release`` run above and ``signoff lock``).
 
+After the run, ``python3 scripts/release_compare.py doc/release_2.4.rst`` on the
+clone's ``build/eco24/views`` and routed DEF found all 5 files equal to the
+checksums of the release note (``release compare: PASS, 5 files equal the note``),
+the comparison that ``make release-build RELEASE=2.4`` makes.
+
 Fix
 ---
 
