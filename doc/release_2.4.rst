@@ -52,8 +52,8 @@ route_18       clean clone of the release commit: ``make signoff`` with three   
                sign-off runs side by side, and a ``--release`` run of 2.4 in    memory; 2.3 SIGNOFF
                the development checkout                                         PASS
 release_05     ``make signoff-eco24 ECO24_SIGNOFF_ARGS=--release`` in the       SIGNOFF PASS, 31
-               clone of route_18: sign-off of 2.4 with the release bars, then   passed; own and ECO
-               every own and ECO check of the level                             checks of eco_04
+               clone of route_18: sign-off of 2.4 with the release bars, then   passed; every own
+               every own and ECO check of the level                             and ECO check passes
 CI             ``.ci/run`` on a clean clone of 8ba66ce, empty home              11 passed, 0 failed
 =============  ===============================================================  ====================
 

@@ -57,7 +57,7 @@ abort_02    ABORT end places     -           -         -          -         -   
 eco_04      ECO layout, 3 runs   +0.180      0         +0.081     0         0    1.30        release 2.4: 16 spares, 38 nets, fill kept
 route_17    2.4, --record        +0.180      0         +0.081     0         0    1.30        21 figures of 2.4 recorded; lock failed, fixed
 route_18    three levels, whole  +0.370      0         +0.081     0         0    1.30        out of memory: 2.3 PASS, 2.2 and 2.4 stopped
-release_05  2.4, --release       +0.180      0         +0.081     0         0    1.30        2.4: SIGNOFF PASS, 31, release bars
+release_05  2.4, --release       +0.180      0         +0.081     0         0    1.30        2.4: SIGNOFF PASS, 31; own and ECO checks pass
 ==========  ===================  ==========  ========  =========  ========  ===  ==========  =============================================
 
 "est" marks an estimate: the synthesis tool's of the layout, or in clock_01 the flow's after the tree. The global-route overflow

@@ -42,9 +42,25 @@ rules include the fill spacing that release 2.3 first missed (run eco_03); the E
 stage checks that spacing itself on every new wire, and found none closer than
 0.42 um (run eco_04), but the kit's deck has not confirmed it.
 
-The own and ECO checks of the level started at 10:10 and were still running in the
-clone, at the scan shift, when these records were committed, so their results in this
-clone are not part of this record. On the same layout in the development build every
-own check passed, the clock balance with the extraction of sign-off's timing run, and
-the masks, abstract and spare paths gave the results of run eco_04.
+The own and ECO checks of the level followed, and ``make`` ended at 10:27 with status
+0:
+
+.. code-block:: text
+
+   scan shift: PASS, 3197 bits compared, 10 SRAMs unchanged
+   clock balance: slow core_clk skew 0.214 ns, within 0.250 ns
+   clock balance: fast core_clk skew 0.097 ns, within 0.150 ns
+   PASS tb_top_reset no_x: 2 checks
+   directed cases: 0 of 3 cases differ from the model
+   gated_share: PASS, share 0.91585 is at least 0.90000
+   liberty check: slow_1p08V_125C: 409 ports, 757 slacks, largest difference -6.2 ps at binrsp_valid setup, 0 outside -10.0/+2.0 ps, 0 other problems, PASS
+   own checks: all passed
+   spare paths: spare_37_oai21/Y max slack 0.177 ns, u_motion_predictor.in_record[148]$_DFFE_PP_/Q to u_motion_predictor.status_col_mismatch$_SDFF_PP0_/D
+   spare paths: spare_37_flop/Q min slack 0.200 ns, spare_37_flop/Q to spare_37_flop/D
+   compare masks: PASS: only allowed masks differ: Metal1 Metal2 Metal3 Metal4 Metal5 Via1 Via2 Via3 Via4
+   compare abstracts: PASS: same outline, pins and obstructions, 0 antenna differences
+   ECO checks: all passed
+
+The mask comparison ran against 2.2 and against 2.3, and the failing inputs of the
+mask and abstract checks failed as they must.
 
