@@ -23,12 +23,12 @@ RESULTS := $(ORFS_DIR)/results/ihp-sg13g2/$(TOP)/base
 REPORTS := $(ORFS_DIR)/reports/ihp-sg13g2/$(TOP)/base
 MEMORY_LIST := $(BUILD)/memory/export.yml
 
-# the patched copy of a functional ECO, its build and its sign-off configuration
-# (flow/eco.mk), those of release 2.3 unless make is given another level's
-ECO := build/eco
-ECO_SOURCE := $(ECO)/source
-ECO_DESIGN := $(ECO_SOURCE)/design.json
-ECO_CONFIG_FILE := signoff/$(TOP)_eco.toml
+# The testbench that sign-off runs: a copy of the locked testbench with the project's
+# patch for the shipped level, and a design description that names it
+BENCH := build/bench
+BENCH_PATCH := tb/avignon_aec_tb.patch
+BENCH_TB := $(BENCH)/tb/avignon_aec_tb.sv
+BENCH_DESIGN := $(BENCH)/design.json
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(abspath $(ORFS_DIR)) SYNTH_DIR=$(abspath $(SYNTH_DIR))
@@ -64,6 +64,17 @@ endef
 memory:
 	python3 scripts/memory_list.py --list $(MEMORY_LIST) rtl constraints flow $(DESIGN) \
 	  $(wildcard $(SYNTH_DIR)/$(TOP).v $(BUILD)/placed/$(TOP).v $(RESULTS)/*.v)
+
+# patched testbench and its design description
+.PHONY: bench-source
+bench-source: $(BENCH_DESIGN)
+$(BENCH)/stamps/source.inputs: FORCE
+	$(call record_inputs,$(DESIGN) tb/avignon_aec_tb.sv $(BENCH_PATCH) scripts/eco_design.py)
+$(BENCH_DESIGN): $(BENCH)/stamps/source.inputs
+	rm -rf $(BENCH)/tb && mkdir -p $(BENCH)/tb
+	cp tb/avignon_aec_tb.sv $(BENCH)/tb/
+	patch -p1 --no-backup-if-mismatch -s -d $(BENCH) < $(BENCH_PATCH)
+	python3 scripts/eco_design.py $(DESIGN) $@ --source $(BENCH) --moved tb/
 
 # synthesis
 synth: $(RESULTS)/1_synth.odb
@@ -140,8 +151,7 @@ $(BUILD)/final/$(TOP).gds: $(RESULTS)/6_final.gds
 
 # Hand-off views: GDS, abstract, Liberty and SPEF by corner, netlists and SDC by mode.
 # The abstract and the Liberty files are committed under views/ (make views-update).
-# The views and own checks read one level's layout: the frozen one by default, the
-# ECO's when make eco-views or eco-own-checks sets these four
+# The views and own checks read the layout that these four name
 LAYOUT_RESULTS := $(RESULTS)
 LAYOUT := $(BUILD)/final
 SIGNOFF_OUT := $(BUILD)/signoff
@@ -184,7 +194,7 @@ $(VIEW_LEF): $(VIEW_LAYOUT) flow/view_abstract.tcl scripts/finish_views.py
 	python3 scripts/finish_views.py lef $(VIEW_WORK)/abstract.lef $(VIEW_WORK)/antenna.txt $@ \
 	  --obstruction-layers Metal1 Metal2 Metal3 Metal4 Metal5
 
-$(VIEW_WORK)/extraction.stamp: $(VIEW_LAYOUT) $(VIEW_SIGNOFF_CONFIG)
+$(VIEW_WORK)/extraction.stamp: $(VIEW_LAYOUT) $(VIEW_SIGNOFF_CONFIG) $(BENCH_DESIGN)
 	mkdir -p $(VIEW_WORK)
 	signoff run $(VIEW_SIGNOFF_CONFIG) --only parasitics -j 4 --out $(VIEW_EXTRACTION) > $(VIEW_WORK)/extraction.log 2>&1 \
 	  || { tail $(VIEW_WORK)/extraction.log; exit 1; }
@@ -239,11 +249,11 @@ TEST_STEPS := test-rtl test-place test-prove test-early test-layout test-layout-
   test-resets test-resets-fails own-no-x own-no-x-fails
 .PHONY: $(TEST_STEPS)
 
-test-rtl:
+test-rtl: $(BENCH_DESIGN)
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD)/signoff-rtl
 test-place: place
 test-prove: prove
-test-early: place
+test-early: place $(BENCH_DESIGN)
 	signoff run signoff/$(TOP).toml --early $(BUILD)/placed/$(TOP).def -j 4 --out $(BUILD)/signoff-early
 test-layout: place
 	$(LAYOUT_CHECK) --global-placement --def $(BUILD)/placed/$(TOP).def
@@ -283,25 +293,12 @@ test:
 	[ $$failed -eq 0 ]
 
 # sign-off: the whole flow to GDS and the views, then the sign-off command and the own
-# checks, beside the same for each ECO level on this database: release 2.3 on the
-# frozen level and release 2.4 on 2.3. SIGNOFF_ARGS=--record has the run of this
-# level write its figures into runs/signoff.csv, and ECO_SIGNOFF_ARGS and
-# ECO24_SIGNOFF_ARGS pass arguments to the ECO levels' runs (--release and --record
-# each need a run of their own).
-# Run at most two sign-off runs at once, the ECO levels one after the other. A run of
-# this block takes up to 12 GB beside its DRC decks, and three side by side ran out
-# of the machine's 47 GB (run route_18).
+# checks. SIGNOFF_ARGS=--record has the run write its figures into runs/signoff.csv.
 SIGNOFF_ARGS ?=
-ECO_CONFIG := $(wildcard signoff/$(TOP)_eco.toml)
-ECO24_CONFIG := $(wildcard signoff/$(TOP)_2.4.toml)
-signoff: views $(if $(ECO_CONFIG),eco-views eco-synth) $(if $(ECO24_CONFIG),eco24-views eco24-synth)
-	$(MAKE) --no-print-directory -j 2 signoff-frozen signoff-eco-levels
-.PHONY: signoff-eco-levels
-signoff-eco-levels:
-	$(if $(ECO_CONFIG),$(MAKE) --no-print-directory signoff-eco)
-	$(if $(ECO24_CONFIG),$(MAKE) --no-print-directory signoff-eco24)
-.PHONY: signoff-frozen
-signoff-frozen:
+signoff: views
+	$(MAKE) --no-print-directory signoff-run
+.PHONY: signoff-run
+signoff-run: $(BENCH_DESIGN)
 	signoff run signoff/$(TOP).toml -j 4 $(SIGNOFF_ARGS) --out $(BUILD)/signoff
 	$(MAKE) --no-print-directory own-checks
 
@@ -504,14 +501,14 @@ CORE_PERIOD := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN)"
 DIRECTED_CASES := left_2nxn left_2nxnd corner_dead
 play_cases = mkdir -p $(2) && failed=0; for name in $(DIRECTED_CASES); do \
   tops=; extra=; [ $$name = corner_dead ] && { tops="--top predictor_hold"; extra=tests/unit/eco/predictor_hold.sv; }; \
-  status=0; timeout 300 $(call four_state,avignon_aec_tb $$tops,$(1) tb/avignon_aec_tb.sv $(CELL_MODELS) $$extra \
+  status=0; timeout 300 $(call four_state,avignon_aec_tb $$tops,$(1) $(BENCH_TB) $(CELL_MODELS) $$extra \
     +test=derived +case=$$name +period_ns=$(CORE_PERIOD)) > $(2)/$$name.log 2>&1 || status=$$?; \
   python3 scripts/known_miss.py --case $$name --log $(2)/$$name.log --status $$status || failed=$$((failed + 1)); \
   done; echo "directed cases: $$failed of $(words $(DIRECTED_CASES)) cases differ from the model"; [ $$failed -eq 0 ]
-own-cases:
+own-cases: $(BENCH_DESIGN)
 	@$(call play_cases,$(RTL_FILES),$(CASES))
 # the dead-neighbour rule of release 1.0, put back into a copy of the RTL
-own-cases-fails:
+own-cases-fails: $(BENCH_DESIGN)
 	rm -rf $(CASES)/frozen && mkdir -p $(CASES)/frozen
 	sed 's/assign loads_free = state == ST_CTU & ~ctu_entered;/assign loads_free = state == ST_CTU;/' \
 	  rtl/motion_predictor.sv > $(CASES)/frozen/motion_predictor.sv
@@ -521,9 +518,6 @@ own-cases-fails:
 	grep "differ from the model" $(CASES)/frozen.log
 	grep -q "directed cases: 3 of 3 cases differ" $(CASES)/frozen.log
 	@echo "own-cases-fails: every directed case failed on the dead-neighbour rule of release 1.0, as it must"
-
-include flow/eco.mk
-include flow/masks.mk
 
 # the pin places that 2.0 keeps from release 1.1, from the routed DEF of its rebuild
 .PHONY: kept-pins
@@ -567,6 +561,6 @@ release-build:
 	python3 scripts/release_compare.py doc/release_$(RELEASE).rst $(addprefix $(RELEASE_DIR)/,$(RELEASE_FILES_$(RELEASE)))
 
 clean:
-	rm -rf $(BUILD) $(ECO)
+	rm -rf $(BUILD) $(BENCH)
 
 FORCE:

@@ -1,14 +1,12 @@
 #!/bin/bash
-# Testbench runs by release level
+# Testbench runs on an RTL level
 
 set -o pipefail
 usage="usage: scripts/bench_levels.sh LEVEL OUT [PLUSARGS]
-  LEVEL  frozen: rtl/ and tb/ as committed
-         2.3: eco/rtl.patch and eco/tb.patch
-         2.3-tb2.4: the RTL of 2.3 with the testbench of 2.4
-         2.2-tb2.4: rtl/ as committed with the testbench of 2.4
-         2.4: eco/*.patch, then eco/2.4/*.patch
-  OUT    folder of the patched copy, its build and the run logs
+  LEVEL  shipped: rtl/ as it stands, with the testbench of tb/avignon_aec_tb.patch
+         REV: the rtl/ folder of git revision REV with the same testbench, for
+         example the RTL of an earlier release
+  OUT    folder of the copy, its build and the run logs
   PLUSARGS  one run, for example '+test=abort_go +sweep_before=30'; without it the
          default runs of design.json, four at a time"
 [ $# -ge 2 ] || { echo "$usage"; exit 2; }
@@ -17,26 +15,19 @@ out=$2
 shift 2
 cd "$(dirname "$0")/.." || exit 1
 
-# Pick the patches of the level
-level_patches=$(ls eco/*.patch | sort)
-case $level in
-  frozen) patches= ;;
-  2.3) patches=$level_patches ;;
-  2.3-tb2.4) patches="$level_patches eco/2.4/tb.patch" ;;
-  2.2-tb2.4) patches="eco/tb.patch eco/2.4/tb.patch" ;;
-  2.4) patches="$level_patches $(ls eco/2.4/*.patch | sort)" ;;
-  *) echo "$usage"; exit 2 ;;
-esac
-
-# Make the patched copy
+# Make the copy: the level's RTL and the patched testbench
 mkdir -p "$out"
 rm -rf "$out/source.new"
 mkdir -p "$out/source.new"
-cp -r rtl tb "$out/source.new/"
-for patch in $patches; do
-  patch -p1 --no-backup-if-mismatch -s -d "$out/source.new" < "$patch" || exit 1
-done
-echo "bench: level $level, patches: ${patches:-none}"
+if [ "$level" = shipped ]; then
+  cp -r rtl "$out/source.new/"
+else
+  git archive "$level" rtl | tar -x -C "$out/source.new" || { echo "bench: no rtl/ at $level"; exit 1; }
+fi
+cp -r tb "$out/source.new/"
+patch -p1 --no-backup-if-mismatch -s -d "$out/source.new" < tb/avignon_aec_tb.patch || exit 1
+rm "$out/source.new/tb/avignon_aec_tb.patch"
+echo "bench: RTL of $level, testbench tb/avignon_aec_tb.patch"
 
 # Build the simulator again only when the copy changed
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref

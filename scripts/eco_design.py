@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Design description of the ECO's patched copy."""
+"""Design description of a patched copy."""
 
 import argparse
 import json
@@ -8,16 +8,17 @@ import sys
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("design", help="design description of the frozen level")
+    parser.add_argument("design", help="design description of the sources")
     parser.add_argument("out", help="design description of the copy")
     parser.add_argument("--source", required=True, help="folder of the patched copy")
+    parser.add_argument("--moved", nargs="+", default=["rtl/", "tb/"], help="folders that the copy holds")
     args = parser.parse_args()
 
     design = json.load(open(args.design))
 
     # point the RTL and testbench files at the copy
     def moved(path):
-        if path.startswith(("rtl/", "tb/")):
+        if path.startswith(tuple(args.moved)):
             return f"{args.source}/{path}"
         return path
 
@@ -27,7 +28,7 @@ def main():
     with open(args.out, "w") as out:
         json.dump(design, out, indent=2)
         out.write("\n")
-    print(f"eco design: {len(design['files'])} RTL files, "
+    print(f"design: {len(design['files'])} RTL files, "
           f"{len(design['bench']['plusargs'])} bench runs, in {args.out}")
     return 0
 

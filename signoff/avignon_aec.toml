@@ -1,7 +1,7 @@
 # Avignon-AEC sign-off
 
 include = "signoff/avignon_aec.limits.toml"
-design = "design.json"
+design = "build/bench/design.json"
 
 # axi_clk is clk divided by two outside the block, rising edges aligned, and every
 # path between the two clocks is timed
