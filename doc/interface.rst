@@ -223,7 +223,12 @@ skip or direct, temporal, 8x8 CU                1
 skip or direct, temporal, larger CU             4, quadrants in raster order
 ==============================================  ===================================
 
-A truncated slice ends with the commands of the last CU whose syntax was complete.
+A truncated slice ends with the commands of the last CU or CTU header whose syntax was
+complete, and its END command names the CTU in which the data ran out. A slice whose
+data ends within the 9 bits that the decoder reads at its start sends its END command
+alone. With SAO and ALF both off the first CTU header has no bins, and its two CTU
+commands can precede the END command when the slice's last beat reaches the decoder
+after the decoder has started.
 
 Where an aborted slice ends
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -270,7 +275,10 @@ model's commands of the slice up to one of these boundaries, followed by its END
 command with reason 2.
 
 The parser takes the abort in one core cycle A, the cycle in which ABORTED is
-raised, and the motion predictor sees it in the same cycle. A record counts as taken
+raised, and the motion predictor sees it in the same cycle. A is the cycle after the
+one in which the abort request reaches the parser, which is the cycle that ends at
+core edge E + 3 in ABORT against the take of GO. For a slice whose decoder has not
+started yet, A is the cycle after the decoder starts. A record counts as taken
 in A when the predictor takes it at the edge that ends A. The record in hand in A,
 after that edge's take, and a record taken in A are each completed or dropped:
 
@@ -426,8 +434,8 @@ grant does not depend on the command port, so a stalled command sink never holds
 back. ``binrsp_grant`` falls at the edge at which the RELEASE is taken, so it is low
 in the cycle in which the RELEASE response is valid. It stays low for at least two
 cycles before the next grant, because the next CU has at least one bin of its own.
-Only while the revoke that follows a core reset is unanswered does a grant wait,
-until the cycle after that RELEASE.
+While a revoke is unanswered no grant rises, and the next grant comes at the earliest
+in the cycle after the response to the RELEASE that answers it.
 
 ==========  =====  ===========================================================
 Bits        Width  ``binrsp_cu`` field
@@ -444,7 +452,8 @@ Bits        Width  ``binrsp_cu`` field
 
 The diagonal scan flag is 1 for inter CUs and, for intra CUs, 1 when the TB's PU has
 a luma mode of the DC and diagonal class: modes 0 to 2, 5 to 7, 17 to 19 and 29 to 31.
-The TBs of ``CU_INTRA_2NX2N`` share the flag of PU 0.
+The TBs of ``CU_INTRA_2NX2N`` share the flag of PU 0. An unsplit luma block is one
+TB, and bits 5 to 2 all carry its flag.
 
 Requests
 ~~~~~~~~
@@ -482,7 +491,8 @@ To an idle decoder a DECODE or TERMINATE request taken at edge e has its respons
 sampled at edge e+4 (``binrsp_valid`` high in the cycle after edge e+3). A request of
 m slots answers m−1 cycles later, where a BYPASS of n bins takes ceil(n/2) slots and a
 UNARY takes one slot per bin. A RELEASE, a reserved op and a UNARY with argument 0
-answer at edge e+1. A decoder stall for bits that have not arrived adds its cycles.
+have their response sampled at edge e+1. A decoder stall for bits that have not
+arrived adds its cycles.
 
 Revoke
 ~~~~~~
@@ -490,9 +500,9 @@ Revoke
 ``binrsp_revoke`` rises when a truncation or an abort ends the slice during a grant,
 and it is high during and after every core reset. It holds until a RELEASE is taken.
 ``binrsp_grant`` falls when ``binrsp_revoke`` rises. While the revoke is high,
-requests are taken and dropped without a response, a request that was waiting for
-its response is dropped too, and nothing is granted. You must therefore answer every
-revoke with a RELEASE, including the one after reset, even when you held no grant.
+requests are taken and dropped without a response, and a request that was waiting for
+its response is dropped too. You must therefore answer every revoke with a RELEASE,
+including the one after reset, even when you held no grant.
 The RELEASE that ends a revoke gets its response like any other.
 
 Latency and throughput
@@ -517,7 +527,12 @@ Bin rate                               0.85 min   0.9       the parser's own bin
 A counted cycle of the command latency is a cycle in which ``cmd_ready`` is high and
 no CU waits for collocated data. A CU waits for collocated data when the block waits
 for the words of its current CTU and no CU's last command is queued. A stall of the
-command sink or of the collocated source is therefore outside the block's latency.
+collocated source is therefore outside the block's latency, and so is a stall of the
+command sink, except that a sink stall while the commands of a CU leave can add one
+counted cycle to that CU. When ``cmd_ready`` falls for one cycle while a PU command
+with another behind it is at the port, the next command waits one more cycle with
+``cmd_ready`` high. At ``MV_SCALERS`` = 4 a CU of 11 counted cycles then takes 12,
+within the bound.
 The latency of a CU is the number of counted cycles from the cycle of its last mode or
 motion bin, included, to the cycle of the handshake of its last command, excluded.
 ``PERF_CMD_LAT_MAX`` reports the largest, and an assertion in the RTL checks every CU.
@@ -612,8 +627,8 @@ effect when:
 * it writes a parameter register while GO is set,
 * it sets GO while the core domain is in reset.
 
-A write whose strobes enable no byte of the register's fields responds OKAY and
-changes nothing.
+A write that none of these cases refuses and whose strobes enable no byte of the
+register's fields responds OKAY and changes nothing.
 
 Write and read timing
 ~~~~~~~~~~~~~~~~~~~~~
@@ -790,11 +805,11 @@ Counter                Adds in each core cycle
 ``PERF_GRANT_CYCLES``  1 in every cycle in which ``binrsp_grant`` is high
 =====================  ==========================================================================
 
-The counting window of a slice opens in the cycle after the decoder starts, which is
-seven core cycles after the cycle in which the core takes GO. For a slice that ended normally it closes after
-the cycle that follows the handshake of its END command. For a truncated or aborted
-slice it closes after the cycle in which the block detects the truncation or takes the
-abort. The windows of back-to-back slices can join.
+The counting window of a slice opens with the core cycle that begins at core edge
+R + 7, where R is the core edge at which the core takes GO. For a slice that ended
+normally it closes after the cycle that follows the handshake of its END command. For
+a truncated or aborted slice it closes after the cycle in which the block detects the
+truncation or takes the abort. The windows of back-to-back slices can join.
 
 SNAPSHOT copies every counter into its snapshot at one core edge, the first after the
 write takes effect, so a read issued after the write response returns the new
@@ -883,7 +898,8 @@ is fixed as below.
      - The slice ends as aborted in the cycle after the decoder starts.
    * - ``cmd_ready`` held low during a grant
      - The grant proceeds and ends with its RELEASE. The parser then holds its next
-       CU's last bin until the command queue drains.
+       CU's last bin while three or more commands are queued (Avignon-AEC
+       specification, Motion predictor hold).
 
 Resets
 ------
@@ -904,11 +920,13 @@ Pin rise to internal release       2 ``clk`` edges       2 ``axi_clk`` edges
 The edge counts grow by one when the pin changes inside the setup and hold window of
 the first synchronizer flop. The minimum low time therefore keeps the internal reset
 low for at least three cycles of its clock. Every control flop of the domain is
-cleared at the first of those edges. The second clears the one stage of the
-register file's event stretcher that shifts on through reset. A core reset of three
-core cycles spans at least one ``axi_clk`` edge, at which the AXI domain clears GO,
-and an AXI reset of three ``axi_clk`` cycles spans six core edges, at which the core
-sees GO low. No pipeline or handshake of the block needs more.
+cleared at the first of those edges, except two flops of the core domain that the
+second edge clears: the stage of the register file's event stretcher that shifts on
+through reset, and the motion predictor's waiting abort, which has no reset and
+clears once the first edge has cleared the predictor's state and the parser's record.
+A core reset of three core cycles spans at least one ``axi_clk`` edge, at which the AXI
+domain clears GO, and an AXI reset of three ``axi_clk`` cycles spans six core edges, at
+which the core sees GO low. No pipeline or handshake of the block needs more.
 
 Ports in reset
 ~~~~~~~~~~~~~~

@@ -966,8 +966,9 @@ backward). Without a symmetric neighbour the symmetric pair comes from the first
 bi-directional neighbour if there are two or more, else from a backward one (list 0 =
 negated backward vector), else from a forward one (list 1 = negated forward vector).
 Without a backward neighbour, the backward vector is the first bi-directional
-neighbour's if there are two or more, else the last one's. Sub-mode 1 is
-bi-directional, 2 backward (list 1 only), 3 symmetric.
+neighbour's if there are two or more, else the last one's. Whatever is not found is
+reference index 0 with the zero vector. Sub-mode 1 is bi-directional, 2 backward
+(list 1 only), 3 symmetric.
 
 In P and F pictures each neighbour using list 0 is dual (list 1 used too) or single.
 The last dual neighbour gives the dual motion, the last single neighbour the first
@@ -1234,8 +1235,11 @@ its words one a cycle, and its last PU command follows its last word by three cy
 
 With ``MV_SCALERS`` = 2 the bound is missed on two-PU CUs of B pictures whose second PU
 is bi-directional. Every candidate group takes two cycles of the two units, and PU 1's
-two groups follow PU 0's, so such a CU reaches 14 (13 with one group in PU 1). Three or
-more units meet the bound.
+two groups follow PU 0's, so such a CU reaches 14 (13 with one group in PU 1). A stall
+of the command sink while a CU's commands leave can add one counted cycle (Avignon-AEC
+interface, Latency and throughput), and at two units it also takes other CUs to 14,
+among them the direct CUs of B pictures with four PUs. Three or more units meet the
+bound.
 
 Bin latency
 ~~~~~~~~~~~
@@ -1516,8 +1520,11 @@ Instance             Clock        Input             Output
 Every flop of the block that has a reset takes the output of its domain's synchronizer
 as a synchronous reset through its data input, so a reset of one domain is seen by the
 other only on timed paths. The exceptions are the synchronizer flops themselves and
-the second stage of the register file's event stretcher, which shifts on through reset
-so that an event of the last cycle before a reset still reaches ``STATUS``. Data
+two flops that the second edge of a reset clears. The second stage of the register
+file's event stretcher shifts on through reset, so that an event of the last cycle
+before a reset still reaches ``STATUS``. The motion predictor's ``abort_wait`` has no
+reset term, and its hold condition is low once the first edge
+has cleared the predictor's state and the parser's record. Data
 registers and macro contents are not reset, and nothing reads them before they are
 written. The top ANDs ``bs_ready``, ``col_ready``, ``binreq_ready``, ``cmd_valid`` and
 ``binrsp_valid`` with ``rst_n_core``, because the units clear these flops only at the
