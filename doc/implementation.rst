@@ -79,6 +79,8 @@ global placement, which takes a few minutes.
 Step                   What it checks
 =====================  ==========================================================
 ``test-rtl``           sign-off's lock, design, bench, coverage and mutants checks
+                       on ``rtl/`` with the project's testbench (the locked
+                       testbench with ``tb/avignon_aec_tb.patch``)
 ``test-place``         synthesis and the flow through global placement
 ``test-prove``         the placed netlist equals the RTL, with ``scan_en`` held low
 ``test-early``         sign-off's early run on the placed DEF: constraints in both
@@ -1030,76 +1032,30 @@ by 1.1 in a copy of the slow view (``scripts/bad_liberty.py``) and requires the
 check to fail with ``bs_valid`` flagged. On the views of release 1.0 it failed
 with a difference of -236.8 ps for ``bs_valid`` at setup.
 
-ECO stage
----------
+ECO stages of releases 2.3 and 2.4
+----------------------------------
 
-An ECO is made on a signed-off level, whose RTL, testbench, flow scripts and sign-off
-configuration stay as they are, so ``make`` rebuilds that level unchanged. Its RTL
-and testbench changes are patches in ``eco/``, and ``flow/eco.mk`` holds its stage,
-with every file under ``build/eco``. Release 1.1 was made by a functional ECO on
-release 1.0, which added and placed new cells; its patches, scripts and views stay at
-its release commit 1cae620. Release 2.3 is a metal-only ECO on release 2.2: it joins
-spare gates that 2.0 placed, and every base layer stays. Release 2.4 is a second
-metal-only ECO, on the routed database of 2.3, with the patches of both releases and
-its own plan ``eco/2.4/spares.tcl``. ``make eco24-NAME`` runs the target ``eco-NAME``
-on that level, with every file under ``build/eco24`` and the views committed in
-``views/2.4/``.
+Releases 2.3 and 2.4 were metal-only ECOs on the routed database of release 2.2:
+each joined spare gates that 2.0 placed, and every base layer stayed. Their RTL and
+testbench patches (``eco/`` and ``eco/2.4/``), their plans of spare gates, the stage
+(``flow/eco.mk``, ``flow/eco_metal.tcl``), the mask and abstract comparisons
+(``flow/masks.mk``) and their sign-off configurations
+(``signoff/avignon_aec_eco.toml``, ``signoff/avignon_aec_2.4.toml``) stay in the tree
+outside the build and CI. They run at tag v2.4, where ``make eco24-views`` and ``make
+signoff`` build and sign off both levels, and ``make release-build RELEASE=2.4`` runs
+them from the tag. Release 2.5 is a new layout from the RTL, and ``rtl/`` holds the
+changes of 2.3 and 2.4 with those of 2.5.
 
-=====================  =========================================================================
-Target                 Step
-=====================  =========================================================================
-``eco-source``         copies ``rtl/``, ``tb/`` and ``design.json`` and applies every
-                       ``eco/*.patch``
-``eco-synth``          synthesizes the patched copy with the frozen level's settings, for the
-                       equivalence check
-``eco-route``          joins the spare gates of ``eco/spares.tcl`` on the frozen level's final
-                       database in metal (``flow/eco_metal.tcl``)
-``eco-gds``            runs the flow's report and GDS steps on the result
-``eco-views``          writes the ECO level's views; ``eco-views-update`` copies the abstract and
-                       Liberty files into ``views/2.3/``
-``eco-spare-paths``    reports the worst path through each joined gate on sign-off's extraction
-``eco-masks``          compares the ECO GDS with the frozen one mask by mask
-``eco-abstract``       compares the ECO abstract's pins and obstructions with the frozen one's
-``eco-signoff``        signs off the ECO level and runs its own checks; ``make signoff`` runs it
-                       whenever ``signoff/avignon_aec_eco.toml`` exists, and that of 2.4
-                       whenever ``signoff/avignon_aec_2.4.toml`` exists
-=====================  =========================================================================
-
-``eco/spares.tcl`` states the change as gates: each gate names a spare kind, the cell
-that it joins, and the nets of its inputs as pins of existing cells (the net on a
-flop's D pin before the change, say) or outputs of other gates of the list, and the
-pins that move onto a gate's output. The stage reads the final database of the
-frozen level, with its metal fill, and the frozen level's SPEF views from sign-off's
-extraction. For each gate it takes the nearest spare of that kind to the cell it
-joins whose inputs are all still on their ties, whose output is open, and whose used
-pins no other net's Metal2 wire or Via1 or Via2 cut covers within 0.3 um, since such
-a pin has no access while that wire stays. It lifts dont_touch from the chosen gates,
-moves their inputs from the ties to the logic and the listed pins onto their outputs,
-and prints every choice with its distance.
-
-The plan of 2.4 is a list of named gates. Each may name the spare group that it must
-come from, where the nearest spare would leave the gates of one function far apart,
-and an input may be the group's high tie or the output of another gate of the list.
-A spare flop serves as a register of the clock leaf that it sits on, and its CLK and
-RESET_B pins stay as they are.
-
-The router then sees every other signal net as special wiring, a copy of its own
-wires, with the nets' regular wires detached meanwhile. The touched nets lose their
-wires and are routed again, around those nets and the metal fill, which the router
-takes as obstructions. Since the kit keeps metal 0.42 um from fill, twice the spacing
-that the router holds to it, every fill shape within 20 um of the touched cells is
-covered by an obstruction 0.24 um wider on each side while the router runs, and the
-stage fails if a new wire comes closer than 0.42 um to any fill shape. Afterwards every held net gets its own wire back, and the
-stage fails if any of them differs from before. It writes the result as the ECO's
-filled database, so the flow's report and GDS steps follow without a new fill, and
-the routed DEF differs from the frozen one in the touched nets alone (run eco_03).
-
-The ECO's sign-off configuration includes the same limits as the frozen level, so
-every bar holds for the ECO. Its ``[frozen]`` table starts from the frozen level's
-routed DEF and keeps the base layers, placement, clock tree, pins, pin order and
-outline, and the layers TopMetal1 and TopVia1 of the supply grid. Its goals are no
-cell added, removed, resized or moved, and the count of rerouted nets that the plan
-gave before the first run.
+The stage read the final database of the level below, with its metal fill, and that
+level's SPEF views from sign-off's extraction. For each gate of the plan it took the
+nearest free spare of the kind named whose used pins no other net's Metal2 wire or
+Via1 or Via2 cut covered within 0.3 um, moved its inputs from the ties to the logic
+and the listed pins onto its output, and routed the touched nets again around every
+other net's wires and the metal fill, which stayed in place. Since the kit keeps
+metal 0.42 um from fill, the stage failed on a new wire closer than that to any fill
+shape (run eco_03). The ECO configurations include the same limits, with a
+``[frozen]`` table that keeps the base layers, placement, clock tree, pins and
+outline of the level below, and goals of no cell added, removed, resized or moved.
 
 Integration notes
 -----------------

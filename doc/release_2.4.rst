@@ -54,7 +54,9 @@ route_18       clean clone of the release commit: ``make signoff`` with three   
 release_05     ``make signoff-eco24 ECO24_SIGNOFF_ARGS=--release`` in the       SIGNOFF PASS, 31
                clone of route_18: sign-off of 2.4 with the release bars, then   passed; every own
                every own and ECO check of the level                             and ECO check passes
-CI             ``.ci/run`` on a clean clone of 8ba66ce, empty home              11 passed, 0 failed
+CI             ``.ci/run`` on a clean clone of 8ba66ce, empty home: the flow    11 passed, 0 failed;
+               and the RTL checks of the frozen level, with the RTL of 2.2      no check of 2.4's
+               and the locked testbench                                         RTL
 =============  ===============================================================  ====================
 
 The records of these runs are in ``runs/``.
