@@ -294,12 +294,15 @@ test:
 
 # sign-off: the whole flow to GDS and the views, then the sign-off command and the own
 # checks. SIGNOFF_ARGS=--record has the run write its figures into runs/signoff.csv.
+# A run of this block takes up to 12 GB beside its DRC decks of 1 to 4 GB each, so run
+# nothing else large beside it (run route_18).
 SIGNOFF_ARGS ?=
+SIGNOFF_JOBS := 8
 signoff: views
 	$(MAKE) --no-print-directory signoff-run
 .PHONY: signoff-run
 signoff-run: $(BENCH_DESIGN)
-	signoff run signoff/$(TOP).toml -j 4 $(SIGNOFF_ARGS) --out $(BUILD)/signoff
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff
 	$(MAKE) --no-print-directory own-checks
 
 # Own checks on the final layout: scan shift through every chain, clock tree balance
