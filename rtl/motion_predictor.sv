@@ -134,7 +134,14 @@ module motion_predictor
   logic [3:0][7:0] distance;
   logic        params_clk;
 
-  // Latch the parameters at slice_start
+  // Read a distance of 0 as 1
+  function automatic logic [7:0] nonzero_distance(input logic [7:0] value);
+    return {value[7:1], value[0] | ~|value[7:1]};
+  endfunction
+
+  // Latch the parameters at slice_start. A distance of 0 becomes 1 ahead of the
+  // register, so the operand paths of the factor table and both temporal multipliers
+  // stay as they were.
   clock_gate u_params_gate (
     .clk         (clk),
     .enable      (slice_start),
@@ -146,8 +153,10 @@ module motion_predictor
     params_parity <= cfg_params.parity;
     params_pic_type <= cfg_params.pic_type;
     params_slice_ctu <= cfg_params.slice_ctu;
-    params_ref_dist <= cfg_params.ref_dist;
-    params_bwd_dist <= cfg_params.bwd_dist;
+    for (int i = 0; i < 4; i++) begin
+      params_ref_dist[i] <= nonzero_distance(cfg_params.ref_dist[i]);
+    end
+    params_bwd_dist <= nonzero_distance(cfg_params.bwd_dist);
     width4 <= {cfg_params.width8, 1'b0};
     height4 <= {cfg_params.height8, 1'b0};
     width_ctu <= 5'((cfg_params.width8 + 8'd7) >> 3);

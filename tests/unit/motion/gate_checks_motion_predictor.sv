@@ -141,6 +141,12 @@ module motion_predictor_gate_checks
       params_next = {cfg_params.parity, cfg_params.pic_type, cfg_params.slice_ctu, cfg_params.ref_dist,
                      cfg_params.bwd_dist, {cfg_params.width8, 1'b0}, {cfg_params.height8, 1'b0},
                      5'((cfg_params.width8 + 8'd7) >> 3)};
+      // Read each distance of 0 as 1, as the latch does
+      for (int i = 0; i < 5; i++) begin
+        if (params_next[23 + 8 * i +: 8] == 8'd0) begin
+          params_next[23 + 8 * i +: 8] = 8'd1;
+        end
+      end
     end
   end
 
