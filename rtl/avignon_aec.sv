@@ -384,7 +384,8 @@ module avignon_aec
 
   // The predictor latches the parameters with the parser's slice start, the only
   // cycle in which the register file guarantees them. It drops the records of an
-  // aborted slice up to its END record.
+  // aborted slice up to its END record. A RELEASE taken in the cycle of a revoke
+  // does not end the grant, so it is not passed on.
   motion_predictor #(
     .MV_SCALERS (MV_SCALERS)
   ) u_motion_predictor (
@@ -394,6 +395,8 @@ module avignon_aec
     .cfg_params          (cfg_params),
     .slice_start         (slice_started),
     .slice_abort         (aborted),
+    .grant_start         (port_grant),
+    .grant_release       (port_release & ~port_revoke),
     .rec_valid           (rec_valid),
     .rec_ready           (rec_ready),
     .rec_data            (rec_data),

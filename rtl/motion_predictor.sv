@@ -17,6 +17,10 @@ module motion_predictor
   input  logic             slice_start,
   input  logic             slice_abort,
 
+  // grants of the coefficient parser
+  input  logic             grant_start,
+  input  logic             grant_release,
+
   // records from the parser
   input  logic             rec_valid,
   output logic             rec_ready,
@@ -1732,7 +1736,25 @@ module motion_predictor
 
   // Record sequencing
 
-  assign fetch_ready = setup_done & (col_ok | is_intra_picture);
+  // Note whether the latest grant ended with a RELEASE
+  logic grant_released;
+  logic cu_released;
+  logic abort_pass;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || grant_start) begin
+      grant_released <= 1'b0;
+    end else if (grant_release) begin
+      grant_released <= 1'b1;
+    end
+  end
+
+  // A CU in hand with a nonzero CBP is the CU of the latest grant, because the parser
+  // holds back the next CU's last bin until this one is close to its last command
+  assign cu_released = in_record.cbp != 6'd0 & grant_released;
+
+  // Fetch a CU once its collocated words are in
+  assign fetch_ready = setup_done & (col_ok | is_intra_picture | abort_pass);
   assign intra_go = fetch_go & cu_intra & mp_cmd_ready & (run_space | ~touches_bottom);
   assign ctu_ready = setup_done & (first_ctu | load_done & load_done_ctu == in_record.ctu);
   assign ctu_enter = state == ST_CTU & ctu_ready & ~ctu_entered;
@@ -1750,18 +1772,19 @@ module motion_predictor
   end
 
   // An abort ends the slice at a CTU or CU boundary. The record in hand is dropped at
-  // once unless its commands are under way: the two CTU commands until part 1 is
-  // taken, a CU whose collocated words are loaded from its fetch to the handshake of
-  // its last PU command, and the END command. Those finish first, and the abort waits
-  // with them and with a record taken in the same cycle, which it would lose
-  // otherwise. A CU waiting for collocated words is dropped, so the abort never waits
-  // on that port.
+  // once unless its commands are under way or owed: the two CTU commands until part 1
+  // is taken, a CU from its fetch to the handshake of its last PU command when its
+  // collocated words are loaded or its grant ended with a RELEASE, and the END
+  // command. Those finish first, and the abort waits with them and with a record taken
+  // in the same cycle, which it would lose otherwise. A released CU that needs no
+  // collocated motion leaves without the words. A released temporal CU waits for
+  // them, and is the only case in which the abort waits on the collocated port.
   logic abort_open;
   logic abort_hold;
   logic abort_wait;
 
   assign abort_open = state == ST_RUN | state == ST_END
-                    | state == ST_FETCH & ~setup_active & (col_ok | is_intra_picture)
+                    | state == ST_FETCH & ~setup_active & (col_ok | is_intra_picture | cu_released)
                     | state == ST_CTU & ~ctu_part[1];
   assign abort_hold = abort_open | record_take;
   assign mp_abort = (slice_abort | abort_wait) & ~abort_hold;
@@ -1771,6 +1794,16 @@ module motion_predictor
   // the metal-only change that carries it has no gate left for one.
   always_ff @(posedge clk) begin
     abort_wait <= (slice_abort | abort_wait) & abort_hold;
+  end
+
+  // Let a released CU that needs no collocated motion go without the words while the
+  // abort waits for it. The flag is a register so that the fetch path stays short.
+  always_ff @(posedge clk) begin
+    if (!rst_n || mp_abort || record_take) begin
+      abort_pass <= 1'b0;
+    end else if ((slice_abort || abort_wait) && state == ST_FETCH && cu_released && !cu_temporal) begin
+      abort_pass <= 1'b1;
+    end
   end
 
   // After an abort every record up to the slice's REC_END is dropped

@@ -75,6 +75,9 @@ module tb_motion
     .cfg_params          (cfg_params),
     .slice_start         (slice_start),
     .slice_abort         (slice_abort),
+    // no coefficient parser here, so no CU holds a grant
+    .grant_start         (1'b0),
+    .grant_release       (1'b0),
     .rec_valid           (rec_valid),
     .rec_ready           (rec_ready),
     .rec_data            (rec_data),
