@@ -1789,9 +1789,8 @@ module motion_predictor
   assign abort_hold = abort_open | record_take;
   assign mp_abort = (slice_abort | abort_wait) & ~abort_hold;
 
-  // The reset clears the state and the parser's record, so abort_hold is low from the
-  // first reset edge and this flop clears at the second. It has no reset term because
-  // the metal-only change that carries it has no gate left for one.
+  // Clear at the second reset edge, without a reset term: the first edge clears the
+  // state and the parser's record, so abort_hold is low from then on.
   always_ff @(posedge clk) begin
     abort_wait <= (slice_abort | abort_wait) & abort_hold;
   end
