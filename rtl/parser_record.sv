@@ -139,17 +139,20 @@ module parser_record
   endfunction
 
   // final MVD value. The suffix register starts with the prefix's implicit one, so it
-  // holds L = 2^k + s, and the magnitude is 2L + 1 + p.
+  // holds L = 2^k + s, and the magnitude is 2L + 1 + p. L + 1 takes 14 bits, since
+  // L reaches 8191 for the magnitude 16384.
   logic [15:0] mvd_value;
   always_comb begin
     logic [12:0] level;
+    logic [13:0] level_next;
     level = mvd_bits[13:1];
+    level_next = {1'b0, level} + 14'd1;
     if (mvd_small != 2'd0) begin
       mvd_value = mvd_bits[0] ? -{14'd0, mvd_small} : {14'd0, mvd_small};
     end else if (!mvd_parity) begin
       mvd_value = mvd_bits[0] ? ~{2'b00, level, 1'b0} : {2'b00, level, 1'b1};
     end else begin
-      mvd_value = mvd_bits[0] ? ~{2'b00, level, 1'b1} : {2'b00, level + 13'd1, 1'b0};
+      mvd_value = mvd_bits[0] ? ~{2'b00, level, 1'b1} : {1'b0, level_next, 1'b0};
     end
   end
 
