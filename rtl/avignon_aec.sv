@@ -421,6 +421,7 @@ module avignon_aec
     .clk          (clk),
     .rst_n        (rst_n_core),
     .scan_en      (scan_en),
+    .slice_start  (slice_started),
     .col_valid    (col_valid),
     .col_ready    (unit_col_ready),
     .col_data     (col_data),

@@ -4,6 +4,7 @@ module collocated_input (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             scan_en,
+  input  logic             slice_start,
 
   // port
   input  logic             col_valid,
@@ -186,12 +187,17 @@ module collocated_input (
   assign req_ready = grant;
   assign req_mismatch = slot_mismatch[grant_slot];
 
+  // Drop the CTU in use when a slice starts, since its tag cannot tell two pictures
+  // of one parity apart. A CTU that no slice has used stays, as its words would
+  // stay at the head of the stream.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_state <= {SLOT_EMPTY, SLOT_EMPTY};
     end else begin
       for (int s = 0; s < 2; s++) begin
-        if (grant && 1'(s) == grant_slot) begin
+        if (slice_start && slot_state[s] == SLOT_IN_USE) begin
+          slot_state[s] <= SLOT_EMPTY;
+        end else if (grant && 1'(s) == grant_slot) begin
           slot_state[s] <= SLOT_IN_USE;
         end else if (grant && slot_state[s] == SLOT_IN_USE) begin
           slot_state[s] <= SLOT_EMPTY;

@@ -102,6 +102,7 @@ module tb_motion
     .clk          (clk),
     .rst_n        (rst_n),
     .scan_en      (1'b0),
+    .slice_start  (slice_start),
     .col_valid    (col_valid),
     .col_ready    (col_ready),
     .col_data     (col_data),
