@@ -24,8 +24,12 @@ module regs_core (
   input  logic       aborted
 );
 
+  localparam logic [4:0] LATE_EVENTS = 5'b01010;
+
   logic       go_taken;
   logic       abort_seen;
+  logic       rst_n_before;
+  logic [4:0] events;
   logic [4:0] event_first;
   logic [4:0] event_second;
 
@@ -55,15 +59,24 @@ module regs_core (
     end
   end
 
+  // Copy the reset one cycle late
+  always_ff @(posedge clk) begin
+    rst_n_before <= rst_n;
+  end
+
   // Stretch each event to two core cycles so that exactly one axi_clk edge samples
   // it. The second stage shifts on through reset, so an event in the cycle before
-  // a reset still reaches the AXI domain.
+  // a reset still reaches the AXI domain. SLICE_DONE and COL_MISMATCH come from
+  // flops one cycle after their cause, so the first stage still takes them at the
+  // first edge of a reset and clears them at the second.
+  assign events = {aborted, col_mismatch, truncated, slice_done, slice_started};
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      event_first <= '0;
+      event_first <= rst_n_before ? events & LATE_EVENTS : '0;
       busy_level <= 1'b0;
     end else begin
-      event_first <= {aborted, col_mismatch, truncated, slice_done, slice_started};
+      event_first <= events;
       busy_level <= busy;
     end
     event_second <= event_first;
