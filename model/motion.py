@@ -256,9 +256,12 @@ class Slice:
     # distances and availability
 
     def distance(self, list_index, ref):
+        """Return the distance of a list and reference index, reading 0 as 1."""
         if self.pic_type == PIC_B:
-            return field(self.params, "bwd_dist") if list_index else self.params["ref_dist"][0]
-        return self.params["ref_dist"][ref]
+            value = field(self.params, "bwd_dist") if list_index else self.params["ref_dist"][0]
+        else:
+            value = self.params["ref_dist"][ref]
+        return value if value > 0 else 1
 
     def cell(self, x, y):
         """Return the motion of a decoded cell of this slice, or None if not available."""
