@@ -192,11 +192,14 @@ def decode_collocated_word(data):
 
 
 class CollocatedInput:
-    """Collocated stream with the tag rule; its state carries over from slice to slice.
+    """Collocated stream with the tag rule.
 
-    Words are only discarded on demand, when the predictor needs a CTU and the
-    word at the head of the stream carries another tag. A word with another tag
-    that ends a CTU early stays at the head.
+    The stream carries over from slice to slice, the CTU in use does not: a
+    slice takes only words that follow those of the slices before it, since two
+    pictures of one parity carry the same tags. Words are only discarded on
+    demand, when the predictor needs a CTU and the word at the head of the stream
+    carries another tag. A word with another tag that ends a CTU early stays at
+    the head.
     """
 
     def __init__(self):
@@ -207,6 +210,10 @@ class CollocatedInput:
     def offer(self, words):
         """Append words that the port offers."""
         self.words.extend(words)
+
+    def start_slice(self):
+        """Forget the CTU in use, which belongs to the slice before."""
+        self.in_use = None
 
     def take(self, tag):
         """Return (words, mismatch) of the CTU with this tag, or None if the stream runs dry."""
@@ -614,6 +621,7 @@ def predict(params, records, collocated, state=None):
     if state is None:
         state = MotionState()
     state.stalled = False
+    state.collocated.start_slice()
     work = Slice(params)
     inter = work.pic_type != PIC_I
     if inter:
