@@ -545,6 +545,75 @@ def extra_word(words, ctu_index):
     return edited
 
 
+def top_left_split(size, x8, y8):
+    """Split the CTU and its top-left 32x32 and 16x16 blocks, so that the CTU starts
+    with four 8x8 CUs and goes on with 16x16 and 32x32 ones."""
+    if size == 64:
+        return 1
+    return int(size in (32, 16) and x8 % 8 == 0 and y8 % 8 == 0)
+
+
+def mvd_limit_forced(rng):
+    """2Nx2N and two-PU CUs with MVD components at and next to +-16384.
+
+    The slice's first CU is an 8x8 2Nx2N CU with no neighbour, so its predictor is 0
+    and its list 0 MVD (16384, -16384) gives its vector.
+    """
+    edges = (16384, -16384, 16383, -16383, 16382, -16382)
+
+    def first_cu(cu):
+        return cu["size"] == 8 and cu["x8"] % 8 == 0 and cu["y8"] % 8 == 0
+
+    def cu_type(cu):
+        return 2 if first_cu(cu) else rng.choice((2, 3, 4))
+
+    def mvd(cu, pu, lst, comp):
+        if first_cu(cu) and pu == 0:
+            return (16384, -16384)[comp]
+        return rng.choice(edges)
+
+    return {"split_at": lambda x8, y8, size: top_left_split(size, x8, y8),
+            "cu_type": cu_type, "mvd": mvd}
+
+
+def zero_distance_forced(rng, pic_type):
+    """Temporal skip and direct CUs and inter CUs for a distance of 0 as the target.
+
+    The slice's first CU is an 8x8 temporal skip CU. F PUs are dual hypothesis, and
+    half of the B PUs are symmetric.
+    """
+    def first_cu(cu):
+        return cu["size"] == 8 and cu["x8"] % 8 == 0 and cu["y8"] % 8 == 0
+
+    def cu_type(cu):
+        return 0 if first_cu(cu) else rng.choice((0, 1, 2, 2, 3, 4))
+
+    def skip_index(cu):
+        return 0 if first_cu(cu) else rng.choice((0, 0, 1, 2, 3))
+
+    def direction(cu):
+        count = syntax.pu_count(cu["cu_type"])
+        if pic_type == PIC_F:
+            return [syntax.DIR_BI] * count
+        if count == 2 and cu["size"] == 8:
+            return [rng.choice((syntax.DIR_FWD, syntax.DIR_BWD)) for _ in range(2)]
+        return [rng.choice((syntax.DIR_SYM, syntax.DIR_SYM, syntax.DIR_FWD, syntax.DIR_BWD,
+                            syntax.DIR_BI)) for _ in range(count)]
+
+    forced = {"split_at": lambda x8, y8, size: top_left_split(size, x8, y8),
+              "cu_type": cu_type, "skip_index": skip_index}
+    forced["b_dir" if pic_type == PIC_B else "f_dir"] = direction
+    return forced
+
+
+def set_word(words, index, data):
+    """Give one collocated word fixed data."""
+    edited = list(words)
+    tag, _, last = edited[index]
+    edited[index] = (tag, data, last)
+    return edited
+
+
 def build_cases():
     cases = []
 
@@ -717,6 +786,32 @@ def build_cases():
     case.specs = [SliceSpec(params_for(PIC_I, 0, **wide), 10, forced={"split": lambda size: 0})]
     case.specs += [SliceSpec(params_for(pic, 0, **wide), 10, forced=corner_dead_forced(case.rng))
                    for pic in (PIC_P, PIC_F, PIC_B)]
+    cases.append(case)
+
+    # MVDs at the limit of +-16384, in a P and a B slice
+    case = CaseWriter("mvd_limit", 2001)
+    narrow = {"width8": 24, "height8": 8}
+    case.specs = [SliceSpec(params_for(PIC_P, 0, **narrow), 1, forced=mvd_limit_forced(case.rng)),
+                  SliceSpec(params_for(PIC_B, 1, **narrow), 1, forced=mvd_limit_forced(case.rng))]
+    cases.append(case)
+
+    # A distance of 0 where it is the target of a scaling: ref_dist[0] in P, F and B
+    # slices and bwd_dist in a B slice. The first collocated word of the P slice's CTU
+    # is valid with distance 8 and vector (142, -122).
+    case = CaseWriter("zero_distance", 2002)
+    five_wide = {"width8": 40, "height8": 8}
+    first_word = 0x108FF86008E
+    case.specs = [
+        SliceSpec(params_for(PIC_P, 0, num_ref_minus1=3, ref_dist=(0, 2, 3, 4), **five_wide), 1,
+                  forced=zero_distance_forced(case.rng, PIC_P),
+                  col_edit=lambda words: set_word(words, 0, first_word)),
+        SliceSpec(params_for(PIC_F, 1, num_ref_minus1=1, ref_dist=(0, 5, 3, 4), **five_wide), 1,
+                  forced=zero_distance_forced(case.rng, PIC_F)),
+        SliceSpec(params_for(PIC_B, 2, ref_dist=(3, 2, 2, 2), bwd_dist=0, **five_wide), 1,
+                  forced=zero_distance_forced(case.rng, PIC_B)),
+        SliceSpec(params_for(PIC_B, 3, ref_dist=(0, 2, 2, 2), bwd_dist=4, **five_wide), 1,
+                  forced=zero_distance_forced(case.rng, PIC_B)),
+    ]
     cases.append(case)
     return cases
 
