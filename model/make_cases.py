@@ -606,6 +606,12 @@ def zero_distance_forced(rng, pic_type):
     return forced
 
 
+def temporal_8x8_forced():
+    """Every CU an 8x8 temporal skip CU."""
+    return {"split": lambda size: int(size > 8), "cu_type": lambda cu: 0,
+            "skip_index": lambda cu: 0}
+
+
 def set_word(words, index, data):
     """Give one collocated word fixed data."""
     edited = list(words)
@@ -811,6 +817,23 @@ def build_cases():
                   forced=zero_distance_forced(case.rng, PIC_B)),
         SliceSpec(params_for(PIC_B, 3, ref_dist=(0, 2, 2, 2), bwd_dist=4, **five_wide), 1,
                   forced=zero_distance_forced(case.rng, PIC_B)),
+    ]
+    cases.append(case)
+
+    # Two P pictures of parity 0 whose slices both hold CTU 1, so that the tag of
+    # CTU 1 cannot tell the pictures apart
+    case = CaseWriter("col_same_parity", 2003)
+    case.specs = [SliceSpec(params_for(PIC_P, 0, **five_wide), 2, forced=temporal_8x8_forced()),
+                  SliceSpec(params_for(PIC_P, 1, **five_wide), 1, forced=temporal_8x8_forced())]
+    cases.append(case)
+
+    # Pictures of parity 1, 0 and 1. The testbench aborts the second before any of its
+    # collocated words are sent, and the third starts at CTU 1 of the first.
+    case = CaseWriter("col_after_abort", 2004)
+    case.specs = [
+        SliceSpec(params_for(PIC_P, 0, parity=1, **five_wide), 2, forced=temporal_8x8_forced()),
+        SliceSpec(params_for(PIC_P, 2, **five_wide), 3, forced=temporal_8x8_forced(), abort=True),
+        SliceSpec(params_for(PIC_P, 1, parity=1, **five_wide), 1, forced=temporal_8x8_forced()),
     ]
     cases.append(case)
     return cases
