@@ -616,6 +616,67 @@ Untested
   reset.
 * The new cases in the four-state simulator.
 
+Cases of the MVD, distance and collocated rules
+-----------------------------------------------
+
+The ``derived`` run plays four more cases after ``corner_dead``. The first three are
+played like the others of the run, each with the counters cleared before it and
+checked after it. You can play one of them alone with ``+test=derived +case=NAME``.
+``+test=col_after_abort`` plays the fourth alone, since it needs the collocated hold
+below. The bench keeps its twelve default runs, the most that the sign-off command
+accepts.
+
+=====================  ==========================================================
+Case                   Content
+=====================  ==========================================================
+``mvd_limit``          a P and a B slice of one CTU in a picture of 24 by 8 blocks,
+                       whose MVD components are ±16384, ±16383 or ±16382. The first
+                       CU is an 8x8 2Nx2N CU with no neighbour and the list 0 MVD
+                       (16384, −16384).
+``zero_distance``      P, F and B slices of one CTU with ``ref_dist[0]`` or
+                       ``bwd_dist`` 0, so that a distance of 0 is the target of
+                       temporal skip and direct, neighbour, dual-hypothesis and
+                       symmetric scaling. The P slice has ``REF_DIST``
+                       ``0x04030200`` and starts with an 8x8 temporal skip CU whose
+                       collocated word is ``0x108ff86008e``.
+``col_same_parity``    two P pictures of parity 0 in a picture five CTUs wide, the
+                       first over CTUs 0 and 1 and the second at CTU 1, all of
+                       8x8 temporal skip CUs
+``col_after_abort``    three P pictures of the same CUs with parities 1, 0 and 1:
+                       the first over CTUs 0 and 1, the second over CTUs 2 to 4 and
+                       aborted, the third at CTU 1
+=====================  ==========================================================
+
+The reference model reads a distance of 0 as 1 wherever it takes one from the
+registers, as the register map states, and a slice never takes the collocated
+words of the CTU that the slice before it used, since two pictures of one parity
+carry the same tags.
+
+For ``col_after_abort`` the testbench finds the slice whose register lines write
+ABORT and holds the collocated source at that slice's first word, as ``slices.hex``
+gives it. It writes the ABORT 200 core cycles after the poll that shows the slice's
+GO taken, and it lets the words go once the slice's END has left, or after 2,000
+cycles. The slice must end as aborted without any of its words taken. The next
+slice finds the aborted slice's words at the head of the stream and its own
+behind them, and it must decode in full. STATUS must then show ABORTED, without
+TRUNCATED or COL_MISMATCH.
+
+On the RTL of release 2.4 each case fails at the first PU command that its rule
+touches:
+
+=====================  ==============  =====================  =====================
+Case                   Command         Expected               Received
+=====================  ==============  =====================  =====================
+``mvd_limit``          3 of slice 0    ``00000000c0004000``   ``00000000c0000000``
+``zero_distance``      3 of slice 0    ``00000000fff10012``   ``0000000000000000``
+``col_same_parity``    3 of slice 1    ``000000000079ff17``   ``00000000000e0006``
+``col_after_abort``    3 of slice 2    ``00000000000bffff``   ``0000000000050013``
+=====================  ==============  =====================  =====================
+
+The received vectors of the two collocated cases are those of the first
+picture's words of CTU 1. The ``derived`` run stops at its error limit in
+``mvd_limit``, so it reaches the other three cases only once ``mvd_limit`` passes.
+
 Limits
 ------
 
