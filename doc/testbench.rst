@@ -517,8 +517,11 @@ The end sweep
 
 An ``ends_`` case is one slice that ends on two CUs of one kind of the order table.
 The sweep plays it once for every point, from a copy held in memory, and offers its
-beats from 16 core cycles after the GO, so that the decoder waits for them. Beats
-offered one cycle later move the whole slice by one core cycle against ``axi_clk``.
+beats from 16 core cycles after the GO, so that the decoder waits for them. Its
+collocated words follow from 32 core cycles after the GO, after the slice has asked
+for its CTU, so that the load of that CTU does not tie the slice to the GO. Beats
+and words offered one cycle later move the whole slice by one core cycle against
+``axi_clk``.
 One run without ABORT for each of the two offsets gives the window. It opens 16 core
 cycles before the handshake of the CU command of the CU ahead of the last two, since
 the parser decodes the first bin of the last two CUs after that CU's syntax, and the
@@ -676,6 +679,9 @@ Case                   Command         Expected               Received
 The received vectors of the two collocated cases are those of the first
 picture's words of CTU 1. The ``derived`` run stops at its error limit in
 ``mvd_limit``, so it reaches the other three cases only once ``mvd_limit`` passes.
+With the mends of the MVD magnitude, of the target distance and of the CTU in use,
+each case passes alone, and the ``derived`` run passes in 6.8 seconds, built by
+``scripts/bench_levels.sh`` and started four at a time.
 
 Limits
 ------
