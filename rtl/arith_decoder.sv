@@ -101,14 +101,22 @@ module arith_decoder (
   logic [5:0] first_bits;
   logic [5:0] first_value_s;
   logic       second_lps_after_lps;
+  logic [9:0] bypass_lps_value;
+  logic       bypass_high;
+  logic       bypass_next_bit;
+  logic [7:0] bypass_middle_value_t;
+  logic [5:0] bypass_offset;
   logic [7:0] middle_value_t;
-  logic       middle_bit;
-  logic       second_greater;
   logic [9:0] second_value_after_lps;
   logic [5:0] second_offset;
-  logic       second_high;
-  logic       second_middle;
-  logic       second_next_bit;
+  logic [31:0] second_bits_after_lps;
+  logic [3:0] offset_zeros;
+  logic [5:0] window_zeros;
+  logic       offset_found;
+  logic [5:0] second_position;
+  logic [5:0] second_value_s_after_lps;
+  logic [7:0] second_value_t_after_lps;
+  logic [5:0] second_bits;
   logic       pair_ready;
 
   // normalization cycle
@@ -206,18 +214,48 @@ module arith_decoder (
   // the second bin needs the first's normalization only when valueS ends at 0 or 1
   assign first_high = lps_value[9:8] != 2'b00;
   assign first_next_bit = s_greater ? ba_window[30] : ba_window[31];
-  assign second_greater = first_high;
   assign middle_value_t = first_high ? lps_value[7:0] : {lps_value[6:0], first_next_bit};
   assign second_lps_after_lps = first_high || (lps_value[9:7] == 3'b001 && middle_value_t >= t1);
-  assign middle_bit = first_next_bit;
-  assign second_value_after_lps = second_greater
-    ? 10'd256 + {1'b0, middle_value_t, middle_bit} - {2'b00, t1}
-    : {2'b00, middle_value_t} - {2'b00, t1};
   assign second_offset = {5'd0, s_greater} + 6'd1;
-  // after two LPS bins only a valueS of 0 or 1 is normalized at once
-  assign second_high = second_value_after_lps[9:8] != 2'b00;
-  assign second_middle = second_value_after_lps[9:7] == 3'b001;
-  assign second_next_bit = s_greater ? ba_window[29] : ba_window[30];
+
+  // Form the offset after two LPS bins again with the bypass range of 256, which
+  // always borrows. The copy needs no LPS range, so the pair's normalizer starts from
+  // the state flops.
+  assign bypass_lps_value = gap_zero ? double_less_t1 + 10'd256 : value_less_t1[9:0];
+  assign bypass_high = bypass_lps_value[9:8] != 2'b00;
+  assign bypass_next_bit = gap_zero ? ba_window[30] : ba_window[31];
+  assign bypass_middle_value_t = bypass_high ? bypass_lps_value[7:0]
+                                             : {bypass_lps_value[6:0], bypass_next_bit};
+  assign second_value_after_lps = bypass_high
+    ? 10'd256 + {1'b0, bypass_middle_value_t, bypass_next_bit} - {2'b00, t1}
+    : {2'b00, bypass_middle_value_t} - {2'b00, t1};
+  assign second_bits_after_lps = gap_zero ? {ba_window[29:0], 2'b00} : {ba_window[30:0], 1'b0};
+  assign bypass_offset = {5'd0, gap_zero} + 6'd1;
+
+  // Search the offset and the window apart. The window comes from flops early in the
+  // cycle, so only the offset's 10-bit search follows the decision.
+  always_comb begin
+    offset_zeros = 4'd10;
+    for (int i = 0; i < 10; i++) begin
+      if (second_value_after_lps[i]) begin
+        offset_zeros = 4'(9 - i);
+      end
+    end
+    window_zeros = 6'd32;
+    for (int i = 0; i < 32; i++) begin
+      if (second_bits_after_lps[i]) begin
+        window_zeros = 6'(31 - i);
+      end
+    end
+  end
+
+  assign offset_found = second_value_after_lps != 10'd0;
+  assign second_position = offset_found ? {2'd0, (offset_zeros == 4'd0) ? 4'd1 : offset_zeros}
+                                        : 6'd10 + window_zeros;
+  assign second_value_s_after_lps = second_position - 6'd1;
+  assign second_value_t_after_lps =
+    8'(({second_value_after_lps[8:0], second_bits_after_lps} << second_position) >> 33);
+  assign second_bits = {5'd0, gap_zero} + second_position;
 
   always_comb begin
     if (!lps) begin
@@ -332,21 +370,16 @@ module arith_decoder (
         ad_consume = first_bits;
       end else begin
         next_s1 = 8'd0;
-        if (second_high) begin
-          next_gap = 8'd0;
-          next_value = {2'b00, second_value_after_lps[7:0]};
+        if (second_bits <= count) begin
+          next_gap = {2'd0, second_value_s_after_lps};
+          next_value = {2'b00, second_value_t_after_lps};
           next_value_raw = 1'b0;
-          ad_consume = second_offset;
-        end else if (second_middle && second_offset < count) begin
-          next_gap = 8'd1;
-          next_value = {2'b00, second_value_after_lps[6:0], second_next_bit};
-          next_value_raw = 1'b0;
-          ad_consume = second_offset + 6'd1;
+          ad_consume = second_bits;
         end else begin
           next_gap = 8'd0;
           next_value = second_value_after_lps;
           next_value_raw = 1'b1;
-          ad_consume = second_offset;
+          ad_consume = bypass_offset;
         end
       end
     end else if (lps && !own_ready) begin
