@@ -57,6 +57,7 @@ module arith_decoder (
   logic       is_none;
   logic       is_pair;
   logic       need_normalize;
+  logic       decoding;
   logic [7:0] value_t;
   logic [5:0] count;
 
@@ -136,6 +137,7 @@ module arith_decoder (
   assign count = ba_count;
   assign value_t = value[7:0];
   assign need_normalize = value_raw || (value_bound && s1 == VALUE_S_BOUND);
+  assign decoding = active && !truncated;
 
   // interval split
   always_comb begin
@@ -317,11 +319,10 @@ module arith_decoder (
       end
     end
 
-    if (is_none) begin
-      bin_advance = 1'b1;
-    end else if (!active || truncated) begin
-      bin_advance = 1'b0;
-    end else if (need_normalize) begin
+    // Normalize in bubbles too, so that the next bin slot finds valueT ready. A bubble
+    // never truncates, since the standard reads these bits in the next decision.
+    if (decoding && need_normalize) begin
+      bin_advance = is_none;
       next_s1 = 8'd0;
       if (within_limit && shifts_needed <= count) begin
         next_gap = gap + {2'd0, shifts_needed};
@@ -335,7 +336,7 @@ module arith_decoder (
         next_value_raw = 1'b0;
         next_value_bound = 1'b1;
         ad_consume = shift_limit;
-      end else if (ba_end) begin
+      end else if (ba_end && !is_none) begin
         set_truncated = 1'b1;
       end else begin
         next_gap = gap + {2'd0, count};
@@ -344,6 +345,8 @@ module arith_decoder (
         next_value_bound = 1'b0;
         ad_consume = count;
       end
+    end else if (is_none || !decoding) begin
+      bin_advance = is_none;
     end else if (is_pair && !half_done && !value_bound && pair_ready) begin
       bin_advance = 1'b1;
       if (!lps && !second_lps_after_mps) begin
