@@ -525,6 +525,46 @@ def long_run_forced(rng, zeros):
     return {"residual": residual}
 
 
+def bound_forced(rng, pattern):
+    """8x8 CUs of one kind, all with residual, whose grants hold the ops of pattern.
+
+    pattern maps the grant's turn to its ops, or to None for a random grant.
+    """
+    turn = [0]
+
+    def residual(descriptor):
+        ops = pattern(turn[0])
+        turn[0] += 1
+        return ops
+
+    return {"split": lambda size: 1, "cu_type": lambda cu: 2, "residual": residual}
+
+
+def bypass_lps_pairs(turn):
+    """Bypass bins 11001100 after pairs of two LPS bins, four requests a grant."""
+    ops = [(syntax.OP_BYPASS, 17, 8, 0xCC) for _ in range(4)]
+    ops.append((syntax.OP_BYPASS, 17, 8, 0x33))
+    return ops + [(syntax.OP_RELEASE, 0, 0, 0)]
+
+
+def zero_run_after_lps(turn):
+    """An LPS of context 9 after eight MPS bins, then 2,048 MPS bins of it.
+
+    The first grant asks for the bins after the LPS as single DECODE requests, the
+    second as UNARY requests of 255. Later grants are random.
+    """
+    if turn > 1:
+        return None
+    ops = [(syntax.OP_DECODE, 9, 0, 1) for _ in range(8)]
+    ops.append((syntax.OP_DECODE, 9, 0, 0))
+    if turn == 0:
+        ops += [(syntax.OP_DECODE, 9, 0, 1) for _ in range(2048)]
+    else:
+        ops += [(syntax.OP_UNARY, 9, 255, 255) for _ in range(8)]
+        ops += [(syntax.OP_DECODE, 9, 0, 1) for _ in range(8)]
+    return ops + [(syntax.OP_RELEASE, 0, 0, 0)]
+
+
 def drop_word(words, ctu_index):
     """Remove the last word of one CTU and mark the word before it last."""
     position = 16 * ctu_index + 15
@@ -685,6 +725,26 @@ def build_cases():
         case.specs = [SliceSpec(params_for(pictures[index], 35 + index, num_ref_minus1=1), 1,
                                 forced=last_cus_forced(case.rng, kind))]
         cases.append(case)
+
+    # Requests whose bits are all in the buffer and that the decoder answers after a
+    # long renormalization: bypass pairs of two LPS bins, and a run of zero bits after
+    # an LPS. I slices of one CTU in a picture three CTUs wide.
+    case = CaseWriter("decoder_bounds", 2525)
+    narrow = {"width8": 24, "height8": 8}
+    case.specs = [
+        SliceSpec(params_for(PIC_I, 0, **narrow), 1, mix={"residual": 1.0},
+                  forced=bound_forced(case.rng, bypass_lps_pairs)),
+        SliceSpec(params_for(PIC_I, 0, **narrow), 1, mix={"residual": 1.0},
+                  forced=bound_forced(case.rng, zero_run_after_lps)),
+    ]
+    cases.append(case)
+
+    # 8x8 2Nx2N CUs with residual in a P slice, for an ABORT after the first RELEASE
+    # while the collocated source holds its words back
+    case = CaseWriter("abort_released", 2526)
+    case.specs = [SliceSpec(params_for(PIC_P, 0, **narrow), 1, mix={"residual": 1.0},
+                            forced=bound_forced(case.rng, lambda turn: None))]
+    cases.append(case)
 
     # A slice cut inside the parser's syntax, for a GO waiting behind its END
     case = CaseWriter("truncated_end", 1929)
