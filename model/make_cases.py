@@ -746,6 +746,11 @@ def build_cases():
                             forced=bound_forced(case.rng, lambda turn: None))]
     cases.append(case)
 
+    # An I slice that ends normally, for core resets around the take of its END
+    case = CaseWriter("reset_end", 2527)
+    case.specs = [SliceSpec(params_for(PIC_I, 0, **narrow), 1)]
+    cases.append(case)
+
     # A slice cut inside the parser's syntax, for a GO waiting behind its END
     case = CaseWriter("truncated_end", 1929)
     case.specs = [SliceSpec(params_for(PIC_P, 45), 2, cut="syntax", min_grants=2)]
