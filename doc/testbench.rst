@@ -67,6 +67,12 @@ Revoke                                 high after every core reset until a RELEA
 Aborted slice                          its commands are a prefix of the expected ones, followed by
                                        an END command at a command boundary with reason 2 (abort)
                                        and a CTU field that names the last CTU sent or the next one
+Released grants                        the prefix of an aborted slice holds the CU of every grant of
+                                       that slice that ended with a RELEASE, found by ``x8`` and
+                                       ``y8`` of ``binrsp_cu``
+Bin latency bound                      every request taken 16 cycles or more after the bitstream
+                                       source handed over its last queued beat answers within the
+                                       bin latency bound of 5
 Reset windows                          no ready or valid output of a domain is high at an edge at
                                        which the domain's reset pin was sampled low two edges
                                        before (``bs_ready``, ``col_ready``, ``binreq_ready``,
@@ -119,7 +125,13 @@ The bin latency of a request is the number of ``clk`` edges from the edge at whi
 is taken to the edge at which its response is sampled, less one for every slot after
 the first (a BYPASS of n bins takes ceil(n/2) slots, a UNARY one slot per bin). The
 coefficient parser sends a request only after the response to the last one, so every
-request meets an idle decoder. ``short_slices`` and ``wide_skip`` print their own
+request meets an idle decoder. Every run holds a request to the bound of 5 once the
+bitstream source has no beat left to offer and its last beat was taken 16 cycles or
+more before the request, because every bit of every queued slice is then in the
+block, and only a stall for bits that have not arrived may add cycles. The first
+three misses of each case and operation print an ``ERROR`` line, and the run ends
+with one more line for the rest. Each run prints how many requests it held to the
+bound and the largest latency among them. ``short_slices`` and ``wide_skip`` print their own
 rate as ``FIGURE short_slices_bin_rate`` and ``FIGURE wide_skip_bin_rate``, without
 a bound.
 
@@ -142,7 +154,7 @@ Runs
      - 0.2
    * - ``+test=stalls``
      - ``stalls``, ``workload``
-     - Gaps in 30% of the cycles of both sources, ``cmd_ready`` low in 10% of the cycles for up to 24 cycles, 0 to 4 cycles before each bin request, 0 to 3 cycles before B and R are taken, AXI address and data offered up to three cycles apart, and ``cmd_ready`` held low through a quarter of the grants.
+     - Gaps in 30% of the cycles of both sources, ``cmd_ready`` low in 10% of the cycles for up to 24 cycles, 0 to 4 cycles before each bin request, 0 to 3 cycles before B and R are taken, AXI address and data offered up to three cycles apart, and ``cmd_ready`` held low through a quarter of the grants. Then an ABORT after the first RELEASE of ``abort_released`` while the collocated words are held back.
      - R9, R12
      - 0.4
    * - ``+test=registers``
@@ -152,7 +164,7 @@ Runs
      - 0.1
    * - ``+test=reset_core +verilator+rand+reset+2``
      - ``reset_core``
-     - Core resets of minimum length during a grant, after a random number of commands and in each of 16 core cycles from the GO write on, from a random start state, then 12 core resets under back-to-back reads of ``PERF_CUS``.
+     - Core resets of minimum length during a grant, after a random number of commands and in each of 16 core cycles from the GO write on, from a random start state, then 12 core resets under back-to-back reads of ``PERF_CUS``. Then three core resets of ``reset_end`` that let its END be taken at edge k−1, k or k+1.
      - R7, R8, S4
      - 1.3
    * - ``+test=reset_axi +verilator+rand+reset+2``
@@ -176,8 +188,8 @@ Runs
      - R3
      - 0.1
    * - ``+test=short_slices``
-     - ``short_slices``, ``decoder_limits``
-     - Eight one-CTU slices back to back. Then bypass zero runs that take the renormalization close to the valueS bound, bypass pairs whose second bin is an LPS, and slices cut after their last bit read.
+     - ``short_slices``, ``decoder_limits``, ``decoder_bounds``
+     - Eight one-CTU slices back to back. Then bypass zero runs that take the renormalization close to the valueS bound, bypass pairs whose second bin is an LPS, and slices cut after their last bit read. Then bypass bins ``11001100`` after pairs of two LPS bins, and 2,048 bins of context 9 after an LPS, asked as DECODE and as UNARY of 255.
      - R4
      - 0.1
    * - ``+test=wide_skip``
@@ -455,7 +467,7 @@ Cut CU        an END with reason 2 where a PU command is due fails as a CU cut s
               the slice is taken as ended there
 CTU           the END names the CTU in bits 8:0 of the line, or the next one when bit 9 is
               set
-ID            every read of ``ID`` returns ``0x41454333``
+ID            every read of ``ID`` returns ``0x41454334``, the value of release 2.5
 ============  ==========================================================================
 
 The locked testbench keeps ``0x41454331`` and its own prefix check.
@@ -560,9 +572,11 @@ place, and STATUS must show ABORTED alone with BUSY 0. The case prints BUSY as r
 during the stall.
 
 The words-missing case holds the collocated source back while ``ends_2nx2n``
-starts. Both CTU commands must leave and no CU command, the ABORT must bring the END
-right after part 1, and the next copy of the slice must decode in full from the
-words left queued.
+starts. Both CTU commands must leave and no CU command before the ABORT. The first
+CU of the slice has a grant, which ends with its RELEASE while the words are held,
+so the prefix must hold that CU (Released grants above). The source resumes once the
+END has left, or 200 cycles after the ABORT if the prefix waits for the words. The
+next copy of the slice must then decode in full from the words left queued.
 
 The AXI reset case writes ABORT in the middle of the slice of ``registers`` and
 asserts the AXI reset for its minimum length 0 to 3 core cycles after the write
@@ -616,14 +630,100 @@ Untested
   reset.
 * The new cases in the four-state simulator.
 
+Release 2.5 checks
+------------------
+
+The patch also holds the checks below, which hold release 2.5 to rules of
+"Avignon-AEC interface" that release 2.4 breaks, and every read of ``ID`` must
+return ``0x41454334``. The cases ``decoder_bounds``, ``abort_released`` and
+``reset_end`` come from ``model/make_cases.py`` with fixed seeds. Each run ends with
+two lines, one with the requests that it held to the bin latency bound and one with
+the grants that it checked against the prefixes of aborted slices.
+
+Released grants
+~~~~~~~~~~~~~~~
+
+Reconstruction drops the residual only of a CU whose grant ended in a revoke
+(section Command port, Where an aborted slice ends), so it needs the commands of
+every CU whose grant ended with a RELEASE. The coefficient parser notes the slice and
+``binrsp_cu`` of every grant that its RELEASE ends, and at the END of an aborted
+slice the sink looks for a CU command with the same ``x8`` and ``y8`` in that
+slice's prefix. The check applies to every aborted slice of every run.
+
+The case after a RELEASE plays ``abort_released`` in the ``stalls`` run, a P slice
+of one CTU whose 8x8 2Nx2N CUs all have residual. The collocated source holds its
+words back, the first grant ends with its RELEASE, and the ABORT takes effect about
+30 core cycles later. The source resumes once the END has left, or 200 cycles after
+the ABORT, and the next copy of the slice must decode in full.
+
+Bin latency bound
+~~~~~~~~~~~~~~~~~
+
+The bound of 5 counts every slot of a request and excuses only a stall for bits
+that have not arrived (section Latency of a request). Once the bitstream source has
+no beat left and took its last one 16 cycles or more before a request, the bits are
+in the block, and the request must answer within the bound. ``decoder_bounds`` holds
+two I slices of one CTU. In the first, every grant asks for BYPASS bins
+``11001100`` after pairs of two LPS bins. In the second, one grant asks for eight
+MPS bins of context 9, an LPS and 2,048 MPS bins as single DECODE requests, and the
+next grant asks for the bins after the LPS as UNARY requests of 255. The MPS run
+after the LPS codes as a long run of zero bits. ``decoder_limits`` reaches the same
+renormalization with its bypass zero runs.
+
+Core reset at the END
+~~~~~~~~~~~~~~~~~~~~~
+
+When ``rst_n`` falls between edges k−1 and k, the outputs are low only from edge
+k+1 on, so the END of a slice can still be taken at k+1, and its SLICE_DONE must
+reach ``STATUS`` (sections Ports in reset and Core reset alone). The ``reset_core``
+run plays the I slice of ``reset_end`` on quiet ports, with its beats offered 16
+core cycles after GO, once to warm up and once to find the edge of its END. It then
+plays the slice three more times and lets the pin fall so that the END is taken at
+k−1, k and k+1, and each time ``STATUS`` must read SLICE_DONE alone.
+
+On release 2.4
+~~~~~~~~~~~~~~
+
+Built with the RTL of release 2.4, the checks fail with these first lines:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Check
+     - Run
+     - First failing line
+   * - Released grants
+     - ``stalls``
+     - ``case ends_2nx2n: the aborted slice 8 ended with END 6000000000000424 without
+       CU (48, 8), whose grant 300895fc ended with a RELEASE``, and the same for CU
+       (0, 0) of ``abort_released``
+   * - Bin latency bound, LPS pairs
+     - ``short_slices``, ``derived``, ``sao_alf``
+     - ``case decoder_bounds: bin latency 6 above the bound of 5, grant 59 (01012040)
+       op 1 ctx 17 arg 8 value cc``, and 226 requests in all
+   * - Bin latency bound, zero run
+     - ``short_slices``
+     - ``case decoder_limits: bin latency 13 above the bound of 5, grant 17 (5119043c)
+       op 1 ctx 7 arg 8 value 00``, then latency 8 for the DECODE and for a UNARY of
+       255 of ``decoder_bounds``
+   * - Core reset at the END
+     - ``reset_core``
+     - ``core reset at the END: STATUS 00000000 with the END taken at edge k+1,
+       expected SLICE_DONE alone``, while k−1 and k pass
+   * - ID
+     - every run
+     - ``ID after reset: register 000 reads 41454333, expected 41454334``
+
 Limits
 ------
 
 The testbench cannot see when the core takes GO, so the bin rate starts its count
 at the B handshake, a few cycles before ``PERF_CYCLES`` does. An aborted slice is
 checked only as a prefix of its expected commands, because the model cannot know
-the cycle of the abort. The bin latency includes the decoder's stalls for bits,
-which the specification allows. The random start state of the reset runs comes from
+the cycle of the abort. The bin latency figure includes the decoder's stalls for
+bits, which the interface allows, and the bound is held only where the bitstream
+source has handed over every beat. The random start state of the reset runs comes from
 Verilator's own option, so another simulator starts those runs from its own initial
 values. The scan ports are held inactive, since the scan chains exist only in the
 netlist.
