@@ -189,7 +189,7 @@ Runs
      - 0.1
    * - ``+test=short_slices``
      - ``short_slices``, ``decoder_limits``, ``decoder_bounds``
-     - Eight one-CTU slices back to back. Then bypass zero runs that take the renormalization close to the valueS bound, bypass pairs whose second bin is an LPS, and slices cut after their last bit read. Then bypass bins ``11001100`` after pairs of two LPS bins, and 2,048 bins of context 9 after an LPS, asked as DECODE and as UNARY of 255.
+     - Eight one-CTU slices back to back. Then bypass zero runs that take the renormalization close to the valueS bound, bypass pairs whose second bin is an LPS, and slices cut after their last bit read. Then bypass bins ``11001100`` after pairs of two LPS bins, and 2,048 bins of value 1 of context 9 after one of value 0, asked as DECODE and as UNARY of 255.
      - R4
      - 0.1
    * - ``+test=wide_skip``
@@ -665,9 +665,10 @@ no beat left and took its last one 16 cycles or more before a request, the bits 
 in the block, and the request must answer within the bound. ``decoder_bounds`` holds
 two I slices of one CTU. In the first, every grant asks for BYPASS bins
 ``11001100`` after pairs of two LPS bins. In the second, one grant asks for eight
-MPS bins of context 9, an LPS and 2,048 MPS bins as single DECODE requests, and the
-next grant asks for the bins after the LPS as UNARY requests of 255. The MPS run
-after the LPS codes as a long run of zero bits. ``decoder_limits`` reaches the same
+bins of value 1 of context 9, one of value 0 and 2,048 more of value 1 as single
+DECODE requests, and the next grant asks for the bins after the 0 as UNARY requests
+of 255. The encoder codes the run of 1s after the 0 as a long run of zero bits, which
+the decoder reads in one renormalization. ``decoder_limits`` reaches the same
 renormalization with its bypass zero runs.
 
 Core reset at the END

@@ -548,10 +548,10 @@ def bypass_lps_pairs(turn):
 
 
 def zero_run_after_lps(turn):
-    """An LPS of context 9 after eight MPS bins, then 2,048 MPS bins of it.
+    """Eight bins of value 1 of context 9, one of value 0, then 2,048 more of value 1.
 
-    The first grant asks for the bins after the LPS as single DECODE requests, the
-    second as UNARY requests of 255. Later grants are random.
+    The first grant asks for the bins after the 0 as single DECODE requests, the
+    second mostly as UNARY requests of 255. Later grants are random.
     """
     if turn > 1:
         return None
