@@ -168,7 +168,10 @@ discarded only on demand. When the block starts a CTU it needs the words whose t
 the slice's parity with that CTU's address, and it applies these rules:
 
 * A CTU already held with the needed tag is used, and so is the CTU in use if it has
-  that tag. A CTU held ahead with another tag is dropped.
+  that tag. A CTU held ahead with another tag is dropped. When the core takes GO the
+  block drops the CTU in use, so a slice never uses words that an earlier slice used,
+  also under an equal tag. A CTU loaded ahead and not yet used is kept, also after a
+  truncated or aborted slice.
 * While no CTU with the needed tag is loading, a word at the head of the stream with
   another tag is taken and discarded.
 * A word with the needed tag starts the CTU. Words are counted into it until
@@ -184,7 +187,10 @@ Without a demand, the block loads ahead only the CTU that follows the one in use
 next raster address with the same parity) and discards nothing, so the words of a
 later slice or picture are never lost while the current slice ends. After a truncated
 or aborted slice, or a core reset, the stream realigns on the first word of the CTU
-that the next slice needs. The CU commands of a CTU wait until its words have
+that the next slice needs. The words that the source still sends for CTUs that a
+truncated or aborted slice did not reach carry that slice's tags. Give the next P, F
+or B slice of another picture the other ``parity``, so that realignment discards
+them, or reset the core before it. The CU commands of a CTU wait until its words have
 arrived, and that wait does not count towards the command latency. Its two CTU
 commands do not wait for them.
 
@@ -287,30 +293,43 @@ after that edge's take, and a record taken in A are each completed or dropped:
   the wait for the above-row motion of its CU records.
 * A CU record is taken only after its CTU record is done. It is completed when its
   CTU's collocated words are loaded (every CU of an I slice, and a CU of a P, F or B
-  slice once the words of its CTU have arrived or its CTU was closed as mismatched):
-  its CU command and all its PU commands leave, also those that wait for the
-  motion-vector scaling units, for the quadrant words that it reads from the CTU
-  buffer, or for ``cmd_ready``.
-* A CU record whose CTU's collocated words are not loaded is dropped without any of
-  its commands, so the end of an aborted slice never waits on the collocated port.
+  slice once the words of its CTU have arrived or its CTU was closed as mismatched),
+  or when its grant ended with a RELEASE before A: its CU command and all its PU
+  commands leave, also those that wait for the motion-vector scaling units, for the
+  quadrant words that it reads from the CTU buffer, or for ``cmd_ready``. A released
+  CU that needs no collocated motion (an intra CU, a CU with MVDs, a spatial skip or
+  direct CU) leaves without the words. A released temporal skip or direct CU waits
+  for the words of its CTU.
+* Any other CU record whose CTU's collocated words are not loaded is dropped without
+  any of its commands. That is a CU without a grant, or one whose grant the abort
+  revokes.
 * Every record taken after A, up to the slice's END record, is dropped. The END
   record is never dropped.
 
 An abort therefore ends a slice up to one CTU's or one CU's commands later than in
 release 2.3, and those commands wait for ``cmd_ready`` like any others. No bound in
 cycles is given, since the last command of the prefix and the END command can wait
-for the command sink. On the parser's side ABORTED is set in A as before, and
+for the command sink, and after a released temporal CU for the collocated words of
+its CTU. The source must therefore keep sending the words of an aborted slice's CTUs
+in order until its END command has left. A word of another tag at the head of the
+stream is discarded meanwhile, so words of the next slice sent in that time are lost. On the parser's side ABORTED is set in A as before, and
 ``binrsp_revoke`` rises during a grant. BUSY falls once the parser has queued the END
 record. That can take longer than in 2.3, because the parser's record places stay
 full while the predictor completes the record in hand: a stalled command sink then
 holds BUSY high, and only the END command at the port marks the end of the prefix.
 
-The abort does not change the grant. A CU whose grant the abort revokes can be in the
-prefix with its residual cut short, and the coefficient parser can have been granted
-a CU that is not in the prefix. Reconstruction must therefore drop the residual of
-every CU of an aborted slice whose grant ended in the revoke. A core reset still ends
+The abort does not change the grant. Every CU whose grant ended with a RELEASE
+before A is in the prefix with all its commands. A CU whose grant the abort revokes
+can be in the prefix with its residual cut short, or missing from it. Reconstruction
+must therefore drop the residual of every CU of an aborted slice whose grant ended in
+the revoke. A core reset still ends
 the command stream anywhere, also inside a CU (Core reset alone), so the command
 sink must drop a CU whose commands a core reset cut.
+
+Release 2.4
+  A CU whose CTU's collocated words are not loaded is dropped, also when its grant
+  ended with a RELEASE, so the coefficient parser holds a residual that no CU of the
+  prefix places.
 
 Release 2.3 and earlier
   The predictor drops the record in hand as the abort reaches it, whatever its
@@ -494,6 +513,14 @@ UNARY takes one slot per bin. A RELEASE, a reserved op and a UNARY with argument
 have their response sampled at edge e+1. A decoder stall for bits that have not
 arrived adds its cycles.
 
+A run of zero bits after an LPS also adds cycles when every bit has arrived. The
+decoder reads 32 bits a cycle, in the bubble slots between requests and at the start
+of a slot, so a normalization of more than about 110 bits between two requests, or of
+more than about 42 bits inside one, answers later than the bound (Latency and
+throughput). A normalization reads up to 254 bits, which answers the next DECODE at
+edge e+10 and a two-slot request at edge e+14. Once valueS has reached its bound
+every bypass pair takes two cycles, so a BYPASS of 8 there answers at edge e+11.
+
 Revoke
 ~~~~~~
 
@@ -575,7 +602,9 @@ Address    Register               Bits    Access  Reset   Field
 ``0x010``  ``PIC_SIZE``           7:0     RW      0       ``width8``, picture width in 8-pixel blocks
                                   15:8    RW      0       ``height8``, picture height in 8-pixel blocks
 ``0x014``  ``PIC_CTRL``           1:0     RW      0       ``pic_type``: 0 I, 1 P, 2 F, 3 B
-                                  2       RW      0       ``parity`` of the picture, bit 9 of ``col_tag``
+                                  2       RW      0       ``parity`` of the picture, bit 9 of ``col_tag``,
+                                                          which changes after a truncated or aborted
+                                                          slice (Tag rule and realignment)
                                   4:3     RW      0       ``num_ref_minus1``, references of P and F pictures
                                                           less one
                                   5       RW      0       ``sao_luma``, SAO on luma
@@ -603,6 +632,7 @@ Release   Revision    ``ID``
 ========  ==========  ======================
 1.0–2.3   ``0x31``    ``0x41454331``
 2.4       ``0x33``    ``0x41454333``
+2.5       ``0x34``    ``0x41454334``
 ========  ==========  ======================
 
 Releases 2.2 and 2.3 read the same ``ID``, so one read cannot tell them apart. Their
@@ -613,7 +643,9 @@ The parameter registers are ``PIC_SIZE`` to ``BWD_DIST``.
 The picture has ceil(``width8``/8) CTUs per row and ceil(``height8``/8) CTU rows. It
 must be at least three CTUs wide, and the block is sized for 1920x1080 (240 by 135
 blocks, 510 CTUs). ``IRQ_ENABLE``, ``BWD_DIST`` and the bits of ``CTRL``, ``STATUS``
-and ``PERF_CTRL`` are written only with byte lane 0. A distance of 0 reads as 1.
+and ``PERF_CTRL`` are written only with byte lane 0. The block uses a distance of 0
+as 1, wherever it scales from or to that distance, and ``REF_DIST`` and ``BWD_DIST``
+read back the value written.
 
 Responses
 ~~~~~~~~~
@@ -920,10 +952,12 @@ Pin rise to internal release       2 ``clk`` edges       2 ``axi_clk`` edges
 The edge counts grow by one when the pin changes inside the setup and hold window of
 the first synchronizer flop. The minimum low time therefore keeps the internal reset
 low for at least three cycles of its clock. Every control flop of the domain is
-cleared at the first of those edges, except two flops of the core domain that the
-second edge clears: the stage of the register file's event stretcher that shifts on
-through reset, and the motion predictor's waiting abort, which has no reset and
-clears once the first edge has cleared the predictor's state and the parser's record.
+cleared at the first of those edges, except flops of the core domain that the
+second edge clears. The first stage of the register file's event stretcher still
+takes SLICE_DONE and COL_MISMATCH at the first edge, since their units register them
+one cycle after the event, and its second stage shifts on through reset. The motion
+predictor's waiting abort has no reset and clears once the first edge has cleared the
+predictor's state and the parser's record.
 A core reset of three core cycles spans at least one ``axi_clk`` edge, at which the AXI
 domain clears GO, and an AXI reset of three ``axi_clk`` cycles spans six core edges, at
 which the core sees GO low. No pipeline or handshake of the block needs more.
@@ -955,7 +989,8 @@ Core reset alone
   a CTRL write that sets GO during that time is refused with SLVERR.
 * The AXI port, the parameters, ``IRQ_ENABLE`` and the sticky ``STATUS`` bits are
   kept. A status event of the last core cycle before the reset still reaches
-  ``STATUS``. The reset itself sets no status bit.
+  ``STATUS``, and so does the SLICE_DONE of an END command taken at edge k+1 (Ports in
+  reset). The reset itself sets no status bit.
 * ``binrsp_revoke`` is high, and the coefficient parser must answer it with a RELEASE.
 * After the reset both input sources restart at a slice boundary. The bitstream
   source starts with the first beat of a slice, and the collocated stream realigns by

@@ -335,10 +335,13 @@ from the decoder's own flops early in the cycle, so only the LPS range arrives l
 After an LPS, the standard normalizes valueT at the start of the next decision. The
 decoder does it at the end of the LPS cycle when the window already holds the bits,
 and consumes them at once. Bits that exist can be read early without a visible
-difference. Otherwise it keeps the raw value, and the next bin slot spends a
-normalization cycle on it before it decides. After a pair whose bins are both LPS,
-the decoder normalizes at once only when valueS ends at 0 or 1, to keep a third
-leading-one search out of the cycle.
+difference. The same holds for a pair whose bins are both LPS, which has a
+leading-one search of its own, formed again from the bypass range so that it starts
+at the state flops. Otherwise the decoder keeps the raw value and normalizes it, 32
+bits a cycle, in the bubble slots that follow and at the start of the next bin slot,
+which decides only when valueT is ready. A bubble slot never raises a truncation. If
+the bits end first, the next bin slot raises it where the standard reads the missing
+bit.
 
 A pair of bypass bins completes in one cycle when the window holds every bit that both
 bins read and the valueS bound is not active. Otherwise the first bin is decoded alone
@@ -874,7 +877,7 @@ Distances and scaling
 The distance of reference index i is ``ref_dist[i]`` in P and F pictures. In B
 pictures list 0 has ``ref_dist[0]`` and list 1 has ``bwd_dist``. A vector component v
 is scaled from distance s to distance d with the factor F = d · floor(16384 / s)
-(s = 0 reads as 1) in one of three roundings, and the result is clipped to −32768 to
+(a distance of 0 reads as 1, for s and d alike) in one of three roundings, and the result is clipped to −32768 to
 32767:
 
 ========================  ===============================================================
@@ -994,8 +997,14 @@ which the parser takes the abort, and every record that the predictor takes afte
 that cycle is dropped up to the slice's ``REC_END``, whose END command it still sends.
 From release 2.4 on the record in hand after the take at the end of that cycle is
 dropped only when ``abort_open`` is low. ``abort_open`` is high in the run state, in
-the fetch state with the setup done and the CTU's collocated words loaded, in the CTU
-state until part 1 has been taken, and in the END state. Until it falls, and while a
+the fetch state with the setup done and either the CTU's collocated words loaded or
+the CU released, in the CTU state until part 1 has been taken, and in the END state.
+A CU is released when it has residual and ``grant_released`` is set, a flag that
+``grant_start`` clears and a ``grant_release`` that ends the grant sets. Since
+``mp_hold`` holds the next CU's last bin back, a CU in hand with residual is the CU
+of the latest grant. A released CU that needs no collocated motion sets
+``abort_pass``, a flop that lets the fetch go on without the words, and a released
+temporal skip or direct CU waits for them. Until it falls, and while a
 record is taken, ``abort_wait`` holds the abort. The internal ``mp_abort`` then clears
 the record in hand, the collocated request and the CU's bookkeeping, and ``abort_wait``
 with it. The outcome at the ports is in "Avignon-AEC interface", section Where an
@@ -1310,16 +1319,17 @@ Decoder
 Situation                          Cost
 =================================  ==========================================================
 slice start                        two bubble slots, then one cycle to read 9 bits, then one
-                                   normalization cycle before the first bin
-LPS whose normalization bits are   one normalization cycle at the start of the next bin slot
-not yet in the window
-run of zero bits longer than the   one normalization cycle for every 32 bits of the run
-window after an LPS
-valueS bound reached (254 zeros)   one normalization cycle when rS1 reaches the bound
+                                   normalization cycle before the first bin, unless a bubble
+                                   slot takes the normalization
+LPS whose normalization bits are   none when the bubble slots before the next bin slot read
+not yet in the window              them, otherwise one normalization cycle at the start of that
+                                   slot
+run of zero bits longer than the   one normalization cycle for every 32 bits of the run that
+window after an LPS                the bubble slots before the next bin slot have not read
+valueS bound reached (254 zeros)   one normalization cycle when rS1 reaches the bound, and one
+                                   more for every 32 bits if the run continues
 pair whose bits are not all in     one extra cycle, more if normalization cycles are needed
 the window, or in the bound state
-pair of two LPS bins whose second  one normalization cycle at the start of the next bin slot
-leaves valueS above 1
 window holding fewer bits than     the slot waits until the bits arrive
 the slot reads
 =================================  ==========================================================
@@ -1520,9 +1530,11 @@ Instance             Clock        Input             Output
 Every flop of the block that has a reset takes the output of its domain's synchronizer
 as a synchronous reset through its data input, so a reset of one domain is seen by the
 other only on timed paths. The exceptions are the synchronizer flops themselves and
-two flops that the second edge of a reset clears. The second stage of the register
-file's event stretcher shifts on through reset, so that an event of the last cycle
-before a reset still reaches ``STATUS``. The motion predictor's ``abort_wait`` has no
+flops that the second edge of a reset clears. The first stage of the register file's
+event stretcher still takes SLICE_DONE and COL_MISMATCH at the first edge, since the
+command queue and the motion predictor register them one cycle after the event, and
+its second stage shifts on through reset, so that an event of the last cycle before
+a reset still reaches ``STATUS``. The motion predictor's ``abort_wait`` has no
 reset term, and its hold condition is low once the first edge
 has cleared the predictor's state and the parser's record. Data
 registers and macro contents are not reset, and nothing reads them before they are
@@ -1849,11 +1861,14 @@ Motion predictor
 Signal                     Dir   Width  Function
 =========================  ====  =====  ==================================================
 ``cfg_params``             in    75     ``aec_pkg::pic_params_t``, latched at
-                                        ``slice_start``
+                                        ``slice_start``, each distance of 0 as 1
 ``slice_start``            in    1      one cycle, starts a slice (the parser's
                                         ``slice_started``)
 ``slice_abort``            in    1      one cycle, drops records up to ``REC_END`` (the
                                         parser's ``aborted``)
+``grant_start``            in    1      one cycle, a grant of the bin port rises
+``grant_release``          in    1      one cycle, a RELEASE without a revoke ends the
+                                        grant
 ``rec_valid``              in    1      record valid
 ``rec_ready``              out   1      record taken when both are high
 ``rec_data``               in    276    ``aec_pkg::cu_record_t``
@@ -1892,7 +1907,8 @@ Collocated input
 to the predictor's ``col_req_*`` and ``col_read_*``. The predictor uses the whole word
 of port 0 and only the valid bits of ports 1 to 3. The input register holds 2 words,
 and the CTU in use and the CTU ahead hold 16 words of 41 bits each (valid, distance and
-vector).
+vector). Its ``slice_start`` is the parser's ``slice_started``, at which it drops the
+CTU in use and keeps a CTU loaded ahead.
 
 Command queue
 ~~~~~~~~~~~~~
@@ -1908,7 +1924,8 @@ Signal                     Dir   Width  Function
 ``cmd_data``               out   64     command port
 ``lat_clock``              out   16     latency clock, to the parser
 ``slice_done``             out   1      one cycle after an END command was accepted at
-                                        the port
+                                        the port, taken by the event stretcher also at
+                                        the first reset edge
 ``slice_done_reason``      out   2      the reason it carries, valid with ``slice_done``
 ``perf_cu_done``           out   1      one cycle after a CU's last command was accepted
 ``perf_cmd_latency``       out   8      that CU's latency, saturated at 255
