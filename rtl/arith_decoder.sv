@@ -13,6 +13,7 @@ module arith_decoder (
   input  logic [5:0]  ba_count,
   input  logic        ba_end,
   input  logic        ba_flushing,
+  input  logic        ba_ahead,
   output logic [5:0]  ad_consume,
   output logic        ad_flush,
   output logic        ad_active,
@@ -24,6 +25,7 @@ module arith_decoder (
 
   localparam logic [2:0] KIND_NONE = 3'd0;
   localparam logic [2:0] KIND_CONTEXT = 3'd1;
+  localparam logic [2:0] KIND_BYPASS = 3'd2;
   localparam logic [2:0] KIND_PAIR = 3'd3;
   localparam logic [2:0] KIND_TERMINATE = 3'd4;
   localparam logic [7:0] VALUE_S_BOUND = 8'd254;
@@ -131,6 +133,12 @@ module arith_decoder (
   logic [7:0] shifted_by_needed;
   logic [7:0] shifted_by_limit;
   logic [9:0] shifted_by_count;
+
+  // bypass bins decided during a zero run
+  logic       zero_run;
+  logic [1:0] run_bins;
+  logic [7:0] run_s1;
+  logic [7:0] gap_less_s1;
 
   assign is_none = cur_kind == KIND_NONE;
   assign is_pair = cur_kind == KIND_PAIR;
@@ -289,6 +297,29 @@ module arith_decoder (
   assign shifted_by_limit = 8'((pending_bits << shift_limit) >> 32);
   assign shifted_by_count = 10'((pending_bits << count) >> 32);
 
+  // Decide bypass bins as MPS while a raw value normalizes. The gap then holds the
+  // shifts made so far, not valueS - rS1, and valueS ends at or above it, so 32 shifts
+  // or more with rS1 below 16 leave both decisions MPS. Test only the high bits,
+  // since the gap flops start the path to the aligner. The slice must hold 256 more
+  // bits, so that the normalization cannot truncate after bins the standard would
+  // not have decoded.
+  assign zero_run = value_raw && gap[7:5] != 3'd0 && s1[7:4] == 4'd0 && ba_ahead;
+
+  always_comb begin
+    if (!zero_run) begin
+      run_bins = 2'd0;
+    end else if (is_pair && !half_done) begin
+      run_bins = 2'd2;
+    end else if (is_pair || cur_kind == KIND_BYPASS) begin
+      run_bins = 2'd1;
+    end else begin
+      run_bins = 2'd0;
+    end
+  end
+
+  assign run_s1 = value_raw ? s1 + {6'd0, run_bins} : 8'd0;
+  assign gap_less_s1 = gap - run_s1;
+
   // next state
   always_comb begin
     next_s1 = s1;
@@ -322,10 +353,13 @@ module arith_decoder (
     // Normalize in bubbles too, so that the next bin slot finds valueT ready. A bubble
     // never truncates, since the standard reads these bits in the next decision.
     if (decoding && need_normalize) begin
-      bin_advance = is_none;
-      next_s1 = 8'd0;
+      bin_advance = is_none || run_bins != 2'd0;
+      next_s1 = run_s1;
+      if (run_bins != 2'd0) begin
+        next_half_done = 1'b0;
+      end
       if (within_limit && shifts_needed <= count) begin
-        next_gap = gap + {2'd0, shifts_needed};
+        next_gap = gap_less_s1 + {2'd0, shifts_needed};
         next_value = {2'b00, shifted_by_needed};
         next_value_raw = 1'b0;
         next_value_bound = 1'b0;

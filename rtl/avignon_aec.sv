@@ -94,12 +94,14 @@ module avignon_aec
   logic [31:0] sb_word_data;
   logic [2:0]  sb_word_bytes;
   logic        sb_word_last;
+  logic        sb_ahead;
 
   // bit aligner to arithmetic decoder
   logic [31:0] ba_window;
   logic [5:0]  ba_count;
   logic        ba_end;
   logic        ba_flushing;
+  logic        ba_ahead;
   logic [5:0]  ad_consume;
   logic        ad_flush;
   logic        ad_active;
@@ -260,7 +262,8 @@ module avignon_aec
     .sb_word_ready (sb_word_ready),
     .sb_word_data  (sb_word_data),
     .sb_word_bytes (sb_word_bytes),
-    .sb_word_last  (sb_word_last)
+    .sb_word_last  (sb_word_last),
+    .sb_ahead      (sb_ahead)
   );
 
   bit_aligner u_bit_aligner (
@@ -272,10 +275,12 @@ module avignon_aec
     .sb_word_data  (sb_word_data),
     .sb_word_bytes (sb_word_bytes),
     .sb_word_last  (sb_word_last),
+    .sb_ahead      (sb_ahead),
     .ba_window     (ba_window),
     .ba_count      (ba_count),
     .ba_end        (ba_end),
     .ba_flushing   (ba_flushing),
+    .ba_ahead      (ba_ahead),
     .ad_consume    (ad_consume),
     .ad_flush      (ad_flush),
     .ad_active     (ad_active)
@@ -294,6 +299,7 @@ module avignon_aec
     .ba_count      (ba_count),
     .ba_end        (ba_end),
     .ba_flushing   (ba_flushing),
+    .ba_ahead      (ba_ahead),
     .ad_consume    (ad_consume),
     .ad_flush      (ad_flush),
     .ad_active     (ad_active),

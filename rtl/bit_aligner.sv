@@ -9,10 +9,12 @@ module bit_aligner (
   input  logic [31:0] sb_word_data,
   input  logic [2:0]  sb_word_bytes,
   input  logic        sb_word_last,
+  input  logic        sb_ahead,
   output logic [31:0] ba_window,
   output logic [5:0]  ba_count,
   output logic        ba_end,
   output logic        ba_flushing,
+  output logic        ba_ahead,
   input  logic [5:0]  ad_consume,
   input  logic        ad_flush,
   input  logic        ad_active
@@ -39,6 +41,7 @@ module bit_aligner (
   assign ba_count = (fill >= 7'd32) ? 6'd32 : fill[5:0];
   assign ba_end = have_last && fill <= 7'd32;
   assign ba_flushing = flushing;
+  assign ba_ahead = sb_ahead && !have_last && !flushing;
 
   // append the new word behind the valid bits
   always_comb begin

@@ -13,7 +13,8 @@ module stream_buffer (
   input  logic        sb_word_ready,
   output logic [31:0] sb_word_data,
   output logic [2:0]  sb_word_bytes,
-  output logic        sb_word_last
+  output logic        sb_word_last,
+  output logic        sb_ahead
 );
 
   localparam int ENDS = 4;
@@ -39,6 +40,8 @@ module stream_buffer (
   // output stage
   logic        read_pending;
   logic        pending_last;
+  logic [1:0]  ends_in_flight;
+  logic [8:0]  end_distance;
   logic [2:0]  pending_bytes;
   logic [1:0][31:0] out_data;
   logic [1:0][2:0]  out_bytes;
@@ -131,6 +134,7 @@ module stream_buffer (
   assign words_in_flight = {1'b0, out_count} + {2'b00, read_pending} - {2'b00, pop_word};
   assign issue_read = stored_words != 10'd0 && words_in_flight < 3'd2;
   assign read_is_end = end_count != 3'd0 && end_address[end_head] == read_pointer;
+  assign end_distance = end_address[end_head] - read_pointer;
 
   sram_2p_512x32 u_buffer (
     .clk(clk),
@@ -209,6 +213,22 @@ module stream_buffer (
     end else begin
       stored_words <= next_stored;
       end_count <= next_end_count;
+    end
+  end
+
+  // Flag a slice with 9 words or more still stored behind the read pointer, so
+  // that 256 bits are certain one cycle later. The decoder then decides bypass
+  // bins during a long normalization without a truncation it would miss. No slice
+  // end may be on its way out, since the stored words would then be the next slice's.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ends_in_flight <= 2'd0;
+      sb_ahead <= 1'b0;
+    end else begin
+      ends_in_flight <= ends_in_flight + ((issue_read && read_is_end) ? 2'd1 : 2'd0)
+                        - ((pop_word && sb_word_last) ? 2'd1 : 2'd0);
+      sb_ahead <= ends_in_flight == 2'd0 && !(issue_read && read_is_end)
+                  && ((end_count != 3'd0) ? end_distance >= 9'd9 : stored_words >= 10'd9);
     end
   end
 
