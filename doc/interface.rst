@@ -513,11 +513,14 @@ UNARY takes one slot per bin. A RELEASE, a reserved op and a UNARY with argument
 have their response sampled at edge e+1. A decoder stall for bits that have not
 arrived adds its cycles.
 
-A run of zero bits after an LPS also adds cycles when every bit has arrived. The
-decoder reads 32 bits a cycle, in the bubble slots between requests and at the start
-of a slot, so a normalization of more than about 110 bits between two requests, or of
-more than about 42 bits inside one, answers later than the bound (Latency and
-throughput). A normalization reads up to 254 bits, which answers the next DECODE at
+A run of zero bits after an LPS also adds cycles when every bit has arrived, except
+to a BYPASS. The decoder reads 32 bits a cycle, in the bubble slots between requests
+and at the start of a slot. A BYPASS decides its bins during the run once 32 bits of
+it are read, and answers within the bound while 9 words or more of the slice wait in
+the stream buffer. Within the last 9 words it waits like the other requests. For a
+DECODE, TERMINATE or UNARY, a normalization of more than about 110 bits between two
+requests, or of more than about 42 bits inside one, answers later than the bound
+(Latency and throughput). A normalization reads up to 254 bits, which answers the next DECODE at
 edge e+10 and a two-slot request at edge e+14. Once valueS has reached its bound
 every bypass pair takes two cycles, so a BYPASS of 8 there answers at edge e+11.
 

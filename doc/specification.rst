@@ -145,7 +145,8 @@ from the clock edge at which slot k−1 completes until the clock edge at which 
 completes. A slot completes in a cycle in which ``bin_advance`` is high. A bubble
 always completes in its first cycle. A bin slot completes when the decoder is
 initialized, the bit window holds every bit that the slot reads, and the slice is not
-truncated. Otherwise the slot stays current, and ``bin_advance`` is low.
+truncated. Otherwise the slot stays current, and ``bin_advance`` is low. A bypass slot
+during a long normalization is the exception (Arithmetic decoder).
 
 The value of slot k, v(k), is ``bin_value[0]`` in the cycle in which slot k completes.
 It is the bin of a single-bin slot and the second bin of a pair. The value of a bubble
@@ -339,7 +340,13 @@ difference. The same holds for a pair whose bins are both LPS, which has a
 leading-one search of its own, formed again from the bypass range so that it starts
 at the state flops. Otherwise the decoder keeps the raw value and normalizes it, 32
 bits a cycle, in the bubble slots that follow and at the start of the next bin slot,
-which decides only when valueT is ready. A bubble slot never raises a truncation. If
+which decides only when valueT is ready. A bypass slot need not wait. While the value
+is raw, the stored difference holds the shifts made so far, and valueS ends at or
+above it. From 32 shifts on, with rS1 below 16, both bins of a pair are MPS whatever
+bits follow, so the slot completes with the value 0 while the normalization goes on.
+This happens only while the stream buffer holds 9 words or more of the slice behind
+its read pointer, with no slice end between, so the normalization's bits exist. A
+bubble slot never raises a truncation. If
 the bits end first, the next bin slot raises it where the standard reads the missing
 bit.
 
@@ -1324,8 +1331,11 @@ slice start                        two bubble slots, then one cycle to read 9 bi
 LPS whose normalization bits are   none when the bubble slots before the next bin slot read
 not yet in the window              them, otherwise one normalization cycle at the start of that
                                    slot
-run of zero bits longer than the   one normalization cycle for every 32 bits of the run that
-window after an LPS                the bubble slots before the next bin slot have not read
+run of zero bits longer than the   none for bypass slots once 32 bits of the run are read
+window after an LPS                while 9 words of the slice wait in the stream buffer,
+                                   otherwise one normalization cycle for every 32 bits of the
+                                   run that the bubble slots before the next bin slot have not
+                                   read
 valueS bound reached (254 zeros)   one normalization cycle when rS1 reaches the bound, and one
                                    more for every 32 bits if the run continues
 pair whose bits are not all in     one extra cycle, more if normalization cycles are needed
@@ -1740,6 +1750,8 @@ Signal               Width  Function
 ``sb_word_bytes``    3      valid bytes in the word, 0 to 4, from bit 31 down (0 only for
                             the one word of a slice without bytes)
 ``sb_word_last``     1      the word ends its slice
+``sb_ahead``         1      a flop, 9 or more words of the slice wait behind the read
+                            pointer with no slice end among them
 ===================  =====  ============================================================
 
 Bit aligner to arithmetic decoder
@@ -1752,6 +1764,7 @@ Signal               Width  Function
 ``ba_count``         6      valid bits in the window, 0 to 32
 ``ba_end``           1      the window holds every remaining bit of the slice
 ``ba_flushing``      1      the aligner is dropping the rest of a flushed slice
+``ba_ahead``         1      ``sb_ahead`` while the aligner holds no last word
 ``ad_consume``       6      bits taken by the decoder in this cycle, at most ``ba_count``
 ``ad_flush``         1      drop the rest of the current slice
 ``ad_active``        1      the decoder starts or decodes a slice, so it may consume
