@@ -530,7 +530,7 @@ kept-pins:
 
 # Releases rebuilt from their commits in a folder of build/, with their files
 # compared to the checksums of their release notes: make release-build RELEASE=1.1
-# (or 1.0, 2.0, 2.1, 2.2, 2.3, 2.4; the commit of 2.4 is its tag)
+# (or 1.0, 2.0, 2.1, 2.2, 2.3, 2.4)
 RELEASE ?= 1.1
 RELEASE_DIR = build/release/$(RELEASE)
 RELEASE_COMMIT_1.0 := 574ce48
@@ -551,7 +551,7 @@ RELEASE_FILES_2.2 := build/flow/$(TOP)/views build/flow/$(TOP)/final/$(TOP).def
 RELEASE_COMMIT_2.3 := 8ca824f
 RELEASE_TARGET_2.3 := eco-views
 RELEASE_FILES_2.3 := build/eco/views build/eco/final/$(TOP).def
-RELEASE_COMMIT_2.4 := v2.4
+RELEASE_COMMIT_2.4 := 340fbcd
 RELEASE_TARGET_2.4 := eco24-views
 RELEASE_FILES_2.4 := build/eco24/views build/eco24/final/$(TOP).def
 .PHONY: release-build

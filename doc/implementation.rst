@@ -1041,9 +1041,9 @@ testbench patches (``eco/`` and ``eco/2.4/``), their plans of spare gates, the s
 (``flow/eco.mk``, ``flow/eco_metal.tcl``), the mask and abstract comparisons
 (``flow/masks.mk``) and their sign-off configurations
 (``signoff/avignon_aec_eco.toml``, ``signoff/avignon_aec_2.4.toml``) stay in the tree
-outside the build and CI. They run at tag v2.4, where ``make eco24-views`` and ``make
-signoff`` build and sign off both levels, and ``make release-build RELEASE=2.4`` runs
-them from the tag. Release 2.5 is a new layout from the RTL, and ``rtl/`` holds the
+outside the build and CI. They run at commit 340fbcd, the release commit of 2.4,
+where ``make eco24-views`` and ``make signoff`` build and sign off both levels, and
+``make release-build RELEASE=2.4`` runs them from that commit. Release 2.5 is a new layout from the RTL, and ``rtl/`` holds the
 changes of 2.3 and 2.4 with those of 2.5.
 
 The stage read the final database of the level below, with its metal fill, and that
