@@ -367,10 +367,12 @@ own-gating-fails:
 	grep -q "FAIL" $(OWN)/share_unparsed.log
 	@echo "own-gating-fails: the gated-share check failed on a goal of 95% and on an unreadable netlist line, as it must"
 
-# every register of the motion units against the ungated RTL of release 1.1, cycle by
-# cycle in the twelve runs of the testbench (tests/unit/gating/README.rst)
+# every register of the gated motion units against the ungated RTL of release 1.1, cycle
+# by cycle in the twelve runs of the testbench (tests/unit/gating/README.rst). The gated
+# copy is the RTL of 2.2, the last whose function is that of 1.1, since the mends of 2.3
+# to 2.5 change what the motion predictor does.
 GATING_BUILD = $(BUILD)/gating
-GATING_COMPARE = GATECMP_BUILD=$(abspath $(GATING_BUILD)) python3 tests/unit/gating/run.py
+GATING_COMPARE = GATECMP_BUILD=$(abspath $(GATING_BUILD)) python3 tests/unit/gating/run.py --gated 2.2
 gating-compare:
 	$(GATING_COMPARE)
 gating-compare-fails:

@@ -16,6 +16,8 @@ KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.r
 
 RELEASE = "1cae620"
 RELEASE_PATCH = "eco/rtl.patch"
+# the gated RTL of releases 2.0 to 2.2, whose function is that of 1.1
+GATED_RELEASE = "b2c5e0e"
 TOP = "avignon_aec"
 GATED_TOP = "avignon_aec_gated"
 PREFIX = "ref_"
@@ -85,6 +87,11 @@ def current_sources():
     with open(os.path.join(ROOT, "design.json")) as handle:
         design = json.load(handle)
     return design, {path: open(os.path.join(ROOT, path)).read() for path in design["files"]}
+
+
+def gated_release_sources():
+    design = json.loads(git_show(GATED_RELEASE, "design.json"))
+    return design, {path: git_show(GATED_RELEASE, path) for path in design["files"]}
 
 
 def declared(texts, keyword):
@@ -627,16 +634,20 @@ def wrapper(header, compared, copied, reference, release_ports, probes):
 
 # Main
 
+SOURCE_NAMES = {"rtl": "rtl/", "2.2": "the RTL of 2.2 (%s)" % GATED_RELEASE, "1.1": "release 1.1"}
+
+
 def generate(folder, gated_source="rtl", plants=(), strict_stages=False):
     """Write both copies and the wrapper into folder. Returns the manifest."""
     if os.path.isdir(folder):
         shutil.rmtree(folder)
     os.makedirs(folder)
-    say("release %s with %s, gated copy from %s" % (RELEASE, RELEASE_PATCH,
-                                                     "rtl/" if gated_source == "rtl" else "release 1.1"))
+    say("release %s with %s, gated copy from %s" % (RELEASE, RELEASE_PATCH, SOURCE_NAMES[gated_source]))
     release_design, release_texts = release_sources(os.path.join(folder, "release"))
     if gated_source == "rtl":
         gated_design, gated_texts = current_sources()
+    elif gated_source == "2.2":
+        gated_design, gated_texts = gated_release_sources()
     elif gated_source == "1.1":
         gated_design, gated_texts = release_design, dict(release_texts)
     else:
@@ -709,8 +720,8 @@ def generate(folder, gated_source="rtl", plants=(), strict_stages=False):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--gated", default="rtl", choices=["rtl", "1.1"],
-                        help="source of the gated copy: the current rtl/ or release 1.1 itself")
+    parser.add_argument("--gated", default="rtl", choices=["rtl", "2.2", "1.1"],
+                        help="source of the gated copy: the current rtl/, the RTL of 2.2 or release 1.1 itself")
     parser.add_argument("--plant", action="append", default=[],
                         help="register[:MODULE.REGISTER], gate:INSTANCE or scaler-hold")
     parser.add_argument("--strict-stages", action="store_true",

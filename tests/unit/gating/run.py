@@ -148,10 +148,11 @@ def comparison(args):
     """Compare the gated copy against 1.1 in the chosen runs; all must pass."""
     _, bench, period = bench_settings()
     runs = select_runs(bench, args.runs)
-    label = ("compare_rtl" if args.gated == "rtl" else "compare_release") + ("_strict" if args.strict_stages else "")
+    label = {"rtl": "compare_rtl", "2.2": "compare_2.2", "1.1": "compare_release"}[args.gated] \
+        + ("_strict" if args.strict_stages else "")
     folder, binary, manifest = build(label, args.gated, [], args.strict_stages)
     start = time.time()
-    print("runs: %d against %s" % (len(runs), "rtl/" if args.gated == "rtl" else "release 1.1 itself"), flush=True)
+    print("runs: %d, gated copy from %s" % (len(runs), generate.SOURCE_NAMES[args.gated]), flush=True)
     outcomes = run_all(folder, binary, runs, period)
     passed = sum(outcome["passed"] for outcome in outcomes)
     registers = next((outcome["registers"] for outcome in outcomes if outcome["registers"]), None)
@@ -211,8 +212,8 @@ def faults(args):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--gated", default="rtl", choices=["rtl", "1.1"],
-                        help="source of the gated copy: the current rtl/ or release 1.1 itself")
+    parser.add_argument("--gated", default="rtl", choices=["rtl", "2.2", "1.1"],
+                        help="source of the gated copy: the current rtl/, the RTL of 2.2 or release 1.1 itself")
     parser.add_argument("--runs", nargs="*", default=[], help="test names, default all twelve")
     parser.add_argument("--strict-stages", action="store_true",
                         help="compare the scaling units' stage registers in every cycle")
