@@ -1052,6 +1052,22 @@ Liberty files of the release are also committed in ``views/``, and ``make
 views-update`` renews them after a change of the layout. How each view is made is
 described in Implementation, Hand-off views.
 
+Release 2.5
+~~~~~~~~~~~
+
+Release 2.5 is a new layout of the repaired RTL, made by the whole flow with the
+settings, outline, macro places, pins and grid of 2.2. ``make views`` writes its views
+into ``build/flow/avignon_aec/views``, and the abstract and Liberty files are committed
+in ``views/``. The comparison with the views of 2.4 (``python3
+scripts/compare_views.py``) finds the same 413 pins with the same shapes and the same
+obstructions, and other antenna areas on 382 pins, since every net is routed anew. No
+timing arc is added or removed, but almost every table changes. At the slow corner the
+clock tree paths grow by 239 to 285 ps, so the hold arcs grow (median +289 ps) and the
+setup arcs shrink (median −224 ps), and the minimum period of ``clk`` falls by 84 ps.
+The largest change is the arc from ``rst_n`` to ``col_ready``, up to 1.65 ns slower at
+the slow corner. The ports and their budgets are unchanged, but a top level timed with
+the views of 2.4 must be timed again with those of 2.5.
+
 Release 2.4
 ~~~~~~~~~~~
 
@@ -1500,8 +1516,8 @@ clock tree, which sign-off balanced with the other flops.
 
 The table gives the lower-left corner of each group's first cell, and whether its
 row is flipped (``MX``). It was written by ``scripts/spare_table.py`` from the routed
-DEF of run route_08 (2.0), and the same script on the routed DEF of 2.1 (commit
-f3c8daa) writes the same table. The layout check finds every spare cell of the
+DEF of run route_08 (2.0), and the same script on the routed DEFs of 2.1 (commit
+f3c8daa) and 2.5 writes the same table. The layout check finds every spare cell of the
 routed DEF where the first placement put it.
 
 =====  =======  =======  ===  =====  =======  =======  ===  =====  =======  =======  ===  =====  =======  =======  ===
@@ -1526,57 +1542,9 @@ Group  x (um)   y (um)   Row  Group  x (um)   y (um)   Row  Group  x (um)   y (u
 64     1756.80  1508.22  R0   65     1992.48  1508.22  R0   66     2228.16  1481.76  MX   67     2463.36  1481.76  MX
 =====  =======  =======  ===  =====  =======  =======  ===  =====  =======  =======  ===  =====  =======  =======  ===
 
-Release 2.3 uses three spare gates, for the ABORT rule of Slice control. Each was the
-nearest of its kind to the flop that it drives whose used pins no other net's Metal2
-wire covers:
-
-=====================  ==========================================  ====================================
-Spare                  Function                                    Drives
-=====================  ==========================================  ====================================
-``spare_28_mux2``      GO next state, cleared by an ABORT write    D of ``u_regs_axi.go``
-``spare_27_aoi21``     ABORTED next state, inverted                ``spare_27_inv0``
-``spare_27_inv0``      ABORTED next state                          D of ``u_regs_axi.status[4]``
-=====================  ==========================================  ====================================
-
-That leaves 541 of the 544 spare gates and all 68 spare flops: 66 groups are
-complete, group 27 keeps every cell but its AND-OR-invert and first inverter, and
-group 28 every cell but its multiplexer. A spare pin under another net's Metal2 wire,
-as the output of ``spare_27_mux2`` lies under net11678, can be used only if that net
-is rerouted as well.
-
-Release 2.4 uses fifteen spare gates and one spare flop, for the abort rule of
-Command port (Where an aborted slice ends) and the revision in ``ID``. Groups 36 and
-37 lie nearest the motion predictor's state logic, group 26 south of them, and group
-27 beside the AXI read path:
-
-=====================  ==========================================  ====================================
-Spare                  Function                                    Drives
-=====================  ==========================================  ====================================
-``spare_36_aoi21``     FETCH with its words, or RUN, inverted      ``spare_26_oai21``
-``spare_36_mux2``      CTU before its part 1 is taken              ``spare_36_nor2``
-``spare_36_nor2``      neither END nor that CTU                    ``spare_26_oai21``
-``spare_26_oai21``     the predictor's record under way            ``spare_37_mux2``, ``spare_37_aoi21``
-``spare_37_flop``      abort waiting                               ``spare_37_inv0``
-``spare_37_inv0``      abort not waiting                           ``spare_37_nand2``
-``spare_37_nand2``     abort pending                               ``spare_37_mux2``, ``spare_37_inv1``
-``spare_37_mux2``      abort pending, record not under way         ``spare_36_oai21``, ``spare_37_oai21``
-``spare_37_aoi21``     neither under way nor a record taken        ``spare_37_nor2``
-``spare_37_inv1``      abort not pending                           ``spare_37_nor2``
-``spare_37_nor2``      next state of the waiting abort             D of ``spare_37_flop``
-``spare_36_oai21``     predictor's abort, inverted                 three predictor gates
-``spare_37_oai21``     predictor's abort, inverted                 one predictor gate
-``spare_27_nand2``     ``ID`` read out of AXI reset, inverted      ``spare_27_oai21``
-``spare_27_inv1``      read data bit 1, inverted                   ``spare_27_oai21``
-``spare_27_oai21``     read data bit 1 with the revision           D of ``u_regs_axi.r_data[1]``
-=====================  ==========================================  ====================================
-
-``spare_37_aoi21`` takes its second input from the group's high tie. The used flop
-keeps its place on the ungated ``clk`` tree and its RESET_B on the high tie, and it is
-in no scan chain, so a scan test does not reach the waiting abort. That leaves 526 of
-the 544 spare gates and 67 of the 68 spare flops: 63 groups are complete, group 26
-keeps every cell but its OR-AND-invert, group 27 its buffer, nor2 and
-multiplexer, group 28 every cell but its multiplexer, group 36 its two inverters, its
-nand2, buffer and flop, and group 37 its buffer alone.
+Every spare cell of release 2.5 is free. The gates that releases 2.3 and 2.4 joined in
+metal are part of the RTL of 2.5, and their spare cells and functions are listed in
+this section at commit 340fbcd.
 
 Power
 ~~~~~

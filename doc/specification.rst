@@ -1270,23 +1270,24 @@ Measured results
 ~~~~~~~~~~~~~~~~
 
 The top-level testbench at ``MV_SCALERS`` = 4 gives these figures in the runs named
-in the table. In the workload run 62 of the 1,333 bin requests took 5 cycles, the
-bound, and the others 4. The testbench does not separate the cycles that decoder
-stalls add.
+in the table (sign-off's bench check on the RTL of release 2.5, runs fix_01 and
+route_20). Every one of the 1,333 bin requests of the workload run took 4 cycles, and
+every run holds each request taken with all of its slice's beats in the block to the
+bound of 5. The testbench does not separate the cycles that decoder stalls add.
 
 ==============================  ==========================  ========  ===========
 Run                             Figure                      Measured  Bound
 ==============================  ==========================  ========  ===========
-``workload``                    bin rate                    1.047     at least 0.85
-``workload``                    bin rate of every bin over  0.740     none
+``workload``                    bin rate                    1.053     at least 0.85
+``workload``                    bin rate of every bin over  0.746     none
                                 every open cycle
 ``workload``                    command latency             11        13
-``workload``                    bin latency                 5         5
-``short_slices``                bin rate                    0.958     none
+``workload``                    bin latency                 4         5
+``short_slices``                bin rate                    0.969     none
 ``wide_skip``                   bin rate                    0.218     none
 ``stalls``                      command latency             11        13
-``derived``                     command latency             10        13
-``edges``                       command latency             10        13
+``derived``                     command latency             11        13
+``edges``                       command latency             11        13
 ``sao_alf``                     command latency             11        13
 ==============================  ==========================  ========  ===========
 

@@ -58,6 +58,9 @@ eco_04      ECO layout, 3 runs   +0.180      0         +0.081     0         0   
 route_17    2.4, --record        +0.180      0         +0.081     0         0    1.30        21 figures of 2.4 recorded; lock failed, fixed
 route_18    three levels, whole  +0.370      0         +0.081     0         0    1.30        out of memory: 2.3 PASS, 2.2 and 2.4 stopped
 release_05  2.4, --release       +0.180      0         +0.081     0         0    1.30        2.4: SIGNOFF PASS, 31; own and ECO checks pass
+fix_01      RTL, tests           -           -         -          -         -    -           seven faults: tests fail on 2.4, pass on 2.5
+route_19    GDS, three layouts   +0.261      0         +0.088     0         0    -           new run from the RTL closes; one open net once
+route_20    views, --record      +0.261      0         +0.088     0         0    1.29        21 figures of 2.5; gating compare on 2.2's RTL
 ==========  ===================  ==========  ========  =========  ========  ===  ==========  =============================================
 
 "est" marks an estimate: the synthesis tool's of the layout, or in clock_01 the flow's after the tree. The global-route overflow

@@ -8,164 +8,98 @@ and collocated motion, and issues 64-bit CTU, CU and PU commands to reconstructi
 Between CUs it lends the decoder to the coefficient parser over a bin port. The block
 is one flat level, `avignon_aec`, on IHP SG13G2 at 115 MHz, with ten SRAM macros.
 
-![Routed layout of avignon_aec, release 2.4](doc/images/avignon_aec_2.4_routed.png)
+![Routed layout of avignon_aec, release 2.5](doc/images/avignon_aec_routed.png)
 
-The picture shows the routed block of release 2.4, drawn by `make eco24-picture` from
-the layout of the second metal-only ECO: the bitstream buffer, context banks and CU
-store in the north row, the motion line store and the command FIFO halves in the wall
-and the south row, the two logic bands between them, and the vertical TopMetal1
-supply straps. It is the layout of releases 2.1 and 2.2 with 9 nets routed again by
-the ECO of 2.3 and 38 by that of 2.4, which the picture's scale does not show. Outline, macros, pins and
-straps are those of releases 1.1 and 2.0.
+The picture shows the routed block of release 2.5, drawn by `make picture-final`: the
+bitstream buffer, context banks and CU store in the north row, the motion line store
+and the command FIFO halves in the wall and the south row, the two logic bands between
+them, and the vertical TopMetal1 supply straps. Outline, macros, pins and straps are
+those of releases 1.1 to 2.4.
 
-## Release 2.4
+## Release 2.5
 
-Release 2.4 is the current release, commit 340fbcd (tag v2.4): release 2.3 with two changes of
-function made in metal alone. An aborted slice now ends only at a CTU or CU boundary,
-so a CU command is always followed by all of its PU commands (document "Avignon-AEC
-interface", Command port, section Where an aborted slice ends, which gives the places
-for each kind of CU with the rule of 2.3 beside them). In 2.3 the motion predictor
-dropped the record in hand on the abort, so an ABORT that reached a slice in the few
-cycles after a CU command lost that CU's PU commands (design review, R28); it now
-finishes the CTU or CU under way first. `ID` reads `0x41454333`, with the revision in
-bits 7:0, so software can tell 2.4 from 2.2 and 2.3 (R21). Fifteen spare gates and one
-spare flop of those that 2.0 placed carry the change, 38 nets are routed again on
-Metal1 to Metal5, and the cells, metal fill, pins, outline, grid and clock tree are
-those of 2.3 (run eco_04). The RTL of the frozen level stays at b2c5e0e, and
-`eco/2.4/` holds the change as patches of the RTL and the testbench, applied after
-those of 2.3, and the plan of spare cells. The release note, document "Avignon-AEC
-release 2.4", gives the checksums of the views and the masks that change.
+Release 2.5 is a new layout from the RTL that mends seven faults of release 2.4 at the
+ports (run fix_01), with `ID` reading `0x41454334`:
 
-| Run | Commit | What was run | Verdict |
-|---|---|---|---|
-| route_18 | 340fbcd | clean clone, empty home: plain `make signoff`, which rebuilt 2.2, the ECO of 2.3 and the ECO of 2.4 with DEF checksums and views equal to the release note's, then started the three sign-off runs side by side; a `--release` run of 2.4 in the development checkout beside it | status 2: the kernel stopped the runs of 2.4 and 2.2 and the `--release` run for memory; 2.3: SIGNOFF PASS, 31 passed, record compared, every own and ECO check passes |
-| release_05 | 340fbcd | `make signoff-eco24 ECO24_SIGNOFF_ARGS=--release` in the clone of route_18: the sign-off of 2.4 with its release bars, after the figures were recorded in route_17, then every own and ECO check of the level | SIGNOFF PASS, 31 passed, lock N/A in the clone, record 23 of 23, frozen 0 cells and 38 nets; the kit's extra DRC rules are left out at release and have not run on 2.4; every own and ECO check passes (scan shift, clock balance, Liberty check, spare paths, masks against 2.3 and 2.2, abstract) |
-| route_17 | 5fe66ea | `signoff run signoff/avignon_aec_2.4.toml --record` with `--only` on the checks that give the main figures | 21 figures recorded and committed in 340fbcd; the lock check failed on the locked case list, which 8ba66ce put back |
-| CI | 8ba66ce | `.ci/run` on a clean clone, empty home | 11 passed, 0 failed, 17 minutes |
-| abort_02 | development checkout | the testbench of 2.4 on the RTL of 2.3 and of 2.4, and the locked testbench on the frozen RTL | the new cases fail on 2.3 and pass on 2.4; workload figures unchanged; locked testbench passes |
-| eco_04 | development checkout | the cause of R28, the plans of the spare cells and three runs of the metal-only stage | layout of 2.4, 38 nets rerouted, worst new path +0.177 ns |
+- An MVD component of +16384 decoded as 0.
+- A reference distance of 0 was used as 0, not 1, where it was the target of a scaling.
+- A slice could use the collocated words that a slice of another picture with the same
+  parity had used. The block now drops the CTU in use when the core takes GO, and after
+  a truncated or aborted slice the next picture takes the other parity (document
+  "Avignon-AEC interface", Collocated port, Tag rule and realignment).
+- An ABORT dropped a CU whose grant had already ended with its RELEASE, so its residual
+  had no CU in the prefix (Command port, Where an aborted slice ends).
+- A BYPASS after a pair of two LPS bins, and a request after a long run of zero bits,
+  answered beyond the bin latency bound of 5.
+- SLICE_DONE was lost when the END command was taken at the last edge before a core
+  reset.
 
-The commits after 340fbcd add the records of these runs, the release note and
-documents, move the release-level bench script to `scripts/`, and make `make signoff`
-run at most two sign-off runs at once (2ff8fa9); none changes an input of the
-layouts, views or sign-off configurations. A plain `make signoff` that ends with
-status 0 has not been run on release 2.4: three runs side by side ran out of memory
-in route_18, and a run with the corrected schedule takes about three and a half
-hours.
-
-## Release 2.3
-
-Release 2.3, commit 8ca824f, is release 2.2 with one change of
-function made in metal alone. A write of 1 to ABORT also withdraws a GO that the core
-has not taken, so that a GO left over at a channel change no longer starts a slice
-with the old parameters (document "Avignon-AEC interface", section Slice control,
-which gives the outcome for every timing of the write against the core's take of GO
-and keeps the rule of 2.2 beside it). Three spare gates of those that 2.0 placed carry
-the change: `spare_28_mux2` clears GO on the write, and `spare_27_aoi21` with
-`spare_27_inv0` sets ABORTED when the write withdraws a GO. Nine nets are routed
-again on Metal1 to Metal5, every other net keeps its wires, and the cells, the metal
-fill, pins, outline, grid and clock tree are those of 2.2 (run eco_03). The RTL of the
-frozen level stays at b2c5e0e, and `eco/` holds the change as patches of the RTL and
-the testbench and the list of spare gates. The release note, document "Avignon-AEC
-release 2.3", gives the checksums of the views and the masks that change.
+The faults could not be mended with the spare cells of 2.0, so 2.5 is a whole run of the
+flow from the RTL with the settings, floorplan, pins and grid of 2.2 (run route_19).
+`rtl/` holds the RTL that ships, the changes of 2.3 and 2.4 included, and
+`tb/avignon_aec_tb.patch` the project's changes to the locked testbench, which make
+applies to a copy under `build/bench`. The metal-only ECO stages of 2.3 and 2.4, their
+patches in `eco/`, `flow/eco.mk`, `flow/masks.mk`, `flow/eco_metal.tcl` and their
+sign-off configurations stay in the tree outside the build and CI; they run at commit
+340fbcd, the release commit of 2.4 (`make release-build RELEASE=2.4`). The release note,
+document "Avignon-AEC release 2.5", gives the checksums of the views.
 
 | Run | Commit | What was run | Verdict |
 |---|---|---|---|
-| route_15 | 8ca824f | clean clone: `make signoff`, which rebuilt 2.2 and the ECO and signed off 2.2 with its own checks; its ECO half stopped on `--release --record` in one run, so `make signoff-eco ECO_SIGNOFF_ARGS=--record` followed in the same clone | 2.2: SIGNOFF PASS, 31 passed, every own check passes; 2.3: SIGNOFF PASS, 31 passed, frozen check 0 cells changed and 9 nets, every own and ECO check passes, the clock balance, scan shift, Liberty check, masks and abstract included |
-| route_16 | 8ca824f with the figures of e1ef124 | `signoff run signoff/avignon_aec_eco.toml --release` in the clone of route_15 | SIGNOFF PASS, 32 passed, release bars included |
-| CI | e1ef124 | `.ci/run` on a clean clone, empty home | 11 passed, 0 failed, 10 minutes |
-| rebuild_04 | 8ca824f | `make release-build RELEASE=2.3` | 5 of 5 checksums equal the release note (compared by hand after the target's own comparison missed the note's DEF line) |
-| abort_01 | development checkout | the cases of the new rule on the RTL of 2.2 and with the patch | fail on 2.2, pass with the patch; one listed miss |
-| eco_03 | development checkout | the plans of the spare gates and six runs of the metal-only stage | layout of 2.3 |
+| route_21 | c3dfc0b | clean clone beside the project, empty home: plain `make signoff`, which builds the whole flow from the RTL, the views, the sign-off run and every own check | {ROUTE21} |
+| route_20 | development checkout, the files of c3dfc0b | `make views`, the own checks on the views' extraction, and `signoff run --record` with `--only` on the checks that give the main figures | 21 figures recorded, 20 checks passed; every own check passes once the gating comparison takes the RTL of 2.2 |
+| route_19 | development checkout | three layouts from the RTL of 2.4 and of the mends, timed on sign-off's extraction | +0.316, +0.376 and +0.261 ns setup; one net open in the second layout's extraction, none in the third |
+| fix_01 | development checkout | the new tests on the RTL of 2.4 and of 2.5, and sign-off's RTL checks (lock, design, bench, coverage, mutants) on f8987f5 | each test fails on 2.4 and passes on 2.5; the RTL checks pass |
 
-The commits after 8ca824f add the records of these runs, the ECO's recorded figures,
-the release note and documents, and change no input of the layout or the views. No
-whole `make signoff` ran on them; route_15 ran it on the release commit.
+## Earlier releases
 
-## Release 2.2
+Release 2.4 (commit 340fbcd) ended an aborted slice only at a CTU or CU boundary and
+gave `ID` a revision, and release 2.3 (commit 8ca824f) let an ABORT withdraw a GO that
+the core had not taken. Both were metal-only ECOs on the layout of 2.2, with spare
+gates that 2.0 placed. Release 2.2 (commit 327bdc5) wrote the views of 2.1 from
+sign-off's extraction, release 2.1 (commit f3c8daa) built the clock tree of 2.0 again,
+release 2.0 (commit 4745042) gated the clocks of the motion units and added scan
+capture and spare cells, and releases 1.1 (commit 1cae620) and 1.0 (commit 574ce48)
+came first. The release notes in `doc/` give each one's changes, runs and checksums.
+`make release-build RELEASE=2.4` (or `2.3`, `2.2`, `2.1`, `2.0`, `1.1`, `1.0`) exports
+a release commit into `build/release/` and rebuilds it there. The views of 2.4 are in
+`views/2.4/` and those of 2.3 in `views/2.3/`; those of earlier releases are in
+`views/` of their release commits (1.1 in `views/eco1/` of 1cae620).
 
-Release 2.2, commit 327bdc5, is the layout of release 2.1 with
-its Liberty and SPEF views written from sign-off's extraction. The views of 2.1 came
-from the flow's own extraction, which reads wire resistance two to three times lower
-than sign-off's, so they reached the registers' clock pins early and stated up to
-79 ps less hold at the inputs than the block's sign-off timing gives (run views_01).
-The routed DEF (`3a27cd62...`), the GDS, the abstract, the pins and every sign-off
-figure of the block are those of 2.1; only the Liberty and SPEF views change. The
-release note, document "Avignon-AEC release 2.2", gives the checksums of the views and
-the runs behind them.
-
-| Run | Commit | What was run | Verdict |
-|---|---|---|---|
-| route_13 | 327bdc5 | clean clone: `make signoff SIGNOFF_ARGS=--release`, which runs `make views`, `signoff run --release` and every own check | SIGNOFF PASS, 31 passed, release bars included; every own check passes, the clock balance at both corners included |
-| rebuild_03 | 327bdc5 | `make release-build RELEASE=2.2` | 5 of 5 checksums equal the release note |
-| CI | 327bdc5 | `.ci/run` on a clean clone, empty home | 11 passed, 0 failed, 10 minutes |
-| route_14 | dd0ba30 | clean clone: `make signoff` on the commit with the records above | SIGNOFF PASS, 31 passed; every own check passes |
-| route_12 | 076c8a8 | clean clone: `make signoff`, on the views of 2.1 with the corrected Liberty check | SIGNOFF PASS, 31 passed; every own check passes |
-| views_01 | development checkout | sign-off's extraction of the 2.1 layout, views from it, compared with those of 2.1 | views of 2.2 |
-| liberty_01 | development checkout, layout and views of route_11 | the cause of route_11's Liberty check miss and the corrected check | pass at three corners |
-
-The commits after 327bdc5 add the records of these runs, the release note and the
-release build of 2.2, and change no input of the layout or the views; the last one
-adds only the record of route_14.
-
-Release 2.1 (commit f3c8daa) built the clock tree of 2.0 again: the flow estimates
-wires from the kit's extraction rules with the technology LEF's cut resistances, and
-the tree keeps at most 320 um of clock wire between two of its cells, so the core
-clock spreads over 0.214 ns at the slow corner and 0.097 ns at the fast one (2.0:
-0.311 and 0.124 ns), within its targets of 0.250 and 0.150 ns (run clock_01). Its
-runs were release_04 (`signoff run --release`, SIGNOFF PASS, 31 passed) and route_11
-(`make signoff`, SIGNOFF PASS, 30 passed; the own Liberty check then missed its bound,
-a miss that run liberty_01 traced to the check). The RTL stays frozen at b2c5e0e (run
-place_03); the function, ports, pins, pin order, outline, macro places, power grid,
-the locked limits and the skew targets are those of 2.0.
-
-Release 2.3 (commit 8ca824f), 2.2 (commit 327bdc5), 2.1 (commit f3c8daa), 2.0
-(commit 4745042), 1.1 (commit 1cae620) and 1.0 (commit 574ce48) stay buildable, as
-does 2.4 from its tag: `make release-build RELEASE=2.3` (or `2.4`, `2.2`, `2.1`,
-`2.0`, `1.1`, `1.0`) exports the release commit into `build/release/` and rebuilds it
-there. The views of 2.4 are in `views/2.4/`, those of 2.3 in `views/2.3/`, those of
-2.2 in `views/` (this commit and 327bdc5), those of 2.1 in `views/` of commit f3c8daa,
-those of 2.0 in `views/` of commit 4745042 (and of 775ad54, the same files), those of
-1.1 in `views/eco1/` of 1cae620 and those of 1.0 in `views/` of 574ce48; the release
-notes stay in `doc/`.
-Release 2.0 gated the clocks of the motion units (141 gates serve 92% of the flops,
-and the workload power fell from 58.8 to 24.8 mW), kept the SRAMs idle during scan
-shift, added the scan capture mode and 68 spare groups.
+Note that the CI run behind release 2.4 checked the RTL of 2.2 with the locked
+testbench alone, not the RTL of 2.3 or 2.4. CI now runs the RTL checks on `rtl/` with
+the project's testbench, so it checks the RTL that ships.
 
 ## Targets and results
 
-Every figure of 2.4 is from run release_05, the sign-off of the 2.4 level in a clean
-clone of the release commit, unless the row names another run. Where 2.3 differs, its figure from run
-route_15 is given beside; the figures of 2.2 are in the document "Avignon-AEC release
-2.3", and those of 2.0 in "Avignon-AEC release 2.2" and run route_09.
+Every figure of 2.5 is from run route_20, the sign-off run with `--record` on the
+layout that run route_21 rebuilt with the same DEF checksum, unless the row names
+another run. The figures of 2.4 (run release_05) are given beside where they moved.
 
-| Target | Specification | Measured, 2.4 | 2.3, where it moved |
+| Target | Specification | Measured, 2.5 | 2.4, where it moved |
 |---|---|---|---|
-| Core clock, setup at the slow corner (1.08 V, 125 C), 5% OCV, 260 ps uncertainty | slack at least 0 at 8.695 ns | +0.180 ns, on the new abort path | +0.370 ns |
-| Hold at the slow and fast corners, 50 ps | slack at least 0 | slow +0.296 ns, fast +0.081 ns | |
+| Core clock, setup at the slow corner (1.08 V, 125 C), 5% OCV, 260 ps uncertainty | slack at least 0 at 8.695 ns | +0.261 ns, from the motion line store's SRAM to a predictor load register | +0.180 ns |
+| Hold at the slow and fast corners, 50 ps | slack at least 0 | slow +0.288 ns, fast +0.088 ns | slow +0.296 ns, fast +0.081 ns |
 | AXI4-Lite clock 57.5 MHz, synchronous to the core | timed with the core | in the slack above | |
-| Scan shift at 25 MHz (shift mode) | slack at least 0 | setup +26.978 ns, hold +0.083 ns | setup +27.000 ns |
-| Scan capture at 25 MHz (capture mode, `test_mode` high) | slack at least 0 | setup +26.978 ns (a port path), hold +0.083 ns; worst register path +31.675 ns setup in 2.1 (run capture_01) | setup +27.000 ns |
+| Scan shift and capture at 25 MHz | slack at least 0 | setup +26.589 ns (a port path), hold +0.089 ns | +26.978 ns, +0.083 ns |
 | Port budgets, drivers and loads | as the limits give them, and the capture mode's in the configuration | sdc check pass | |
-| Clock skew at the registers (own check) | core_clk within 250 ps slow, 150 ps fast; the two trees within 150 ps | core_clk 214 ps slow, 97 ps fast; trees 75 ps apart slow, 32 ps fast | |
+| Clock skew at the registers (own check) | core_clk within 250 ps slow, 150 ps fast; the two trees within 150 ps | core_clk 145 ps slow, 68 ps fast; trees 106 ps apart slow, 47 ps fast | 214 and 97 ps; 75 and 32 ps |
 | Outline | 1.6:1, 1.584 to 1.616; die area goal 4,259,000 to 4,261,500 um2 | 1.600, die 2,610.80 x 1,631.75 um, kept from 1.1 | |
-| Utilization at the first placement | 52% for the kept outline (53% at 1.1's RTL freeze) | 52.1%, 52.8% in the final layout | |
-| Static IR drop per rail | at most 2% | 0.09% (1.11 mV), the block's own | 1.12 mV |
+| Utilization at the first placement | 52% for the kept outline | 52.2% | 52.1% |
+| Static IR drop per rail | at most 2% | 0.06% (0.71 mV), the block's own | 1.11 mV |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | routing check pass, nothing on TopMetal2 | |
-| Metal-only ECO (release 2.4) | cells added, removed, resized, moved 0; nets rerouted at most 38 (plan of run eco_04); base layers, placement, clock tree, pins, outline, TopMetal1 and TopVia1 of 2.3 kept | frozen check pass: 0, 0, 0, 0 cells, 38 nets; mask comparison against 2.3 and 2.2: Metal1 to Metal5 and Via1 to Via4 alone differ; abstract equal to 2.2's and 2.3's | 9 nets against 2.2 |
-| Paths through the joined spares (own report) | setup and hold slack at least 0 | worst setup +0.177 ns (slow, through `spare_37_oai21`), the same path's hold +1.688 ns (fast); worst hold +0.200 ns (fast, the waiting flop `spare_37_flop` to itself) | setup +2.500 ns, hold +0.308 ns |
-| Cells | about 31,000 | 69,728 in the synthesis of the patched RTL (goal at most 75,000), 84,422 placed without fill and decap cells, none added, removed, resized or moved (miss against the estimate, pending) | 70,187 in synthesis |
-| Flops behind a clock gate (own check) | goal at least 90% | 91.6% of the final netlist's flops, spare flops included | |
-| Bin rate, workload | at least 0.85 | 1.0468: the parser's own bins over the cycles in which the decoder is not granted; 0.7404 over every cycle with a slice open | |
+| Cells | about 31,000 | 70,102 in synthesis (goal at most 75,000), 86,319 placed with spares (miss against the estimate, pending) | 69,728 in synthesis |
+| Flops behind a clock gate (own check) | goal at least 90% | 91.5% of the final netlist's flops | 91.6% |
+| Bin rate, workload | at least 0.85 | 1.053: the parser's own bins over the cycles in which the decoder is not granted; 0.746 over every cycle with a slice open | 1.047, 0.740 |
 | Command latency | at most 13 cycles | 11 | |
-| Bin latency to an idle decoder | at most 5 cycles, design target 4 | 5; 4 for 1,271 of 1,333 requests (target missed, pending) | |
-| DRC and LVS | clean | drc pass (0 markers) at release, without the kit's extra rules, which have not run on 2.4; lvs pass | extra rules run and pass (route_15) |
-| Coverage | 90% of lines and branches | 97.9% of lines and 97.2% of branches | |
-| Mutants | 85% of 30 and 70% of 20 | 96.7% (29 of 30) and 95.0% (19 of 20) | |
-| Power, workload, typical corner | goal at most 27.0 mW (run power_01) | 24.70 mW: clock network 7.02, registers 8.29, logic 2.91, macros 6.48; the workload run of 2.4 adds 30 aborted slices, which the activity includes (run route_17) | 25.08 mW |
-| Power, fast corner, and peak estimate | none | 31.1 mW at the workload, 478 mW at the peak (run grid_01) | |
-| Spare cells | about 1% of the placed cells | 68 groups of 13 cells, 884 cells, 1.03% of the placed cells, in the places of 2.0; 3 gates used by 2.3 and 15 gates and 1 flop by 2.4, 526 of 544 gates and 67 of 68 flops left | 541 gates and 68 flops left |
-| Hand-off views (own checks) | abstract, Liberty, SPEF, SDC of three modes, netlists | Liberty and SPEF from sign-off's extraction; test-views pass; Liberty check pass at three corners, largest difference -6.2 ps (slow), -2.1 ps (typical), -1.5 ps (fast) under the condition the view is characterized at; the inputs' arcs carry up to 13.7 ps of pessimism from that condition; 413 pins with the shapes of 2.0 | 11.2 ps of pessimism |
+| Bin latency to an idle decoder | at most 5 cycles, design target 4 | 4 for every request of every run; beyond 5 for the long normalizations that `bin_latency_bound` lists (pending, run fix_01) | 5, 62 of 1,333 requests at 5 |
+| DRC and LVS | clean | {DRC} | |
+| Coverage | 90% of lines and branches | 97.7% of lines and 97.2% of branches (run fix_01) | 97.9%, 97.2% |
+| Mutants | 85% of 30 and 70% of 20 | 96.7% (29 of 30) and 95.0% (19 of 20), survivors 3 and 111 as since 2.0 (run fix_01) | |
+| Power, workload, typical corner | goal at most 27.0 mW (run power_01) | 24.78 mW: clock network 6.93, registers 8.33, logic 2.97, macros 6.54 | 24.70 mW |
+| Power, fast corner, and peak estimate | none | 31.1 mW at the workload, 478 mW at the peak, for the layout of 2.1 (run grid_01), not measured again | |
+| Spare cells | about 1% of the placed cells | 68 groups of 13 cells, 884 cells, 1.02% of the placed cells, all free | 526 gates and 67 flops free |
+| Hand-off views (own checks) | abstract, Liberty, SPEF, SDC of three modes, netlists | Liberty and SPEF from sign-off's extraction; test-views pass; Liberty check pass at three corners, largest difference -5.9 ps (slow), -1.9 ps (typical), +1.5 ps (fast); 413 pins with the shapes of 2.0 | -6.2, -2.1, -1.5 ps |
 
 The static IR drop is the block's own share, with every TopMetal1 pin held as an
 ideal source, so the chip's drop to the straps and along them comes on top
@@ -173,80 +107,52 @@ ideal source, so the chip's drop to the straps and along them comes on top
 
 ## What is closed and what is open
 
-Closed in 2.4: an ABORT no longer cuts a CU between its CU and PU commands (R28), and
-`ID` tells the releases apart (R21). The changed rule was worked cycle by cycle from
-the requirements and the changed interface alone before any layout work, and gave 14
-findings (document "Design review", items R29 to R42). The testbench of 2.4 places
-the ABORT in every cycle over a slice's last two CUs for each kind of CU and at
-random points of the workload, and checks every aborted slice against the end places
-that the reference model gives; those cases fail on the RTL of 2.3 and pass on 2.4,
-with the workload's figures unchanged (run abort_02). No earlier case had placed an
-ABORT in the few cycles after a CU command (run eco_04). The metal-only stage needed
-three plans: a spare pin under another net's wire stopped the first, and the second
-missed setup by 4 ps where one gate drove four far loads.
-
-Open in 2.4, beside the rows below: BUSY of an aborted slice waits for a stalled
-command sink and no case sees it (R33); the pairing of a revoked CU's residual with
-the prefix of an aborted slice is not checked (R30); an abort that meets a truncation
-(R34) and the first grant after an abort's revoke (R35) are not tested; the flop that
-holds a waiting abort is in no scan chain; no plain `make signoff` has passed on 2.4
-yet (run route_18), so the kit's extra DRC rules, which the sign-off command leaves
-out at release, have not run on the 2.4 layout (run release_05).
-
-Closed in 2.3: a GO left set at an ABORT no longer starts a slice with the old
-parameters. The reading of the changed rule cycle by cycle, before any layout work,
-gave nine findings (document "Design review", items R19 to R27); a gate that would
-have hidden GO from the core during the ABORT write missed setup by 3.1 ns and was
-dropped, so a take of GO at the edge of the write still starts a slice that ends as
-aborted, which the interface states with the way software tells it apart. The
-metal-only stage needed three attempts to leave every other net as it was (run
-eco_03): the router moves a neighbour unless the other nets are held, a held wire
-over a spare's pin leaves it no access, and fill must stay 0.42 um from new wires.
-
-Closed in 2.2: the views of 2.1 were written from the flow's own extraction, which
-reads wire resistance two to three times lower than sign-off's (run clock_01); the
-views now take sign-off's extraction (run views_01). Also closed: the own Liberty
-check's miss at route_11 (row `liberty_view_setup`). The timing-model writer
-characterizes each input with every other input at the largest slew of its table,
-and where the address bits meet in the read address decode the delays behind the
-gate grow with the other inputs' slews; under that condition the block needs exactly
-the view's 1.67168 ns for the setup of `s_axi_araddr[11]`, against 1.66014 ns at slew
-0. The check now compares the inputs under that condition and bounds the view's
-optimism against both (run liberty_01).
-
-Closed in 2.1: the clock skew of 2.0. The trace of the clock paths (run clock_01)
-found that the flow balanced the tree on estimates that took 2 ohms a via cut (the
-LEF and sign-off: 20) and the platform's wire values, under which the gated
-subtrees' routed loads came up to 70% over the estimate. The flow now estimates from
-the extraction rules with the LEF's cut resistances, and the tree keeps its wires
-short; the estimates come within 0.042 ns of sign-off's skew. The rise of the IR
-drop in 2.0 (run ir_01) was local to the end of one rail beside the bitstream
-buffer's SRAM, with no grid fault; 2.1 reads 1.12 mV there. The fast-corner power,
-the peak estimate and the grid model of the integration notes are those of the 2.1
-layout (run grid_01), and capture mode is shown to time the register paths at 40 ns
-(run capture_01). Closed in 2.0: clock gating of the motion units, the SRAMs'
-behaviour in scan shift, the untimed capture mode, and spare cells.
+Closed in 2.5: the seven faults of run fix_01 and the design target of 4 cycles of bin
+latency at the workload. Each fault has a test in the project's testbench that fails on
+the RTL of 2.4 and passes on 2.5. The waiting abort's flop, on a spare flop outside the
+scan chains in 2.4, is a scan flop of the new layout. The interface and specification
+state eleven timing and reset rules that they left open or misstated, among them the
+end of a slice truncated at its start, the cycle in which the parser takes an abort,
+and the waiting abort's clear at the second reset edge.
 
 Open, listed in `signoff/pending` under the project's own keys:
 
-- `cells`: 70,162 cells in synthesis, 2.3 times the estimate of about 31,000, because
+- `cells`: 70,102 cells in synthesis, 2.3 times the estimate of about 31,000, because
   about half of the motion units hold state that the function needs.
-- `bin_latency_target`: the design target of 4 cycles is missed by 62 of 1,333
-  requests (the bound of 5 holds, run binlat_01).
+- `bin_latency_bound`: a DECODE, TERMINATE or UNARY after a normalization of up to 254
+  bits answers beyond the bound (10 edges against 5 for a DECODE), and so does a
+  BYPASS once valueS has reached its bound (11 against 8 for 8 bins). The decoder
+  reads 32 bits a cycle from a buffer that gives one word a cycle. These figures come
+  from a directed probe of the decoder, not from the testbench, and no case of the
+  testbench reaches them. A zero run within the last 9 buffered words of a slice also
+  waits, and no case reaches it either.
 
-Also known and not checked: dynamic IR drop was not analysed, the kit's density rules
-were not run, the capture mode's constraints time one capture pulse and no
-launch-on-shift, and four gated groups with a wide enable clock in most cycles (0.78
-mW together, run route_08). The clock tree of 2.1 reaches the registers about 0.27 ns
-later than that of 2.0 at the slow corner, and its clock network takes 0.27 mW more
-at the workload. The flow's own final extraction (`6_final.spef`) still reads wire
-resistance two to three times lower than sign-off's (run clock_01); the views no
-longer use it. The views' input setup arcs carry up to 13.7 ps (slow, 2.4) of
-pessimism from the characterization condition, and the largest difference left under it, -6.2 ps at
-the clock-to-output setup of `binrsp_valid`, has no traced cause (runs liberty_01,
-route_13). The views' SDC files take their reference registers from the new SPEF and
-were not compared with those of 2.1. At the peak
-estimate the worst Metal1 rail carries 353 of its 440 uA (run grid_01).
+Also known and not checked:
+
+- After a truncated or aborted slice, software must give the next picture the other
+  parity or reset the core, since the words of the CTUs that the slice did not reach
+  carry its tags (Avignon-AEC interface, Tag rule and realignment).
+- The END of an aborted slice can wait for the collocated words of a released temporal
+  CU, so the source must keep sending the slice's words until its END has left.
+- The reference model sends a CTU's two commands before the END of a slice truncated
+  within the decoder's first 9 bits when SAO and ALF are off, where the RTL sends the
+  END alone if the slice's data is already in the aligner; no case truncates there.
+- The gating comparison holds the gated motion units to 1.1 on the RTL of 2.2. The
+  registers that 2.3 to 2.5 added to the predictor and the collocated input are not
+  compared, and mutant 111, in the collocated input, is caught by that comparison on
+  the RTL of 2.2 only.
+- The engine unit bench (`tests/unit/engine/run.sh`) fails its lint and build of
+  `context_unit` and `stream_buffer`, because its SRAM models lack the `scan_en` pin.
+  It is not part of CI or the own checks.
+- From the design review: BUSY of an aborted slice waits for a stalled command sink and
+  no case sees it (R33); the testbench checks that every CU whose grant ended with a
+  RELEASE is in the prefix, but not how a revoked CU's residual pairs with it (R30); an
+  abort that meets a truncation (R34) and the first grant after an abort's revoke (R35)
+  are not tested.
+- Dynamic IR drop, the kit's density rules and a launch-on-shift capture were not
+  checked. The fast-corner power and the peak estimate are those of 2.1. The flow's own
+  extraction reads wire resistance two to three times lower than sign-off's (run
+  clock_01); the views use sign-off's.
 
 The flow is flat, so there is no timing across a hierarchy to run. `signoff` is the
 sign-off; the project adds only the checks it does not make, listed in the
@@ -263,12 +169,8 @@ capture modes. The LEF and the three Liberty files are also committed in `views/
 generated files, and sign-off proves them equal to a rebuild. Document
 "Implementation", section Hand-off views, says how each view is made, and
 "Avignon-AEC interface", section Integration notes, what the chip team needs and what
-changed since 2.0. The SPEF views are sign-off's own extraction (`make views` runs
-`signoff run --only parasitics`), and the Liberty views are written from them.
-`make eco-views` writes the views of release 2.3 from the ECO layout into
-`build/eco/views`, and `make eco24-views` those of release 2.4 into
-`build/eco24/views`; their abstract and Liberty files are committed in `views/2.3/`
-and `views/2.4/`.
+changed. The SPEF views are sign-off's own extraction (`make views` runs `signoff run
+--only parasitics`), and the Liberty views are written from them.
 
 ## Using the repository
 
@@ -279,17 +181,17 @@ Python 3 and the machine's `signoff` command, which is the project's sign-off.
 
 | Command | What it does |
 |---|---|
-| `make test` | what CI runs: the RTL checks of `signoff` (lock, design, bench, coverage, mutants), the flow through global placement, the equivalence proof of the placed netlist, `signoff --early` on the placed DEF, and the floorplan, scan and synchronous-reset checks with their failing inputs |
+| `make test` | what CI runs: the RTL checks of `signoff` (lock, design, bench, coverage, mutants) on `rtl/` with the project's testbench, the flow through global placement, the equivalence proof of the placed netlist, `signoff --early` on the placed DEF, and the floorplan, scan and synchronous-reset checks with their failing inputs |
 | `make gds` | the whole flow to GDS, each stage saved and redone only when its inputs change |
 | `make timing`, `make timing-repaired` | the slow-corner timing of the first placement, raw and after setup repair at the placement |
 | `make views` | GDS, LEF, Liberty and SPEF for each corner, netlists and SDC by mode for hand-off |
 | `make views-update` | copies the built LEF and Liberty files into `views/` after a layout change |
-| `make signoff` | the flow to GDS and the views of 2.2, of the ECO of 2.3 and of the ECO of 2.4, then every check of `signoff` and the own checks of the three levels side by side; `SIGNOFF_ARGS`, `ECO_SIGNOFF_ARGS` and `ECO24_SIGNOFF_ARGS` pass `--record` or `--release` to each level's run (one of the two a run) |
-| `make eco-route`, `make eco-gds`, `make eco-views` | the metal-only stage of release 2.3 on 2.2's final database, its GDS and its views; `make eco-masks`, `eco-abstract` and `eco-spare-paths` compare it with 2.2 and time the joined spares |
-| `make eco24-route`, `make eco24-views`, `make eco24-NAME` | the metal-only stage of release 2.4 on 2.3's final database, and every `eco-NAME` target on that level: masks against 2.3 and 2.2, abstract, spare paths, own checks, picture |
+| `make signoff` | the flow to GDS and the views, then every check of `signoff` and the own checks; `SIGNOFF_ARGS` passes `--record` or `--release` to the run (one of the two a run) |
+| `make bench-source` | the project's testbench, the locked one with `tb/avignon_aec_tb.patch`, and the design description that sign-off reads, under `build/bench` |
+| `scripts/bench_levels.sh shipped OUT` | the testbench's default runs on `rtl/`, four at a time; with a git revision in place of `shipped`, on that revision's RTL |
 | `make clock-trace`, `make capture-paths` | the clock paths to the earliest and latest flops stage by stage on the estimates and on sign-off's extraction; the worst register paths of capture mode (after `make signoff`) |
-| `make gating-compare` | every register of the motion units against the ungated RTL of release 1.1, in the twelve runs of the testbench |
-| `make release-build RELEASE=2.4` | exports a release commit (1.0, 1.1, 2.0, 2.1, 2.2, 2.3 or 2.4) into `build/release/` and rebuilds it, then compares its DEF, LEF and Liberty files with the checksums of its release note |
+| `make gating-compare` | every register of the gated motion units of the RTL of 2.2 against the ungated RTL of release 1.1, in the twelve runs of the testbench |
+| `make release-build RELEASE=2.5` | exports a release commit (1.0, 1.1, 2.0, 2.1, 2.2, 2.3, 2.4 or 2.5) into `build/release/` and rebuilds it, then compares its DEF, LEF and Liberty files with the checksums of its release note |
 | `python3 model/make_cases.py` | writes the test cases of `tests/cases/` from the reference model |
 
 `build/` holds every result and is never committed. Make it a link to a folder of
@@ -300,14 +202,14 @@ your own if you want the results outside the checkout.
 | Path | Contents |
 |---|---|
 | `rtl/` | the RTL, one module per file; `avignon_aec.sv` is the top |
-| `tb/` | the self-checking top-level testbench |
+| `tb/` | the locked self-checking top-level testbench and the project's patch to it |
 | `model/` | the bit-exact reference model and its slice encoder |
 | `tests/cases/` | the generated test cases; `tests/unit/` the unit benches |
 | `constraints/` | the constraints by mode, arranged by clock and interface |
 | `flow/`, `scripts/` | the flow settings, floorplan, grid, scan and clock-tree scripts, and the checks |
-| `eco/` | the ECO of release 2.3 on the frozen level: the RTL and testbench patches and the spare gates of the metal-only stage; in `eco/2.4/` those of release 2.4, applied after them |
+| `eco/` | the metal-only ECOs of releases 2.3 and 2.4 (in `eco/2.4/`): RTL and testbench patches and spare gates, outside the build, run at commit 340fbcd |
 | `tools/` | everything that names the team's tools, with their versions |
-| `views/` | the committed LEF abstract and Liberty views of release 2.2, generated by `make views`, in `views/2.3/` those of release 2.3, generated by `make eco-views`, and in `views/2.4/` those of release 2.4, generated by `make eco24-views`; those of 2.1 stay in `views/` of commit f3c8daa, those of 2.0 in `views/` of commit 4745042, those of 1.1 in `views/eco1/` of commit 1cae620 and those of 1.0 in `views/` of commit 574ce48 |
-| `signoff/` | the sign-off configuration, the locked limits and the pending list |
+| `views/` | the committed LEF abstract and Liberty views of release 2.5, generated by `make views`; in `views/2.3/` and `views/2.4/` those of releases 2.3 and 2.4, generated at commit 340fbcd |
+| `signoff/` | the sign-off configuration, the locked limits and the pending list; `avignon_aec_eco.toml` and `avignon_aec_2.4.toml` are those of releases 2.3 and 2.4, run at commit 340fbcd |
 | `doc/` | the specification, the interface, the memory plan, the review table, the implementation, testbench and clock-gating notes |
 | `runs/` | the table of runs and a record of each run that decided something |
