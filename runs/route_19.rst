@@ -1,9 +1,9 @@
 route_19: the first layouts of release 2.5, from the RTL
 =======================================================
 
-Release 2.5 is a new run of the whole flow from the repaired RTL, since faults in the
-decoder, the predictor, the collocated input and the register file could not be
-mended with the spare cells of 2.0. The flow, constraints, floorplan, pins, grid and
+Release 2.5 is a new run of the whole flow from the repaired RTL, not a metal-only
+ECO, since the mends add registers and search logic to the decoder, the predictor,
+the collocated input and the register file. The flow, constraints, floorplan, pins, grid and
 clock-tree settings are those of 2.2. Three layouts were made with ``make gds`` in a
 few minutes each, and timed with ``signoff run signoff/avignon_aec.toml --only
 slack`` (and ``parasitics``) on sign-off's extraction:

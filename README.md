@@ -34,8 +34,9 @@ ports (run fix_01), with `ID` reading `0x41454334`:
 - SLICE_DONE was lost when the END command was taken at the last edge before a core
   reset.
 
-The faults could not be mended with the spare cells of 2.0, so 2.5 is a whole run of the
-flow from the RTL with the settings, floorplan, pins and grid of 2.2 (run route_19).
+The mends add registers and search logic to the decoder, the predictor, the collocated
+input and the register file, so 2.5 is a whole run of the flow from the RTL, not a
+metal-only ECO, with the settings, floorplan, pins and grid of 2.2 (run route_19).
 `rtl/` holds the RTL that ships, the changes of 2.3 and 2.4 included, and
 `tb/avignon_aec_tb.patch` the project's changes to the locked testbench, which make
 applies to a copy under `build/bench`. The metal-only ECO stages of 2.3 and 2.4, their
