@@ -49,7 +49,11 @@ route_19       three layouts from the RTL of 2.4 and of the mends               
                                                                                 open once
 route_20       ``make views``, the own checks, and ``signoff run --record``     21 figures recorded
                with ``--only`` on the checks that give the main figures
-route_21       clean clone of the release commit: plain ``make signoff``        see the record
+route_21       clean clone of the release commit: plain ``make signoff``        SIGNOFF PASS, 31
+               with every own check                                             passed; own checks
+                                                                                pass; status 0
+CI             ``.ci/run`` on a clean clone of 24a7c16, empty home: the RTL     11 passed, 0 failed
+               checks on the RTL of 2.5 with its testbench, and the flow
 =============  ===============================================================  ====================
 
 The records of these runs are in ``runs/``.
@@ -75,7 +79,7 @@ File                                 SHA-256
 ===================================  ====================================================================
 
 The routed DEF of the release has the SHA-256 checksum
-``bcd91c559a963171935e1f87ebea659e9f4ddab06ed87209201fa96bdb003c37`` in the development build.
+``bcd91c559a963171935e1f87ebea659e9f4ddab06ed87209201fa96bdb003c37`` in the development build and in the clean clone of route_21.
 The pins, their shapes and the obstructions of the abstract are those of 2.4, and the
 antenna areas of 382 pins differ. Avignon-AEC interface, Integration notes, Release
 2.5, says how the timing views move. The views of 2.4 and 2.3 are in ``views/2.4/``

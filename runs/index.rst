@@ -61,6 +61,7 @@ release_05  2.4, --release       +0.180      0         +0.081     0         0   
 fix_01      RTL, tests           -           -         -          -         -    -           seven faults: tests fail on 2.4, pass on 2.5
 route_19    GDS, three layouts   +0.261      0         +0.088     0         0    -           new run from the RTL closes; one open net once
 route_20    views, --record      +0.261      0         +0.088     0         0    1.29        21 figures of 2.5; gating compare on 2.2's RTL
+route_21    GDS, whole sign-off  +0.261      0         +0.088     0         0    1.29        2.5 (c3dfc0b): SIGNOFF PASS, own checks pass
 ==========  ===================  ==========  ========  =========  ========  ===  ==========  =============================================
 
 "est" marks an estimate: the synthesis tool's of the layout, or in clock_01 the flow's after the tree. The global-route overflow

@@ -47,9 +47,10 @@ document "Avignon-AEC release 2.5", gives the checksums of the views.
 
 | Run | Commit | What was run | Verdict |
 |---|---|---|---|
-| route_21 | c3dfc0b | clean clone beside the project, empty home: plain `make signoff`, which builds the whole flow from the RTL, the views, the sign-off run and every own check | {ROUTE21} |
+| route_21 | c3dfc0b | clean clone beside the project, empty home: plain `make signoff`, which builds the whole flow from the RTL, the views, the sign-off run and every own check | SIGNOFF PASS, 31 passed, lock compared, record 23 of 23, DRC with the kit's extra rules 0 markers; every own check passes; views and DEF equal the release note; status 0 |
 | route_20 | development checkout, the files of c3dfc0b | `make views`, the own checks on the views' extraction, and `signoff run --record` with `--only` on the checks that give the main figures | 21 figures recorded, 20 checks passed; every own check passes once the gating comparison takes the RTL of 2.2 |
 | route_19 | development checkout | three layouts from the RTL of 2.4 and of the mends, timed on sign-off's extraction | +0.316, +0.376 and +0.261 ns setup; one net open in the second layout's extraction, none in the third |
+| CI | 24a7c16 | `.ci/run` on a clean clone, empty home | 11 passed, 0 failed, 12 minutes; the RTL checks ran on the RTL of 2.5 with its testbench |
 | fix_01 | development checkout | the new tests on the RTL of 2.4 and of 2.5, and sign-off's RTL checks (lock, design, bench, coverage, mutants) on f8987f5 | each test fails on 2.4 and passes on 2.5; the RTL checks pass |
 
 ## Earlier releases
@@ -74,8 +75,8 @@ the project's testbench, so it checks the RTL that ships.
 ## Targets and results
 
 Every figure of 2.5 is from run route_20, the sign-off run with `--record` on the
-layout that run route_21 rebuilt with the same DEF checksum, unless the row names
-another run. The figures of 2.4 (run release_05) are given beside where they moved.
+layout that run route_21 rebuilt with the same DEF checksum and signed off with the
+same figures, unless the row names another run. The figures of 2.4 (run release_05) are given beside where they moved.
 
 | Target | Specification | Measured, 2.5 | 2.4, where it moved |
 |---|---|---|---|
@@ -94,7 +95,7 @@ another run. The figures of 2.4 (run release_05) are given beside where they mov
 | Bin rate, workload | at least 0.85 | 1.053: the parser's own bins over the cycles in which the decoder is not granted; 0.746 over every cycle with a slice open | 1.047, 0.740 |
 | Command latency | at most 13 cycles | 11 | |
 | Bin latency to an idle decoder | at most 5 cycles, design target 4 | 4 for every request of every run; beyond 5 for the long normalizations that `bin_latency_bound` lists (pending, run fix_01) | 5, 62 of 1,333 requests at 5 |
-| DRC and LVS | clean | {DRC} | |
+| DRC and LVS | clean | drc pass (0 markers) with the kit's main decks and extra rules, density not checked; lvs pass (run route_21) | |
 | Coverage | 90% of lines and branches | 97.7% of lines and 97.2% of branches (run fix_01) | 97.9%, 97.2% |
 | Mutants | 85% of 30 and 70% of 20 | 96.7% (29 of 30) and 95.0% (19 of 20), survivors 3 and 111 as since 2.0 (run fix_01) | |
 | Power, workload, typical corner | goal at most 27.0 mW (run power_01) | 24.78 mW: clock network 6.93, registers 8.33, logic 2.97, macros 6.54 | 24.70 mW |
