@@ -59,4 +59,4 @@ The Liberty check passed at the three corners with the differences of route_20
 (-5.9, -1.9 and +1.5 ps). The gating comparison ran on the RTL of 2.2, as route_20
 describes. The checks' failing inputs (``make own-fails``) were not run in this clone.
 The gating comparison's faults (``make gating-compare-fails``) passed in the
-development checkout on the RTL of 2.2 (95 planted faults caught, 280 s).
+development checkout on the RTL of 2.2 (4 of 4 planted faults as expected, 280 s).
