@@ -359,12 +359,14 @@ them:
      - The abort does not change the grant, so a revoked CU can be in the prefix with
        its residual cut short, and a granted CU can be missing from it.
      - serious
-     - Not changed: the grant and the revoke are those of 2.3. The interface states the
-       outcome, and that reconstruction must drop the residual of every CU of an
+     - Changed in 2.5: a CU whose grant ended with a RELEASE before the abort is
+       completed, so only a CU whose grant the abort revokes can be missing. The
+       interface states that reconstruction must drop the residual of every CU of an
        aborted slice whose grant ended in the revoke.
      - the end sweeps place ABORTs during grants (114 of 245 points in
-       ``ends_two_pus``) and check the revoke; the pairing of residual and prefix is
-       not checked
+       ``ends_two_pus``) and check the revoke; every aborted slice is checked for the
+       CUs of its released grants (run fix_01); the pairing of a revoked CU's residual
+       is not checked
    * - R31
      - The cycle of the abort, the record taken in it and the cycle in which the
        predictor acts were not defined to the edge, and nothing kept ``mp_abort`` off

@@ -276,9 +276,9 @@ Release 2.3 patched testbench
 
 Release 2.3 withdraws a GO that the core has not taken when you write 1 to ABORT
 ("Avignon-AEC interface", section Slice control). The locked testbench stays as it
-is, and its changes for 2.3 are the patch ``eco/tb.patch``, which make applies to the
-copy under ``build/eco/source``. The sign-off of 2.3 starts the patched testbench in
-the same twelve runs. The ``errors`` run plays its cases as above and then the
+is, and the project's changes are the patch ``tb/avignon_aec_tb.patch``, which make
+applies to the copy under ``build/bench``. This section gives the changes of 2.3. The
+sign-off starts the patched testbench in the same twelve runs. The ``errors`` run plays its cases as above and then the
 ``abort_go`` sequence below, and ``+test=abort_go`` plays that sequence alone after
 the first reset. Built without C++ optimization (``-O0``), the runs take these
 Verilator times on one core:
@@ -386,10 +386,10 @@ not a command boundary: the slice ends right after the CU command of its command
 and drops that CU's PU command, against "Avignon-AEC interface", section Command
 port, Order. Release 2.2 does the same. The default sweep starts 16 core cycles
 before the END, so the signed-off runs pass, and the case stays in the testbench as
-a listed miss. With the patched copy built as in Running it, from
-``build/eco/source``::
+a listed miss. With the RTL of 2.3 (commit 8ca824f) and the patched copy that
+``scripts/bench_levels.sh 8ca824f OUT`` builds::
 
-   obj_dir/sim +test=abort_go +sweep_before=30 +period_ns=8.695
+   OUT/obj/sim +test=abort_go +sweep_before=30 +period_ns=8.695
 
 fails at the point ``ABORT at GO+702`` of the first pass with::
 
@@ -403,10 +403,9 @@ Release 2.4 patched testbench
 
 Release 2.4 ends an aborted slice only at a CTU or CU boundary ("Avignon-AEC
 interface", section Command port, Where an aborted slice ends). Its testbench
-changes are the patch ``eco/2.4/tb.patch``. It applies after ``eco/tb.patch``, in the
-order of the ECO stage, to the copy that also holds ``eco/rtl.patch`` and
-``eco/2.4/rtl.patch``. ``scripts/bench_levels.sh`` makes that copy, builds it and plays
-the runs of a level. The locked testbench and the patch of 2.3 stay as they are. The
+changes are part of ``tb/avignon_aec_tb.patch``. ``scripts/bench_levels.sh`` makes the
+patched copy with ``rtl/`` or with the RTL of another revision, builds it and plays
+the runs. The
 sign-off plays the same twelve runs, so each new case sits in one existing run, and
 the cases are spread over the runs for the time limit of each.
 
