@@ -1,5 +1,5 @@
 route_19: the first layouts of release 2.5, from the RTL
-=======================================================
+========================================================
 
 Release 2.5 is a new run of the whole flow from the repaired RTL, not a metal-only
 ECO, since the mends add registers and search logic to the decoder, the predictor,

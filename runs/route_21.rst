@@ -1,5 +1,5 @@
 route_21: release 2.5, make signoff on a clean clone of the release commit
-=========================================================================
+==========================================================================
 
 A clean clone of commit c3dfc0b (release 2.5) beside the project's parent folder, in
 an empty home, ran a plain ``make signoff`` from 22:30 UTC. It built the whole flow
