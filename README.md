@@ -68,10 +68,6 @@ a release commit into `build/release/` and rebuilds it there. The views of 2.4 a
 `views/2.4/` and those of 2.3 in `views/2.3/`; those of earlier releases are in
 `views/` of their release commits (1.1 in `views/eco1/` of 1cae620).
 
-Note that the CI run behind release 2.4 checked the RTL of 2.2 with the locked
-testbench alone, not the RTL of 2.3 or 2.4. CI now runs the RTL checks on `rtl/` with
-the project's testbench, so it checks the RTL that ships.
-
 ## Targets and results
 
 Every figure of 2.5 is from run route_20, the sign-off run with `--record` on the
