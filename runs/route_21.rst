@@ -57,6 +57,9 @@ Every own check passed, and ``make signoff`` ended at 23:37 with status 0::
 
 The Liberty check passed at the three corners with the differences of route_20
 (-5.9, -1.9 and +1.5 ps). The gating comparison ran on the RTL of 2.2, as route_20
-describes. The checks' failing inputs (``make own-fails``) were not run in this clone.
-The gating comparison's faults (``make gating-compare-fails``) passed in the
-development checkout on the RTL of 2.2 (4 of 4 planted faults as expected, 280 s).
+describes. After ``make signoff``, ``make -k own-fails`` in the same clone ran every own check
+on its failing input, and each failed as it must (status 0): the cut scan chain and
+the freed SRAM enables, the delayed clock root and leaf, the reset left out, the
+dead-neighbour rule of 1.0, the moved spare flop, the gated-share goal of 95% and an
+unreadable netlist line, the damaged abstract, the scaled Liberty arc, and the faults
+planted in the gated copy of the gating comparison (4 of 4 as expected).
