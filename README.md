@@ -50,7 +50,7 @@ document "Avignon-AEC release 2.5", gives the checksums of the views.
 | route_21 | c3dfc0b | clean clone beside the project, empty home: plain `make signoff`, which builds the whole flow from the RTL, the views, the sign-off run and every own check | SIGNOFF PASS, 31 passed, lock compared, record 23 of 23, DRC with the kit's extra rules 0 markers; every own check passes; views and DEF equal the release note; status 0 |
 | route_20 | development checkout, the files of c3dfc0b | `make views`, the own checks on the views' extraction, and `signoff run --record` with `--only` on the checks that give the main figures | 21 figures recorded, 20 checks passed; every own check passes once the gating comparison takes the RTL of 2.2 |
 | route_19 | development checkout | three layouts from the RTL of 2.4 and of the mends, timed on sign-off's extraction | +0.316, +0.376 and +0.261 ns setup; one net open in the second layout's extraction, none in the third |
-| CI | 24a7c16 | `.ci/run` on a clean clone, empty home | 11 passed, 0 failed, 12 minutes; the RTL checks ran on the RTL of 2.5 with its testbench |
+| CI | 24a7c16, e7424d9 | `.ci/run` on a clean clone, empty home | 11 passed, 0 failed, 12 minutes each; the RTL checks ran on the RTL of 2.5 with its testbench |
 | fix_01 | development checkout | the new tests on the RTL of 2.4 and of 2.5, and sign-off's RTL checks (lock, design, bench, coverage, mutants) on f8987f5 | each test fails on 2.4 and passes on 2.5; the RTL checks pass |
 
 ## Earlier releases
