@@ -134,6 +134,7 @@ module avignon_aec
   logic [15:0] rec_stamp;
   logic        mp_hold;
   logic        mp_idle;
+  logic        col_slice_room;
 
   // The engine waits for a flush by itself before it starts the next slice, so
   // nothing outside it needs the flush flag.
@@ -355,7 +356,7 @@ module avignon_aec
     .rec_data          (rec_data),
     .rec_stamp         (rec_stamp),
     .mp_hold           (mp_hold),
-    .mp_idle           (mp_idle),
+    .mp_idle           (mp_idle & col_slice_room),
     .perf_bin          (perf_bin),
     .perf_slice_active (perf_slice_active),
     .perf_cu           (perf_cu)
@@ -431,6 +432,9 @@ module avignon_aec
     .rst_n        (rst_n_core),
     .scan_en      (scan_en),
     .slice_start  (slice_started),
+    .slice_inter  (cfg_params.pic_type != 2'd0),
+    .slice_parity (cfg_params.parity),
+    .slice_room   (col_slice_room),
     .col_valid    (col_valid),
     .col_ready    (unit_col_ready),
     .col_data     (col_data),

@@ -5,6 +5,9 @@ module collocated_input (
   input  logic             rst_n,
   input  logic             scan_en,
   input  logic             slice_start,
+  input  logic             slice_inter,
+  input  logic             slice_parity,
+  output logic             slice_room,
 
   // port
   input  logic             col_valid,
@@ -78,6 +81,16 @@ module collocated_input (
   logic       grant;
   logic       grant_slot;
 
+  // parity runs between the head of the stream and the latest slice
+  logic       run_open;
+  logic       run_parity;
+  logic       head_parity;
+  logic [1:0] run_gap;
+  logic       new_run;
+  logic       head_crosses;
+  logic       head_current;
+  logic       stale_word;
+
   // Accept words into the input register. The ready is a flop, low in reset.
   logic [1:0] fifo_next;
 
@@ -104,7 +117,8 @@ module collocated_input (
   // Gate each entry. A push follows col_valid and a pop the tag compares, both too late
   // for a gate, so a gate opens while its entry may load and the loads keep their
   // conditions.
-  assign entry_enable[0] = col_ready & ~fifo_valid[0] | fifo_valid[0] & (loading_any | empty_any | req_valid);
+  assign entry_enable[0] = col_ready & ~fifo_valid[0]
+                         | fifo_valid[0] & (loading_any | empty_any | req_valid | run_gap != 2'd0);
   assign entry_enable[1] = col_ready & |fifo_valid;
 
   for (genvar e = 0; e < 2; e++) begin : g_entry
@@ -172,12 +186,44 @@ module collocated_input (
   assign target_tag = demand ? req_tag : ahead_tag;
 
   assign head_matches_loading = head_tag == slot_tag[loading_slot];
-  assign take_word = head_valid & loading_any & head_matches_loading;
-  assign close_slot = head_valid & loading_any & ~head_matches_loading;
-  assign start_slot = head_valid & ~loading_any & empty_any & head_tag == target_tag
+  assign take_word = head_current & loading_any & head_matches_loading;
+  assign close_slot = head_current & loading_any & ~head_matches_loading;
+  assign start_slot = head_current & ~loading_any & empty_any & head_tag == target_tag
                     & (demand | in_use_any & ~ahead_held);
-  assign discard_word = head_valid & ~loading_any & demand & head_tag != req_tag;
-  assign fifo_pop = take_word | start_slot | discard_word;
+  assign discard_word = head_current & ~loading_any & demand & head_tag != req_tag;
+  assign fifo_pop = take_word | start_slot | discard_word | stale_word;
+
+  // Count the parity runs that the stream still holds. Slices of one parity send their
+  // words one after the other, and a truncated or aborted slice leaves the words of
+  // the CTUs that it did not reach. A P, F or B slice with the other parity than the
+  // last one opens a run, and a word with the other parity than the head's run moves
+  // the head into the next run. Words of runs behind the latest slice's are discarded
+  // as they arrive, since their tags can equal the tags of a later picture.
+  assign new_run = slice_start & slice_inter & run_open & slice_parity != run_parity;
+  assign head_crosses = head_valid & run_gap != 2'd0 & head_tag[9] != head_parity;
+  assign head_current = head_valid & run_gap == {1'b0, head_crosses};
+  assign stale_word = head_valid & ~head_current;
+  assign slice_room = run_gap != 2'd3;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      run_open <= 1'b0;
+      run_parity <= 1'b0;
+      head_parity <= 1'b0;
+      run_gap <= 2'd0;
+    end else begin
+      if (slice_start && slice_inter) begin
+        run_open <= 1'b1;
+        run_parity <= slice_parity;
+      end
+      if (slice_start && slice_inter && !run_open) begin
+        head_parity <= slice_parity;
+      end else if (head_crosses) begin
+        head_parity <= head_tag[9];
+      end
+      run_gap <= run_gap + {1'b0, new_run} - {1'b0, head_crosses};
+    end
+  end
 
   // Hand a finished CTU to the predictor. A request for the CTU in use keeps it.
   assign grant = req_valid
@@ -188,14 +234,14 @@ module collocated_input (
   assign req_mismatch = slot_mismatch[grant_slot];
 
   // Drop the CTU in use when a slice starts, since its tag cannot tell two pictures
-  // of one parity apart. A CTU that no slice has used stays, as its words would
-  // stay at the head of the stream.
+  // of one parity apart. A CTU that no slice has used stays within its run, as its
+  // words would stay at the head of the stream, and a new run drops it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_state <= {SLOT_EMPTY, SLOT_EMPTY};
     end else begin
       for (int s = 0; s < 2; s++) begin
-        if (slice_start && slot_state[s] == SLOT_IN_USE) begin
+        if (slice_start && (slot_state[s] == SLOT_IN_USE || new_run)) begin
           slot_state[s] <= SLOT_EMPTY;
         end else if (grant && 1'(s) == grant_slot) begin
           slot_state[s] <= SLOT_IN_USE;
