@@ -25,7 +25,6 @@ module arith_decoder (
 
   localparam logic [2:0] KIND_NONE = 3'd0;
   localparam logic [2:0] KIND_CONTEXT = 3'd1;
-  localparam logic [2:0] KIND_BYPASS = 3'd2;
   localparam logic [2:0] KIND_PAIR = 3'd3;
   localparam logic [2:0] KIND_TERMINATE = 3'd4;
   localparam logic [7:0] VALUE_S_BOUND = 8'd254;
@@ -134,11 +133,21 @@ module arith_decoder (
   logic [7:0] shifted_by_limit;
   logic [9:0] shifted_by_count;
 
-  // bypass bins decided during a zero run
+  // bins decided during a zero run
+  logic [7:0] base_s1;
+  logic [3:0] value_zeros;
+  logic [9:0] run_margin;
   logic       zero_run;
+  logic       run_advance;
   logic [1:0] run_bins;
   logic [7:0] run_s1;
   logic [7:0] gap_less_s1;
+  logic       pair_run;
+
+  // renormalization of a bound value within two bits
+  logic       bound_early;
+  logic [7:0] bound_shift;
+  logic [7:0] bound_value;
 
   assign is_none = cur_kind == KIND_NONE;
   assign is_pair = cur_kind == KIND_PAIR;
@@ -275,6 +284,18 @@ module arith_decoder (
     end
   end
 
+  // An LPS first bin whose zero run passes the whole window leaves a raw value of 0
+  // and 24 or more zeros after the bin's own bits, so the second bin is MPS.
+  assign pair_run = lps && own_ready && !eager_ready && count == 6'd32 && ba_ahead;
+
+  // A bound value whose leading one is within two bits renormalizes in the decision
+  // that brings rS1 to 254, so that the next decision needs no cycle of its own.
+  // Otherwise the value has two more leading zeros, and the next decision goes
+  // ahead during the renormalization.
+  assign bound_early = value_bound && value[7:6] != 2'b00 && count >= 6'd2;
+  assign bound_shift = value[7] ? 8'd1 : 8'd2;
+  assign bound_value = value[7] ? {value[6:0], ba_window[31]} : {value[5:0], ba_window[31:30]};
+
   // normalization at the start of a decision
   assign pending_bits = {value, ba_window};
 
@@ -297,27 +318,38 @@ module arith_decoder (
   assign shifted_by_limit = 8'((pending_bits << shift_limit) >> 32);
   assign shifted_by_count = 10'((pending_bits << count) >> 32);
 
-  // Decide bypass bins as MPS while a raw value normalizes. The gap then holds the
-  // shifts made so far, not valueS - rS1, and valueS ends at or above it, so 32 shifts
-  // or more with rS1 below 16 leave both decisions MPS. Test only the high bits,
-  // since the gap flops start the path to the aligner. The slice must hold 256 more
-  // bits, so that the normalization cannot truncate after bins the standard would
-  // not have decoded.
-  assign zero_run = value_raw && gap[7:5] != 3'd0 && s1[7:4] == 4'd0 && ba_ahead;
+  // Decide bins as MPS while the value normalizes. In a raw value the gap holds the
+  // shifts made so far, not valueS - rS1, and valueS ends at or above the gap plus
+  // the leading zeros of the value less one. A margin of 3 leaves both decisions of a
+  // pair MPS whatever bits follow. The slice must hold a one or 256 more bits, so
+  // that the normalization cannot truncate after bins the standard would not have
+  // decoded. A renormalization in the bound state starts again from rS1 = 0.
+  assign base_s1 = value_raw ? s1 : 8'd0;
 
   always_comb begin
-    if (!zero_run) begin
-      run_bins = 2'd0;
-    end else if (is_pair && !half_done) begin
-      run_bins = 2'd2;
-    end else if (is_pair || cur_kind == KIND_BYPASS) begin
-      run_bins = 2'd1;
-    end else begin
-      run_bins = 2'd0;
+    value_zeros = 4'd10;
+    for (int i = 0; i < 10; i++) begin
+      if (value[i]) begin
+        value_zeros = 4'(9 - i);
+      end
     end
   end
 
-  assign run_s1 = value_raw ? s1 + {6'd0, run_bins} : 8'd0;
+  assign run_margin = {2'b00, gap} + {6'd0, value_zeros} - {2'b00, base_s1};
+  assign zero_run = need_normalize && ba_ahead && !run_margin[9] && run_margin[8:0] >= 9'd4;
+  assign run_advance = zero_run && !is_none;
+
+  always_comb begin
+    if (!run_advance) begin
+      run_bins = 2'd0;
+    end else if (is_pair && !half_done) begin
+      run_bins = 2'd2;
+    end else begin
+      run_bins = {1'b0, borrow};
+    end
+  end
+
+  assign run_s1 = base_s1 + {6'd0, run_bins};
   assign gap_less_s1 = gap - run_s1;
 
   // next state
@@ -353,9 +385,10 @@ module arith_decoder (
     // Normalize in bubbles too, so that the next bin slot finds valueT ready. A bubble
     // never truncates, since the standard reads these bits in the next decision.
     if (decoding && need_normalize) begin
-      bin_advance = is_none || run_bins != 2'd0;
+      bin_advance = is_none || run_advance;
       next_s1 = run_s1;
-      if (run_bins != 2'd0) begin
+      if (run_advance) begin
+        next_t1 = t2;
         next_half_done = 1'b0;
       end
       if (within_limit && shifts_needed <= count) begin
@@ -381,11 +414,19 @@ module arith_decoder (
       end
     end else if (is_none || !decoding) begin
       bin_advance = is_none;
-    end else if (is_pair && !half_done && !value_bound && pair_ready) begin
+    end else if (is_pair && !half_done && (!value_bound || s1 < 8'd253) && (pair_ready || pair_run)) begin
       bin_advance = 1'b1;
       if (!lps && !second_lps_after_mps) begin
         next_s1 = s1 + 8'd2;
-        next_gap = gap - 8'd2;
+        if (!value_bound) begin
+          next_gap = gap - 8'd2;
+        end else if (bound_early && s1 == 8'd252) begin
+          next_s1 = 8'd0;
+          next_gap = bound_shift;
+          next_value = {2'b00, bound_value};
+          next_value_bound = 1'b0;
+          ad_consume = bound_shift[5:0];
+        end
       end else if (!lps) begin
         next_s1 = 8'd0;
         if ({5'd0, gap_one} + second_used_after_mps <= count) begin
@@ -399,6 +440,12 @@ module arith_decoder (
           next_value_raw = 1'b1;
           ad_consume = {5'd0, gap_one};
         end
+      end else if (pair_run) begin
+        next_s1 = 8'd1;
+        next_gap = 8'd0;
+        next_value = restored_value;
+        next_value_raw = 1'b1;
+        ad_consume = own_bits;
       end else if (!second_lps_after_lps) begin
         next_s1 = 8'd1;
         next_gap = {2'd0, first_value_s} - 8'd1;
@@ -436,6 +483,12 @@ module arith_decoder (
         next_t1 = t2;
         if (!value_bound) begin
           next_gap = gap - {7'd0, borrow};
+        end else if (bound_early && s1 == 8'd253 && borrow) begin
+          next_s1 = 8'd0;
+          next_gap = bound_shift;
+          next_value = {2'b00, bound_value};
+          next_value_bound = 1'b0;
+          ad_consume = bound_shift[5:0];
         end
       end else begin
         next_s1 = 8'd0;
@@ -459,6 +512,8 @@ module arith_decoder (
   always_comb begin
     if (is_none) begin
       bin_value = 2'b00;
+    end else if (zero_run) begin
+      bin_value = is_pair ? {half_done & half_bin, 1'b0} : {1'b0, mps};
     end else if (!is_pair) begin
       bin_value = {1'b0, mps ^ lps};
     end else if (half_done) begin

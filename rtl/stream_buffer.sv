@@ -30,9 +30,15 @@ module stream_buffer (
   logic [8:0]  read_pointer;
   logic [9:0]  stored_words;
 
-  // slice ends: address and byte count of each slice's last word
+  // slice ends: address and byte count of each slice's last word, and the address
+  // of its last nonzero word before that
   logic [ENDS-1:0][8:0] end_address;
   logic [ENDS-1:0][2:0] end_bytes;
+  logic [ENDS-1:0][8:0] end_one;
+  logic [ENDS-1:0]      end_one_valid;
+  logic [8:0]  tail_one;
+  logic        tail_one_valid;
+  logic        one_ahead;
   logic [1:0]  end_head;
   logic [1:0]  end_tail;
   logic [2:0]  end_count;
@@ -181,6 +187,19 @@ module stream_buffer (
     end
   end
 
+  // Track the last nonzero word of the slice being written, the last word excluded
+  always_ff @(posedge queue_clk) begin
+    if (!rst_n) begin
+      tail_one <= 9'd0;
+      tail_one_valid <= 1'b0;
+    end else if (write_word && write_end) begin
+      tail_one_valid <= 1'b0;
+    end else if (write_word && write_data != 32'd0) begin
+      tail_one <= write_pointer;
+      tail_one_valid <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bs_ready <= 1'b0;
@@ -203,6 +222,8 @@ module stream_buffer (
   always_ff @(posedge end_clk) begin
     end_address[end_tail] <= write_pointer;
     end_bytes[end_tail] <= write_bytes;
+    end_one[end_tail] <= tail_one;
+    end_one_valid[end_tail] <= tail_one_valid;
   end
 
   // shared counters
@@ -217,9 +238,13 @@ module stream_buffer (
   end
 
   // Flag a slice with 9 words or more still stored behind the read pointer, so
-  // that 256 bits are certain one cycle later. The decoder then decides bypass
-  // bins during a long normalization without a truncation it would miss. No slice
-  // end may be on its way out, since the stored words would then be the next slice's.
+  // that 256 bits are certain one cycle later, or whose last nonzero word before
+  // its last word is not read yet, so that a one with 8 bits after it is certain.
+  // The decoder then decides bins during a long normalization without a truncation
+  // it would miss. No slice end may be on its way out, since the stored words would
+  // then be the next slice's.
+  assign one_ahead = end_one_valid[end_head] && 9'(end_one[end_head] - read_pointer) < end_distance;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ends_in_flight <= 2'd0;
@@ -228,7 +253,7 @@ module stream_buffer (
       ends_in_flight <= ends_in_flight + ((issue_read && read_is_end) ? 2'd1 : 2'd0)
                         - ((pop_word && sb_word_last) ? 2'd1 : 2'd0);
       sb_ahead <= ends_in_flight == 2'd0 && !(issue_read && read_is_end)
-                  && ((end_count != 3'd0) ? end_distance >= 9'd9 : stored_words >= 10'd9);
+                  && ((end_count != 3'd0) ? end_distance >= 9'd9 || one_ahead : stored_words >= 10'd9);
     end
   end
 
