@@ -52,7 +52,7 @@ module regs_axi
   input  logic [31:0] perf_grant_cycles
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h41454334;
+  localparam logic [31:0] ID_VALUE = 32'h41454335;
   localparam logic [1:0] RESP_OKAY = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
 
