@@ -2,6 +2,9 @@
 
 module sram_2p_256x32 (
   input  logic        clk,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic        scan_en,
+  // verilator lint_on UNUSEDSIGNAL
   input  logic        wr_en,
   input  logic [7:0]  wr_addr,
   input  logic [31:0] wr_data,

@@ -2,6 +2,9 @@
 
 module sram_2p_512x32 (
   input  logic        clk,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic        scan_en,
+  // verilator lint_on UNUSEDSIGNAL
   input  logic        wr_en,
   input  logic [8:0]  wr_addr,
   input  logic [31:0] wr_data,
