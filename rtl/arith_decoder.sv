@@ -14,6 +14,7 @@ module arith_decoder (
   input  logic        ba_end,
   input  logic        ba_flushing,
   input  logic        ba_ahead,
+  input  logic [9:0]  ba_bits_left,
   output logic [5:0]  ad_consume,
   output logic        ad_flush,
   output logic        ad_active,
@@ -143,6 +144,8 @@ module arith_decoder (
   logic [7:0] run_s1;
   logic [7:0] gap_less_s1;
   logic       pair_run;
+  logic       run_bits;
+  logic       pair_bound;
 
   // renormalization of a bound value within two bits
   logic       bound_early;
@@ -286,7 +289,8 @@ module arith_decoder (
 
   // An LPS first bin whose zero run passes the whole window leaves a raw value of 0
   // and 24 or more zeros after the bin's own bits, so the second bin is MPS.
-  assign pair_run = lps && own_ready && !eager_ready && count == 6'd32 && ba_ahead;
+  assign pair_run = lps && own_ready && !eager_ready && count == 6'd32
+                  && (ba_ahead || ba_bits_left >= 10'd264);
 
   // A bound value whose leading one is within two bits renormalizes in the decision
   // that brings rS1 to 254, so that the next decision needs no cycle of its own.
@@ -295,6 +299,22 @@ module arith_decoder (
   assign bound_early = value_bound && value[7:6] != 2'b00 && count >= 6'd2;
   assign bound_shift = value[7] ? 8'd1 : 8'd2;
   assign bound_value = value[7] ? {value[6:0], ba_window[31]} : {value[5:0], ba_window[31:30]};
+
+  // A bypass pair from rS1 = 253 in the bound state renormalizes between its bins.
+  // Its second bin is MPS when the value has two more leading zeros, when the
+  // leading one is in its second bit, or when it is in its first and the next
+  // valueT is below rT1.
+  always_comb begin
+    if (!value_bound || s1 != 8'd253) begin
+      pair_bound = 1'b0;
+    end else if (value[7:6] == 2'b00) begin
+      pair_bound = run_bits;
+    end else if (!value[7]) begin
+      pair_bound = count >= 6'd2;
+    end else begin
+      pair_bound = count >= 6'd1 && {value[6:0], ba_window[31]} < t1;
+    end
+  end
 
   // normalization at the start of a decision
   assign pending_bits = {value, ba_window};
@@ -323,8 +343,11 @@ module arith_decoder (
   // the leading zeros of the value less one. A margin of 3 leaves both decisions of a
   // pair MPS whatever bits follow. The slice must hold a one or 256 more bits, so
   // that the normalization cannot truncate after bins the standard would not have
-  // decoded. A renormalization in the bound state starts again from rS1 = 0.
+  // decoded. The normalization reads up to 254 bits less the shifts made, and the gap
+  // is 0 in the bound state. A renormalization there starts again from rS1 = 0.
   assign base_s1 = value_raw ? s1 : 8'd0;
+  assign run_bits = ba_ahead || ba_bits_left >= {2'b00, VALUE_S_BOUND - gap}
+                  || value != 10'd0 && {6'd0, value_zeros} <= ba_bits_left + 10'd1;
 
   always_comb begin
     value_zeros = 4'd10;
@@ -336,7 +359,7 @@ module arith_decoder (
   end
 
   assign run_margin = {2'b00, gap} + {6'd0, value_zeros} - {2'b00, base_s1};
-  assign zero_run = need_normalize && ba_ahead && !run_margin[9] && run_margin[8:0] >= 9'd4;
+  assign zero_run = need_normalize && run_bits && !run_margin[9] && run_margin[8:0] >= 9'd4;
   assign run_advance = zero_run && !is_none;
 
   always_comb begin
@@ -414,12 +437,23 @@ module arith_decoder (
       end
     end else if (is_none || !decoding) begin
       bin_advance = is_none;
-    end else if (is_pair && !half_done && (!value_bound || s1 < 8'd253) && (pair_ready || pair_run)) begin
+    end else if (is_pair && !half_done && (!value_bound || s1 < 8'd253 || pair_bound) && (pair_ready || pair_run)) begin
       bin_advance = 1'b1;
       if (!lps && !second_lps_after_mps) begin
         next_s1 = s1 + 8'd2;
         if (!value_bound) begin
           next_gap = gap - 8'd2;
+        end else if (s1 == 8'd253 && value[7:6] == 2'b00) begin
+          next_s1 = 8'd1;
+          next_gap = 8'd0;
+          next_value_raw = 1'b1;
+          next_value_bound = 1'b0;
+        end else if (s1 == 8'd253) begin
+          next_s1 = 8'd1;
+          next_gap = bound_shift - 8'd1;
+          next_value = {2'b00, bound_value};
+          next_value_bound = 1'b0;
+          ad_consume = bound_shift[5:0];
         end else if (bound_early && s1 == 8'd252) begin
           next_s1 = 8'd0;
           next_gap = bound_shift;

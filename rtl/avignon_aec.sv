@@ -95,6 +95,7 @@ module avignon_aec
   logic [2:0]  sb_word_bytes;
   logic        sb_word_last;
   logic        sb_ahead;
+  logic [9:0]  sb_bits_left;
 
   // bit aligner to arithmetic decoder
   logic [31:0] ba_window;
@@ -102,6 +103,7 @@ module avignon_aec
   logic        ba_end;
   logic        ba_flushing;
   logic        ba_ahead;
+  logic [9:0]  ba_bits_left;
   logic [5:0]  ad_consume;
   logic        ad_flush;
   logic        ad_active;
@@ -264,7 +266,8 @@ module avignon_aec
     .sb_word_data  (sb_word_data),
     .sb_word_bytes (sb_word_bytes),
     .sb_word_last  (sb_word_last),
-    .sb_ahead      (sb_ahead)
+    .sb_ahead      (sb_ahead),
+    .sb_bits_left  (sb_bits_left)
   );
 
   bit_aligner u_bit_aligner (
@@ -277,11 +280,13 @@ module avignon_aec
     .sb_word_bytes (sb_word_bytes),
     .sb_word_last  (sb_word_last),
     .sb_ahead      (sb_ahead),
+    .sb_bits_left  (sb_bits_left),
     .ba_window     (ba_window),
     .ba_count      (ba_count),
     .ba_end        (ba_end),
     .ba_flushing   (ba_flushing),
     .ba_ahead      (ba_ahead),
+    .ba_bits_left  (ba_bits_left),
     .ad_consume    (ad_consume),
     .ad_flush      (ad_flush),
     .ad_active     (ad_active)
@@ -301,6 +306,7 @@ module avignon_aec
     .ba_end        (ba_end),
     .ba_flushing   (ba_flushing),
     .ba_ahead      (ba_ahead),
+    .ba_bits_left  (ba_bits_left),
     .ad_consume    (ad_consume),
     .ad_flush      (ad_flush),
     .ad_active     (ad_active),

@@ -10,11 +10,13 @@ module bit_aligner (
   input  logic [2:0]  sb_word_bytes,
   input  logic        sb_word_last,
   input  logic        sb_ahead,
+  input  logic [9:0]  sb_bits_left,
   output logic [31:0] ba_window,
   output logic [5:0]  ba_count,
   output logic        ba_end,
   output logic        ba_flushing,
   output logic        ba_ahead,
+  output logic [9:0]  ba_bits_left,
   input  logic [5:0]  ad_consume,
   input  logic        ad_flush,
   input  logic        ad_active
@@ -32,6 +34,12 @@ module bit_aligner (
   logic [6:0]  added_bits;
   logic        window_enable;
   logic        window_clk;
+  logic [6:0]  early_bits;
+  logic [63:0] early_mask;
+  logic        buffer_one;
+  logic        accepted;
+  logic        accepted_last;
+  logic [9:0]  outside_bits;
 
   assign flushing = flush_count != 3'd0;
   assign sb_word_ready = flushing || (!have_last && fill <= 7'd32);
@@ -41,7 +49,29 @@ module bit_aligner (
   assign ba_count = (fill >= 7'd32) ? 6'd32 : fill[5:0];
   assign ba_end = have_last && fill <= 7'd32;
   assign ba_flushing = flushing;
-  assign ba_ahead = sb_ahead && !have_last && !flushing;
+  assign ba_ahead = !flushing && (sb_ahead && !have_last || buffer_one);
+
+  // Find a one with 8 bits of the slice after it in the buffer
+  assign early_bits = (fill > 7'd8) ? fill - 7'd8 : 7'd0;
+  assign early_mask = ~(64'hFFFF_FFFF_FFFF_FFFF >> early_bits);
+  assign buffer_one = have_last ? (buffer & early_mask) != 64'd0 : buffer != 64'd0;
+
+  // Count the bits of the slice in the block. The count of the stream buffer is a
+  // cycle old, so the word accepted since then comes off it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      accepted <= 1'b0;
+      accepted_last <= 1'b0;
+    end else begin
+      accepted <= accept;
+      accepted_last <= accept && sb_word_last;
+    end
+  end
+
+  assign outside_bits = (accepted && sb_bits_left >= 10'd32) ? sb_bits_left - 10'd32 : sb_bits_left;
+  assign ba_bits_left = flushing ? 10'd0
+                      : (have_last || accepted_last) ? {3'd0, fill}
+                      : (outside_bits > 10'd960) ? 10'd1023 : {3'd0, fill} + outside_bits;
 
   // append the new word behind the valid bits
   always_comb begin

@@ -14,7 +14,8 @@ module stream_buffer (
   output logic [31:0] sb_word_data,
   output logic [2:0]  sb_word_bytes,
   output logic        sb_word_last,
-  output logic        sb_ahead
+  output logic        sb_ahead,
+  output logic [9:0]  sb_bits_left
 );
 
   localparam int ENDS = 4;
@@ -31,7 +32,7 @@ module stream_buffer (
   logic [9:0]  stored_words;
 
   // slice ends: address and byte count of each slice's last word, and the address
-  // of its last nonzero word before that
+  // of its last word with a one that has 8 bits of the slice after it
   logic [ENDS-1:0][8:0] end_address;
   logic [ENDS-1:0][2:0] end_bytes;
   logic [ENDS-1:0][8:0] end_one;
@@ -39,6 +40,12 @@ module stream_buffer (
   logic [8:0]  tail_one;
   logic        tail_one_valid;
   logic        one_ahead;
+  logic [9:0]  words_left;
+  logic [2:0]  left_bytes;
+  logic [9:0]  bits_left;
+  logic        flight_end;
+  logic        flight_one;
+  logic        write_one;
   logic [1:0]  end_head;
   logic [1:0]  end_tail;
   logic [2:0]  end_count;
@@ -80,6 +87,20 @@ module stream_buffer (
   logic        end_clk;
 
   assign accept = bs_valid && bs_ready;
+
+  // Select the bits of a word that have 8 bits of the slice after them. Every bit
+  // before the slice's last word has.
+  function automatic logic [31:0] one_mask(input logic last, input logic [2:0] bytes);
+    if (!last) begin
+      return 32'hFFFF_FFFF;
+    end
+    case (bytes)
+      3'd2: return 32'hFF00_0000;
+      3'd3: return 32'hFFFF_0000;
+      3'd4: return 32'hFFFF_FF00;
+      default: return 32'h0000_0000;
+    endcase
+  endfunction
 
   // keep is a contiguous run from byte 0
   always_comb begin
@@ -187,14 +208,16 @@ module stream_buffer (
     end
   end
 
-  // Track the last nonzero word of the slice being written, the last word excluded
+  // Track the last word of the slice being written with a one ahead of its last 8 bits
+  assign write_one = (write_data & one_mask(write_end, write_bytes)) != 32'd0;
+
   always_ff @(posedge queue_clk) begin
     if (!rst_n) begin
       tail_one <= 9'd0;
       tail_one_valid <= 1'b0;
     end else if (write_word && write_end) begin
       tail_one_valid <= 1'b0;
-    end else if (write_word && write_data != 32'd0) begin
+    end else if (write_word && write_one) begin
       tail_one <= write_pointer;
       tail_one_valid <= 1'b1;
     end
@@ -222,8 +245,8 @@ module stream_buffer (
   always_ff @(posedge end_clk) begin
     end_address[end_tail] <= write_pointer;
     end_bytes[end_tail] <= write_bytes;
-    end_one[end_tail] <= tail_one;
-    end_one_valid[end_tail] <= tail_one_valid;
+    end_one[end_tail] <= write_one ? write_pointer : tail_one;
+    end_one_valid[end_tail] <= write_one || tail_one_valid;
   end
 
   // shared counters
@@ -237,13 +260,12 @@ module stream_buffer (
     end
   end
 
-  // Flag a slice with 9 words or more still stored behind the read pointer, so
-  // that 256 bits are certain one cycle later, or whose last nonzero word before
-  // its last word is not read yet, so that a one with 8 bits after it is certain.
-  // The decoder then decides bins during a long normalization without a truncation
-  // it would miss. No slice end may be on its way out, since the stored words would
-  // then be the next slice's.
-  assign one_ahead = end_one_valid[end_head] && 9'(end_one[end_head] - read_pointer) < end_distance;
+  // Flag a slice whose next 256 bits, or a one with 8 bits of the slice after it,
+  // are certain one cycle later: 9 words or more stored behind the read pointer, or
+  // a word with such a one stored or on its way out. The decoder then decides bins
+  // during a long normalization without a truncation that it would miss. While the
+  // slice's end is on its way out, the stored words are the next slice's.
+  assign one_ahead = end_one_valid[end_head] && 9'(end_one[end_head] - read_pointer) <= end_distance;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -252,8 +274,53 @@ module stream_buffer (
     end else begin
       ends_in_flight <= ends_in_flight + ((issue_read && read_is_end) ? 2'd1 : 2'd0)
                         - ((pop_word && sb_word_last) ? 2'd1 : 2'd0);
-      sb_ahead <= ends_in_flight == 2'd0 && !(issue_read && read_is_end)
-                  && ((end_count != 3'd0) ? end_distance >= 9'd9 || one_ahead : stored_words >= 10'd9);
+      sb_ahead <= flight_one
+                  || ends_in_flight == 2'd0
+                     && ((end_count != 3'd0) ? end_distance >= 9'd9 || one_ahead : stored_words >= 10'd9);
+    end
+  end
+
+  // Count the words of the slice at the output that are stored or on their way out,
+  // up to 15. The aligner takes off the word that it accepts in the next cycle.
+  always_comb begin
+    words_left = 10'd0;
+    left_bytes = 3'd4;
+    flight_end = 1'b0;
+    flight_one = 1'b0;
+    if (out_count != 2'd0) begin
+      words_left = 10'd1;
+      flight_end = out_last[out_head];
+      left_bytes = out_bytes[out_head];
+      flight_one = (out_data[out_head] & one_mask(out_last[out_head], out_bytes[out_head])) != 32'd0;
+    end
+    if (out_count == 2'd2 && !flight_end) begin
+      words_left = words_left + 10'd1;
+      flight_end = out_last[!out_head];
+      left_bytes = out_bytes[!out_head];
+      flight_one = flight_one
+                   || (out_data[!out_head] & one_mask(out_last[!out_head], out_bytes[!out_head])) != 32'd0;
+    end
+    if (read_pending && !flight_end) begin
+      words_left = words_left + 10'd1;
+      flight_end = pending_last;
+      left_bytes = pending_bytes;
+      flight_one = flight_one || (read_data & one_mask(pending_last, pending_bytes)) != 32'd0;
+    end
+    if (!flight_end && end_count != 3'd0) begin
+      words_left = words_left + {1'b0, end_distance} + 10'd1;
+      left_bytes = end_bytes[end_head];
+    end else if (!flight_end) begin
+      words_left = words_left + stored_words;
+      left_bytes = 3'd4;
+    end
+    bits_left = {words_left[4:0], 5'd0} - {4'd0, 3'd4 - left_bytes, 3'd0};
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sb_bits_left <= 10'd0;
+    end else begin
+      sb_bits_left <= (words_left > 10'd31) ? 10'd1023 : bits_left;
     end
   end
 
