@@ -102,12 +102,18 @@ for seed in $SEEDS; do
     python3 "$HERE/gen_engine_cases.py" "$cases" --seed "$seed" --slices 120 --style "$style" > /dev/null
     for gap in 0 60 95; do
       expect_pass "tb_engine_${style}_${seed}_gap$gap" sim_passes "$BUILD/obj_engine/tb_engine" \
-        +cases="$cases" +gap="$gap"
+        +cases="$cases" +gap="$gap" +slot_limit=1
     done
   done
 done
 python3 "$HERE/gen_engine_cases.py" "$BUILD/cases/wrong" --seed 1 --slices 40 --corrupt > /dev/null
 expect_fail "tb_engine_wrong_input" sim_passes "$BUILD/obj_engine/tb_engine" +cases="$BUILD/cases/wrong"
+
+# A decoder that cannot look ahead waits for its long normalizations, so the slot
+# check must fail
+first_seed=${SEEDS%% *}
+expect_fail "tb_engine_slots_wrong_input" sim_passes "$BUILD/obj_engine/tb_engine" \
+  +cases="$BUILD/cases/zeros_$first_seed" +gap=0 +slot_limit=1 +no_ahead
 
 if [ "${#misses[@]}" -gt 0 ]; then
   echo "misses: ${misses[*]}"

@@ -60,6 +60,11 @@ module tb_engine;
   end
 
   logic ad_active;
+  logic sb_ahead;
+  logic ba_ahead;
+  bit   no_ahead = 1'b0;
+  logic [9:0] sb_bits_left;
+  logic [9:0] ba_bits_left;
 
   stream_buffer u_stream_buffer (
     .clk(clk),
@@ -74,7 +79,9 @@ module tb_engine;
     .sb_word_ready(sb_word_ready),
     .sb_word_data(sb_word_data),
     .sb_word_bytes(sb_word_bytes),
-    .sb_word_last(sb_word_last)
+    .sb_word_last(sb_word_last),
+    .sb_ahead(sb_ahead),
+    .sb_bits_left(sb_bits_left)
   );
 
   bit_aligner u_bit_aligner (
@@ -87,10 +94,14 @@ module tb_engine;
     .sb_word_data(sb_word_data),
     .sb_word_bytes(sb_word_bytes),
     .sb_word_last(sb_word_last),
+    .sb_ahead(sb_ahead),
+    .sb_bits_left(sb_bits_left),
     .ba_window(ba_window),
     .ba_count(ba_count),
     .ba_end(ba_end),
     .ba_flushing(ba_flushing),
+    .ba_ahead(ba_ahead),
+    .ba_bits_left(ba_bits_left),
     .ad_consume(ad_consume),
     .ad_flush(ad_flush)
   );
@@ -109,6 +120,8 @@ module tb_engine;
     .ba_count(ba_count),
     .ba_end(ba_end),
     .ba_flushing(ba_flushing),
+    .ba_ahead(ba_ahead && !no_ahead),
+    .ba_bits_left(no_ahead ? 10'd0 : ba_bits_left),
     .ad_consume(ad_consume),
     .ad_flush(ad_flush),
     .bin_advance(bin_advance),
@@ -174,6 +187,14 @@ module tb_engine;
   int pair_one_cycle = 0;
   int normalize_cycles = 0;
 
+  // Slot cycles with every beat of the slice in the block, the slice's first slot
+  // left out since it waits for the initialization
+  localparam int BEATS_SETTLE = 16;
+  int slice_last_beat [MAX_SLICES];
+  int all_in_cycle = -1;
+  int slot_cycles_counted [4];
+  int slot_cycles_limit = 0;
+
   always @(negedge clk) begin
     if (rst_n && bin_advance && u_context_unit.pend_kind[bin_value[0]] == 3'd1) begin
       if (u_context_unit.match_current[bin_value[0]]) begin
@@ -200,10 +221,10 @@ module tb_engine;
   // state trace of one slice
   always @(negedge clk) begin
     if (current_slice == trace_slice) begin
-      $display("trace %0d: kind %0d adv %0d val %0d s1 %0d t1 %0d gap %0d value %0d raw %0d bound %0d count %0d end %0d consume %0d",
+      $display("trace %0d: kind %0d adv %0d val %0d s1 %0d t1 %0d gap %0d value %0d raw %0d bound %0d count %0d end %0d consume %0d ahead %0d bits %0d",
                cycle, cur_kind, bin_advance, bin_value, u_arith_decoder.s1, u_arith_decoder.t1,
                u_arith_decoder.gap, u_arith_decoder.value, u_arith_decoder.value_raw,
-               u_arith_decoder.value_bound, ba_count, ba_end, ad_consume);
+               u_arith_decoder.value_bound, ba_count, ba_end, ad_consume, ba_ahead, ba_bits_left);
     end
   end
 
@@ -240,6 +261,7 @@ module tb_engine;
 
     repeat (delay) @(posedge clk);
     #1;
+    all_in_cycle = -1;
     slice_start = 1'b1;
     drive_prefetch(base, count, 0);
     @(posedge clk);
@@ -253,6 +275,18 @@ module tb_engine;
     while (!done) begin
       drive_prefetch(base, count, slot + 2);
       @(negedge clk);
+      if (all_in_cycle < 0 && beat_index > slice_last_beat[index]) begin
+        all_in_cycle = cycle;
+      end
+      if (bin_advance && slot >= 1 && slot < count && cur_kind != 3'd0 && all_in_cycle >= 0
+          && cycle - all_in_cycle >= BEATS_SETTLE) begin
+        slot_cycles_counted[idle < 3 ? idle : 3]++;
+        if (slot_cycles_limit > 0 && idle + 1 > slot_cycles_limit) begin
+          $display("ERROR: slice %0d slot %0d kind %0d took %0d cycles with every beat in the block",
+                   index, slot, cur_kind, idle + 1);
+          errors++;
+        end
+      end
       if (eng_truncated && mode != MODE_TRUNCATED) begin
         $display("ERROR: slice %0d truncated unexpectedly at slot %0d", index, slot);
         errors++;
@@ -319,11 +353,24 @@ module tb_engine;
     end
     void'($value$plusargs("gap=%d", gap_percent));
     void'($value$plusargs("trace=%d", trace_slice));
+    void'($value$plusargs("slot_limit=%d", slot_cycles_limit));
+    no_ahead = $test$plusargs("no_ahead");
     $readmemh({directory, "/counts.hex"}, counts);
     $readmemh({directory, "/slices.hex"}, slice_table);
     $readmemh({directory, "/slots.hex"}, slot_table);
     $readmemh({directory, "/beats.hex"}, beat_table);
     beat_total = int'(counts[2]);
+
+    // find each slice's last beat
+    begin
+      int slice_index = 0;
+      for (int b = 0; b < beat_total && slice_index < MAX_SLICES; b++) begin
+        if (beat_table[b][76]) begin
+          slice_last_beat[slice_index] = b;
+          slice_index++;
+        end
+      end
+    end
     $display("tb_engine: %0d slices, %0d slots, %0d beats, gap %0d%%", counts[0], counts[1], counts[2],
              gap_percent);
 
@@ -354,6 +401,8 @@ module tb_engine;
              source_count[0], source_count[1], source_count[2], source_count[3], source_count[4]);
     $display("tb_engine: %0d pairs in one cycle, %0d normalization cycles, %0d cycles", pair_one_cycle,
              normalize_cycles, cycle);
+    $display("tb_engine: slots with every beat in: %0d in 1 cycle, %0d in 2, %0d in 3, %0d in 4 or more",
+             slot_cycles_counted[0], slot_cycles_counted[1], slot_cycles_counted[2], slot_cycles_counted[3]);
     $display("tb_engine: %0d values checked, %0d errors", checked, errors);
     if (errors == 0) begin
       $display("PASS tb_engine");
