@@ -163,15 +163,15 @@ Bits       Width  Field
 Tag rule and realignment
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The block holds two CTUs of collocated words: the CTU in use and one more. Words are
-discarded only on demand. When the block starts a CTU it needs the words whose tag is
-the slice's parity with that CTU's address, and it applies these rules:
+The block holds two CTUs of collocated words: the CTU in use and one more. When the
+block starts a CTU it needs the words whose tag is the slice's parity with that CTU's
+address, and it applies these rules:
 
 * A CTU already held with the needed tag is used, and so is the CTU in use if it has
   that tag. A CTU held ahead with another tag is dropped. When the core takes GO the
   block drops the CTU in use, so a slice never uses words that an earlier slice used,
-  also under an equal tag. A CTU loaded ahead and not yet used is kept, also after a
-  truncated or aborted slice.
+  also under an equal tag. A CTU loaded ahead and not yet used is kept when the next
+  P, F or B slice has the same parity.
 * While no CTU with the needed tag is loading, a word at the head of the stream with
   another tag is taken and discarded.
 * A word with the needed tag starts the CTU. Words are counted into it until
@@ -184,15 +184,32 @@ the slice's parity with that CTU's address, and it applies these rules:
   mismatched.
 
 Without a demand, the block loads ahead only the CTU that follows the one in use (the
-next raster address with the same parity) and discards nothing, so the words of a
-later slice or picture are never lost while the current slice ends. After a truncated
-or aborted slice, or a core reset, the stream realigns on the first word of the CTU
-that the next slice needs. The words that the source still sends for CTUs that a
-truncated or aborted slice did not reach carry that slice's tags. Give the next P, F
-or B slice of another picture the other ``parity``, so that realignment discards
-them, or reset the core before it. The CU commands of a CTU wait until its words have
-arrived, and that wait does not count towards the command latency. Its two CTU
-commands do not wait for them.
+next raster address with the same parity) and discards no word of the current
+slice's parity, so the words of a later slice or picture are never lost while the
+current slice ends. The CU commands of a CTU wait until its words have arrived, and
+that wait does not count towards the command latency. Its two CTU commands do not
+wait for them.
+
+The source must send the 16 words of every CTU of every P, F or B slice that the
+core starts, in decoding order, also when the slice ends truncated or aborted. The
+words of the CTUs that such a slice did not reach then carry its tags, so after a
+truncated or aborted slice you must give the next P, F or B slice of another picture
+the other ``parity``. Consecutive P, F and B slices of one parity form a run, and I
+slices do not count. The block counts the runs between the head of the stream and
+the latest slice:
+
+* A P, F or B slice whose parity differs from that of the last P, F or B slice opens a
+  run when the core takes its GO, and the block drops the CTU held ahead.
+* The head of the stream passes into the next run at the first word with the other
+  parity.
+* Words of a run before the latest slice's are taken and discarded as they arrive,
+  without a demand.
+
+A slice therefore never takes the words that an earlier slice of its parity left
+behind, however many truncated or aborted slices came between. While three runs are
+behind the latest slice, the core does not take GO (Slice control) until the source
+has sent the words of the oldest. After a core reset the source restarts at a slice
+boundary and the count starts again.
 
 Command port
 ------------
@@ -310,9 +327,8 @@ An abort therefore ends a slice up to one CTU's or one CU's commands later than 
 release 2.3, and those commands wait for ``cmd_ready`` like any others. No bound in
 cycles is given, since the last command of the prefix and the END command can wait
 for the command sink, and after a released temporal CU for the collocated words of
-its CTU. The source must therefore keep sending the words of an aborted slice's CTUs
-in order until its END command has left. A word of another tag at the head of the
-stream is discarded meanwhile, so words of the next slice sent in that time are lost. On the parser's side ABORTED is set in A as before, and
+its CTU, which the source sends like every word of the slice (Collocated port, Tag
+rule and realignment). On the parser's side ABORTED is set in A as before, and
 ``binrsp_revoke`` rises during a grant. BUSY falls once the parser has queued the END
 record. That can take longer than in 2.3, because the parser's record places stay
 full while the predictor completes the record in hand: a stalled command sink then
@@ -513,16 +529,10 @@ UNARY takes one slot per bin. A RELEASE, a reserved op and a UNARY with argument
 have their response sampled at edge e+1. A decoder stall for bits that have not
 arrived adds its cycles.
 
-A run of zero bits after an LPS also adds cycles when every bit has arrived, except
-to a BYPASS. The decoder reads 32 bits a cycle, in the bubble slots between requests
-and at the start of a slot. A BYPASS decides its bins during the run once 32 bits of
-it are read, and answers within the bound while 9 words or more of the slice wait in
-the stream buffer. Within the last 9 words it waits like the other requests. For a
-DECODE, TERMINATE or UNARY, a normalization of more than about 110 bits between two
-requests, or of more than about 42 bits inside one, answers later than the bound
-(Latency and throughput). A normalization reads up to 254 bits, which answers the next DECODE at
-edge e+10 and a two-slot request at edge e+14. Once valueS has reached its bound
-every bypass pair takes two cycles, so a BYPASS of 8 there answers at edge e+11.
+These latencies hold also after an LPS whose normalization reads a long run of zero
+bits, up to the valueS bound of 254, and in the valueS bound state. The decoder reads
+32 bits a cycle, but it decides the bins that follow during the normalization once
+their values no longer depend on the bits still to be read.
 
 Revoke
 ~~~~~~
@@ -636,6 +646,7 @@ Release   Revision    ``ID``
 1.0–2.3   ``0x31``    ``0x41454331``
 2.4       ``0x33``    ``0x41454333``
 2.5       ``0x34``    ``0x41454334``
+2.6       ``0x35``    ``0x41454335``
 ========  ==========  ======================
 
 Releases 2.2 and 2.3 read the same ``ID``, so one read cannot tell them apart. Their
@@ -688,7 +699,8 @@ bitstream beats wait in the bitstream buffer.
 The core sees GO from the ``axi_clk`` edge at which the write takes effect, which is
 also the edge at which ``s_axi_bvalid`` rises. It takes GO once the parser is idle and
 the motion predictor has passed the previous slice's END command to the command
-queue, which can be before that command leaves the port. GO clears at the first
+queue, which can be before that command leaves the port, and while fewer than three
+runs of collocated words are behind the latest slice (Tag rule and realignment). GO clears at the first
 ``axi_clk`` edge after the core edge that latches the parameters. One GO starts exactly
 one slice.
 

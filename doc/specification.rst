@@ -339,21 +339,32 @@ and consumes them at once. Bits that exist can be read early without a visible
 difference. The same holds for a pair whose bins are both LPS, which has a
 leading-one search of its own, formed again from the bypass range so that it starts
 at the state flops. Otherwise the decoder keeps the raw value and normalizes it, 32
-bits a cycle, in the bubble slots that follow and at the start of the next bin slot,
-which decides only when valueT is ready. A bypass slot need not wait. While the value
-is raw, the stored difference holds the shifts made so far, and valueS ends at or
-above it. From 32 shifts on, with rS1 below 16, both bins of a pair are MPS whatever
-bits follow, so the slot completes with the value 0 while the normalization goes on.
-This happens only while the stream buffer holds 9 words or more of the slice behind
-its read pointer, with no slice end between, so the normalization's bits exist. A
-bubble slot never raises a truncation. If
-the bits end first, the next bin slot raises it where the standard reads the missing
-bit.
+bits a cycle, in the bubble slots that follow and in the bin slots.
+
+A bin slot need not wait for the normalization. While the value is raw, the stored
+difference holds the shifts made so far, and valueS ends at or above that count plus
+the leading zeros of the raw value less one. When that bound exceeds rS1 by 3 or
+more, every bin of the slot is MPS whatever bits follow, so the slot completes with
+its MPS values, adds its borrows to rS1 and lets the normalization go on. The first
+cycle after an LPS whose run passes the window already qualifies, since the raw value
+is then 0. A bypass pair whose first bin is such an LPS completes in the same cycle,
+its second bin MPS. The slot goes ahead only when the normalization cannot run past
+the slice's end, that is when the slice holds, stored in the stream buffer, on its
+way out or in the aligner, either the bits that the normalization can still read (254
+less the shifts made) or a one with 8 bits of the slice after it. The stream buffer
+counts the slice's bits and records the last word of each slice with such a one. A
+bubble slot never raises a truncation. If the bits end first, the next bin slot
+raises it where the standard reads the missing bit.
 
 A pair of bypass bins completes in one cycle when the window holds every bit that both
-bins read and the valueS bound is not active. Otherwise the first bin is decoded alone
-and the pair completes with its second bin in a later cycle. The split is not visible
-to the requester. The cycles that these cases cost are listed in Bubbles.
+bins read, also in the valueS bound state. When the bound state ends in the middle of
+a pair (rS1 from 253 to 255), the pair still completes in one cycle unless its second
+bin can be an LPS, and otherwise the first bin is decoded alone and the pair completes
+with its second bin in the next cycle. The split is not visible to the requester. The
+decision that brings rS1 to 254 in the bound state renormalizes a value whose leading
+one is within its first two bits at once, and a value with more leading zeros lets
+the next slot go ahead as above. The cycles that these cases cost are listed in
+Bubbles.
 
 A slot reads bits in the order of the standard. When a read falls beyond the slice's
 end (``ba_end`` high and too few bits left), the slot does not complete and
@@ -1264,7 +1275,9 @@ A DECODE request taken at edge e loads the bin port's request register, which dr
 the slot's descriptors from the next cycle on. The engine samples them at edge e+1,
 the slot becomes current at edge e+2 and completes at edge e+3, where the response
 register loads. The response is sampled at edge e+4, which is the design target of 4.
-A normalization cycle of the decoder or a stall for bits adds one cycle or more.
+A stall for bits that have not arrived adds one cycle or more. A long normalization
+adds none once the slice is in the block, since the bins go ahead during it
+(Arithmetic decoder).
 
 Measured results
 ~~~~~~~~~~~~~~~~
@@ -1332,15 +1345,12 @@ slice start                        two bubble slots, then one cycle to read 9 bi
 LPS whose normalization bits are   none when the bubble slots before the next bin slot read
 not yet in the window              them, otherwise one normalization cycle at the start of that
                                    slot
-run of zero bits longer than the   none for bypass slots once 32 bits of the run are read
-window after an LPS                while 9 words of the slice wait in the stream buffer,
-                                   otherwise one normalization cycle for every 32 bits of the
-                                   run that the bubble slots before the next bin slot have not
-                                   read
-valueS bound reached (254 zeros)   one normalization cycle when rS1 reaches the bound, and one
-                                   more for every 32 bits if the run continues
+run of zero bits longer than the   none once the slice is in the block (see Arithmetic
+window after an LPS                decoder), otherwise the slots wait for the bits
+valueS bound reached (254 zeros)   none once the slice is in the block
 pair whose bits are not all in     one extra cycle, more if normalization cycles are needed
-the window, or in the bound state
+the window, or whose second bin
+can be an LPS after rS1 = 254
 window holding fewer bits than     the slot waits until the bits arrive
 the slot reads
 =================================  ==========================================================
@@ -1922,7 +1932,11 @@ to the predictor's ``col_req_*`` and ``col_read_*``. The predictor uses the whol
 of port 0 and only the valid bits of ports 1 to 3. The input register holds 2 words,
 and the CTU in use and the CTU ahead hold 16 words of 41 bits each (valid, distance and
 vector). Its ``slice_start`` is the parser's ``slice_started``, at which it drops the
-CTU in use and keeps a CTU loaded ahead.
+CTU in use and keeps a CTU loaded ahead unless the slice opens a parity run, with
+``slice_inter`` and ``slice_parity`` from the parameters. A 2-bit count holds the runs
+between the head of the stream and the latest slice (Avignon-AEC interface, Collocated
+port, Tag rule and realignment), and ``slice_room`` is low while it holds 3, which
+keeps the parser from starting a slice.
 
 Command queue
 ~~~~~~~~~~~~~
