@@ -901,6 +901,22 @@ def build_cases():
         SliceSpec(params_for(PIC_P, 1, parity=1, **five_wide), 1, forced=temporal_8x8_forced()),
     ]
     cases.append(case)
+
+    # Pictures of parity 0, 1 and 0, the first two aborted. The testbench aborts the
+    # second before its demand reaches the words that the first left queued, and the
+    # third needs a CTU whose tag those words carry too: CTU 3, or CTU 2, which the
+    # first loaded ahead.
+    for name, seed, last_ctu in (("col_two_aborts", 2005, 3), ("col_two_aborts_ahead", 2006, 2)):
+        case = CaseWriter(name, seed)
+        case.specs = [
+            SliceSpec(params_for(PIC_P, 0, **five_wide), 4, forced=temporal_8x8_forced(),
+                      abort=True),
+            SliceSpec(params_for(PIC_P, 0, parity=1, **five_wide), 2,
+                      forced=temporal_8x8_forced(), abort=True),
+            SliceSpec(params_for(PIC_P, last_ctu, **five_wide), 1, forced=temporal_8x8_forced()),
+        ]
+        cases.append(case)
+
     return cases
 
 
