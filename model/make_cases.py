@@ -565,6 +565,75 @@ def zero_run_after_lps(turn):
     return ops + [(syntax.OP_RELEASE, 0, 0, 0)]
 
 
+def ones_then_lps(ctx):
+    """Eight DECODE bins of value 1 of a fresh context, then one of value 0, its LPS."""
+    return [(syntax.OP_DECODE, ctx, 0, 1) for _ in range(8)] + [(syntax.OP_DECODE, ctx, 0, 0)]
+
+
+def bound_state_decode(turn):
+    """An LPS followed by 7,000 DECODE bins of value 1 in the first grant.
+
+    The run of 1s codes as more than 254 zero bits, so the DECODE after the LPS
+    normalizes up to the valueS bound, and a later DECODE of the run meets rS1 at
+    the bound and normalizes again. Later grants are random.
+    """
+    if turn > 0:
+        return None
+    ops = ones_then_lps(9) + [(syntax.OP_DECODE, 9, 0, 1) for _ in range(7000)]
+    return ops + [(syntax.OP_RELEASE, 0, 0, 0)]
+
+
+def bound_state_bypass(turn):
+    """An LPS followed by 320 bypass zeros in each of the first three grants.
+
+    The first BYPASS normalizes up to the valueS bound and the next ones decide in
+    the bound state. Bin 255 of the run, where rS1 reaches the bound, is the first
+    bin of a pair in grant 0, the second bin of a pair in grant 1 (a BYPASS of 7
+    leads) and a single bypass bin in grant 2. Later grants are random.
+    """
+    if turn > 2:
+        return None
+    ctx = 9 + turn
+    ops = ones_then_lps(ctx)
+    if turn == 0:
+        ops += bypass_run(ctx, 0, 320)
+    elif turn == 1:
+        ops += [(syntax.OP_BYPASS, ctx, 7, 0)] + bypass_run(ctx, 0, 313)
+    else:
+        ops += bypass_run(ctx, 0, 254) + [(syntax.OP_BYPASS, ctx, 1, 0)] + bypass_run(ctx, 0, 65)
+    ops.append((syntax.OP_DECODE, ctx, 0, 1))
+    return ops + [(syntax.OP_RELEASE, 0, 0, 0)]
+
+
+def zero_runs_in_requests(turn):
+    """Long zero runs read inside a UNARY or a bypass pair, and right after an LPS.
+
+    Each UNARY of 255 starts a fresh context, so its first bin is an LPS and its
+    second reads a run of 33 bits, longer with bypass zeros behind it, up to the
+    valueS bound. A BYPASS of 8 then has an LPS as the first bin of a pair, and a
+    DECODE follows a single LPS bypass bin with runs of 42 to 98 bits. Later grants
+    are random.
+    """
+    if turn > 0:
+        return None
+    ops = []
+    ctx = 30
+    for zeros in (0, 32, 96, 224):
+        ops.append((syntax.OP_UNARY, ctx, 255, 255))
+        ctx += 1
+        ops += bypass_run(ctx, 0, zeros)
+    for lead, zeros in ((0x80, 96), (0x20, 192)):
+        ops.append((syntax.OP_BYPASS, ctx, 8, lead))
+        ops += bypass_run(ctx, 0, zeros)
+    for zeros in (40, 64, 96):
+        ops.append((syntax.OP_BYPASS, ctx, 1, 1))
+        ops.append((syntax.OP_DECODE, ctx, 0, 0))
+        ctx += 1
+        ops += bypass_run(ctx, 0, zeros)
+    ops.append((syntax.OP_UNARY, ctx, 255, 255))
+    return ops + [(syntax.OP_RELEASE, 0, 0, 0)]
+
+
 def drop_word(words, ctu_index):
     """Remove the last word of one CTU and mark the word before it last."""
     position = 16 * ctu_index + 15
@@ -917,6 +986,15 @@ def build_cases():
         ]
         cases.append(case)
 
+    # Zero runs up to the valueS bound after an LPS, in I slices of one CTU whose
+    # bytes are all in the block before GO
+    for name, seed, pattern in (("bound_decode", 2601, bound_state_decode),
+                                ("bound_bypass", 2602, bound_state_bypass),
+                                ("zero_runs", 2603, zero_runs_in_requests)):
+        case = CaseWriter(name, seed)
+        case.specs = [SliceSpec(params_for(PIC_I, 0, **narrow), 1, mix={"residual": 1.0},
+                                forced=bound_forced(case.rng, pattern))]
+        cases.append(case)
     return cases
 
 
