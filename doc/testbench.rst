@@ -188,8 +188,8 @@ Runs
      - R3
      - 0.1
    * - ``+test=short_slices``
-     - ``short_slices``, ``decoder_limits``, ``decoder_bounds``
-     - Eight one-CTU slices back to back. Then bypass zero runs that take the renormalization close to the valueS bound, bypass pairs whose second bin is an LPS, and slices cut after their last bit read. Then bypass bins ``11001100`` after pairs of two LPS bins, and 2,048 bins of value 1 of context 9 after one of value 0, asked as DECODE and as UNARY of 255.
+     - ``short_slices``, ``decoder_limits``, ``decoder_bounds``, ``bound_decode``, ``bound_bypass``, ``zero_runs``
+     - Eight one-CTU slices back to back. Then bypass zero runs that take the renormalization close to the valueS bound, bypass pairs whose second bin is an LPS, and slices cut after their last bit read. Then bypass bins ``11001100`` after pairs of two LPS bins, and 2,048 bins of value 1 of context 9 after one of value 0, asked as DECODE and as UNARY of 255. Then zero runs up to the valueS bound, with every beat in the block before GO.
      - R4
      - 0.1
    * - ``+test=wide_skip``
@@ -781,6 +781,128 @@ Built with the RTL of release 2.4, the checks fail with these first lines:
    * - ID
      - every run
      - ``ID after reset: register 000 reads 41454333, expected 41454334``
+
+Faults of release 2.5
+---------------------
+
+Five more cases hold release 2.5 to two rules: a slice merges only the collocated
+words of its own picture, also after two aborted slices in a row, and the bin
+latency bound holds also after a long run of zero bits ("Avignon-AEC interface",
+sections Tag rule and realignment and Latency and throughput). They come from
+``model/make_cases.py`` with fixed seeds.
+
+Two aborted slices
+~~~~~~~~~~~~~~~~~~
+
+``col_two_aborts`` holds three P pictures in a picture five CTUs wide, all of 8x8
+temporal skip CUs. ``cmd_ready`` stays high, and the collocated source sends the
+words of each slice behind those of the slice before. The first picture has parity
+0 and covers CTUs 0 to 3, and its ABORT is written once the two CTU commands of its
+CTU 1 have left, so 20 of its words are still queued when it ends. The second has
+parity 1 and covers CTUs 0 and 1, and its ABORT takes effect 10 core cycles after
+its GO, before its demand has discarded those words. The third has parity 0 and
+starts at CTU 3, whose tag the queued words of the first picture carry too. It must
+decode with its own words, as the model has it. ``col_two_aborts_ahead`` is the same
+with the third picture at CTU 2, which the first one had loaded ahead.
+
+Both aborted slices are checked as prefixes, and each must end as aborted within
+4,000 cycles of its ABORT. STATUS must then show ABORTED without TRUNCATED or
+COL_MISMATCH. The testbench prints how many of the first picture's words the block
+had taken at each of the two ENDs. The ``derived`` run plays both cases after
+``col_after_abort``, and ``+test=col_two_aborts`` plays the first alone
+(``+case=col_two_aborts_ahead`` the second).
+
+Zero runs up to the valueS bound
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each case is an I slice of one CTU in a picture of 24 by 8 blocks, whose first grants
+hold scripted requests. The model's encoder writes the exact code of their bins, so
+a run of MPS bins after an LPS becomes a run of zero bits that the decoder reads in
+its next normalization.
+
+==================  ===================================================================
+Case                Requests
+==================  ===================================================================
+``bound_decode``    eight DECODE of context 9 that answer 1, one that answers 0, then
+                    7,000 that answer 1. The DECODE after the 0 normalizes the 254
+                    zero bits of the valueS bound, and a later DECODE of the run meets
+                    rS1 at the bound.
+``bound_bypass``    the same 0 in each of three grants, then 320 bypass zeros, mostly
+                    as BYPASS of 8 in the valueS bound state. rS1 reaches the bound on
+                    the first bin of a pair, on the second (behind a BYPASS of 7) and
+                    on a BYPASS of 1.
+``zero_runs``       five UNARY of 255 that read runs of 34 to 254 bits inside them,
+                    two BYPASS of 8 whose first bin of a pair is an LPS followed by
+                    runs of 106 and 198 bits, and three DECODE right after an LPS with
+                    runs of 42, 66 and 98 bits
+==================  ===================================================================
+
+A UNARY cannot hold two such LPS bins, because its bins are all 1 up to the last and
+the MPS of its context turns to 1 at most once, so each UNARY of ``zero_runs``
+starts a fresh context. The testbench sets GO only once the slice's last beat was
+taken 50 cycles before, and the case fails unless the bound was asserted for every
+one of its requests. The ``short_slices`` run plays the three cases after
+``decoder_bounds``, each with the counters cleared before it and checked after it,
+and ``+test=zero_runs`` plays them alone (``+case=NAME`` one of them). The run then
+holds 18,145 requests to the bound instead of 9,543, and its run time grows from
+about 13 to 18 seconds.
+
+On release 2.5
+~~~~~~~~~~~~~~
+
+Built with the RTL of commit e3b23ee by ``scripts/bench_levels.sh e3b23ee OUT``,
+every other case still passes, and the new ones fail with these first lines:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 66
+
+   * - Case
+     - Run
+     - First failing line
+   * - ``col_two_aborts``
+     - ``derived``
+     - ``case col_two_aborts command 5745 (slice 28 of the run, its command 3)
+       mismatch: expected 0000000000000000 received 00000000003dff99``
+   * - ``col_two_aborts_ahead``
+     - alone
+     - ``case col_two_aborts_ahead command 785 (slice 2 of the run, its command 3)
+       mismatch: expected 00000000fff6fff1 received 000000000006fff4``
+   * - ``bound_decode``
+     - ``short_slices``
+     - ``case bound_decode: bin latency 9 above the bound of 5, grant 175 (00002c3c)
+       op 0 ctx 9 arg 0 value 01``
+   * - ``bound_bypass``
+     - ``short_slices``
+     - ``case bound_bypass: bin latency 8 above the bound of 5, grant 237 (000036b8)
+       op 1 ctx 9 arg 8 value 00``
+   * - ``zero_runs``
+     - ``short_slices``
+     - ``case zero_runs: bin latency 6 above the bound of 5, grant 301 (00002400) op 3
+       ctx 30 arg 255 value ff``
+
+The received vectors of the third picture are those that the model gives it with
+the first picture's words of CTU 3 (or CTU 2). The ``derived`` run stops at its error
+limit in ``col_two_aborts``, so it reaches ``col_two_aborts_ahead`` only once the
+first case passes. Release 2.5 answers these requests of the zero-run cases beyond
+the bound, in edges less one for every slot after the first:
+
+==================================================================  =======  ========
+Request                                                             Latency  Requests
+==================================================================  =======  ========
+DECODE after the normalization of 254 bits                          9        1
+BYPASS of 8 in the valueS bound state of ``bound_bypass``           8        91
+BYPASS of 8 whose second bin of a pair meets rS1 at the bound       9        1
+BYPASS of 6 in the valueS bound state                               7        1
+UNARY of 255 with a run of 34 or 35 bits inside                     6, 7     2
+UNARY of 255 with a run of 66, 130 or 254 bits inside               7 to 13  3
+BYPASS of 8 whose LPS in a pair starts a run of 106 or 198 bits     6        2
+BYPASS of 8 after the UNARY that reached the valueS bound           8        28
+==================================================================  =======  ========
+
+The 91 include the pair whose first bin meets rS1 at the bound. The DECODE requests
+right after an LPS with runs of 42 to 98 bits, and the DECODE and the BYPASS of 1 at
+which rS1 reaches the bound, answer within the bound.
 
 Limits
 ------
