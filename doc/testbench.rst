@@ -881,8 +881,10 @@ every other case still passes, and the new ones fail with these first lines:
      - ``case zero_runs: bin latency 6 above the bound of 5, grant 301 (00002400) op 3
        ctx 30 arg 255 value ff``
 
-The received vectors of the third picture are those that the model gives it with
-the first picture's words of CTU 3 (or CTU 2). The ``derived`` run stops at its error
+The four-state simulator, given the same copy, prints the same error lines for
+``+test=col_two_aborts`` (both cases) and ``+test=zero_runs``. The received vectors
+of the third picture are those that the model gives it with the first picture's
+words of CTU 3 (or CTU 2). The ``derived`` run stops at its error
 limit in ``col_two_aborts``, so it reaches ``col_two_aborts_ahead`` only once the
 first case passes. Release 2.5 answers these requests of the zero-run cases beyond
 the bound, in edges less one for every slot after the first:
