@@ -808,7 +808,9 @@ with the third picture at CTU 2, which the first one had loaded ahead.
 Both aborted slices are checked as prefixes, and each must end as aborted within
 4,000 cycles of its ABORT. STATUS must then show ABORTED without TRUNCATED or
 COL_MISMATCH. The testbench prints how many of the first picture's words the block
-had taken at each of the two ENDs. The ``derived`` run plays both cases after
+had taken at each of the two ENDs, and whether GO was still set when the second ABORT
+took effect, because a GO that the core has not taken by then is withdrawn and sends
+no END. The ``derived`` run plays both cases after
 ``col_after_abort``, and ``+test=col_two_aborts`` plays the first alone
 (``+case=col_two_aborts_ahead`` the second).
 
