@@ -149,8 +149,21 @@ module arith_decoder (
 
   // renormalization of a bound value within two bits
   logic       bound_early;
+  logic       bound_reach;
+  logic       bound_after;
   logic [7:0] bound_shift;
   logic [7:0] bound_value;
+
+  // Count the zeros ahead of the first one, 42 when there is none. Shorter fields are
+  // padded with ones.
+  function automatic logic [5:0] leading_zeros(input logic [41:0] bits);
+    leading_zeros = 6'd42;
+    for (int i = 0; i < 42; i++) begin
+      if (bits[i]) begin
+        leading_zeros = 6'(41 - i);
+      end
+    end
+  endfunction
 
   assign is_none = cur_kind == KIND_NONE;
   assign is_pair = cur_kind == KIND_PAIR;
@@ -256,20 +269,8 @@ module arith_decoder (
 
   // Search the offset and the window apart. The window comes from flops early in the
   // cycle, so only the offset's 10-bit search follows the decision.
-  always_comb begin
-    offset_zeros = 4'd10;
-    for (int i = 0; i < 10; i++) begin
-      if (second_value_after_lps[i]) begin
-        offset_zeros = 4'(9 - i);
-      end
-    end
-    window_zeros = 6'd32;
-    for (int i = 0; i < 32; i++) begin
-      if (second_bits_after_lps[i]) begin
-        window_zeros = 6'(31 - i);
-      end
-    end
-  end
+  assign offset_zeros = 4'(leading_zeros({second_value_after_lps, 32'hFFFF_FFFF}));
+  assign window_zeros = leading_zeros({second_bits_after_lps, 10'h3FF});
 
   assign offset_found = second_value_after_lps != 10'd0;
   assign second_position = offset_found ? {2'd0, (offset_zeros == 4'd0) ? 4'd1 : offset_zeros}
@@ -319,14 +320,7 @@ module arith_decoder (
   // normalization at the start of a decision
   assign pending_bits = {value, ba_window};
 
-  always_comb begin
-    pending_zeros = 6'd42;
-    for (int i = 0; i < 42; i++) begin
-      if (pending_bits[i]) begin
-        pending_zeros = 6'(41 - i);
-      end
-    end
-  end
+  assign pending_zeros = leading_zeros(pending_bits);
 
   assign shifts_needed = (pending_zeros == 6'd0) ? 6'd0 : pending_zeros - 6'd1;
   // the bound matters only in the last 41 shifts before valueS reaches 254
@@ -349,14 +343,7 @@ module arith_decoder (
   assign run_bits = ba_ahead || ba_bits_left >= {2'b00, VALUE_S_BOUND - gap}
                   || value != 10'd0 && {6'd0, value_zeros} <= ba_bits_left + 10'd1;
 
-  always_comb begin
-    value_zeros = 4'd10;
-    for (int i = 0; i < 10; i++) begin
-      if (value[i]) begin
-        value_zeros = 4'(9 - i);
-      end
-    end
-  end
+  assign value_zeros = 4'(leading_zeros({value, 32'hFFFF_FFFF}));
 
   assign run_margin = {2'b00, gap} + {6'd0, value_zeros} - {2'b00, base_s1};
   assign zero_run = need_normalize && run_bits && !run_margin[9] && run_margin[8:0] >= 9'd4;
@@ -389,6 +376,8 @@ module arith_decoder (
     finish_init = 1'b0;
     ad_consume = 6'd0;
     bin_advance = 1'b0;
+    bound_reach = 1'b0;
+    bound_after = 1'b0;
 
     if (init_wait) begin
       if (count >= 6'd9) begin
@@ -449,17 +438,10 @@ module arith_decoder (
           next_value_raw = 1'b1;
           next_value_bound = 1'b0;
         end else if (s1 == 8'd253) begin
-          next_s1 = 8'd1;
-          next_gap = bound_shift - 8'd1;
-          next_value = {2'b00, bound_value};
-          next_value_bound = 1'b0;
-          ad_consume = bound_shift[5:0];
+          bound_reach = 1'b1;
+          bound_after = 1'b1;
         end else if (bound_early && s1 == 8'd252) begin
-          next_s1 = 8'd0;
-          next_gap = bound_shift;
-          next_value = {2'b00, bound_value};
-          next_value_bound = 1'b0;
-          ad_consume = bound_shift[5:0];
+          bound_reach = 1'b1;
         end
       end else if (!lps) begin
         next_s1 = 8'd0;
@@ -518,11 +500,7 @@ module arith_decoder (
         if (!value_bound) begin
           next_gap = gap - {7'd0, borrow};
         end else if (bound_early && s1 == 8'd253 && borrow) begin
-          next_s1 = 8'd0;
-          next_gap = bound_shift;
-          next_value = {2'b00, bound_value};
-          next_value_bound = 1'b0;
-          ad_consume = bound_shift[5:0];
+          bound_reach = 1'b1;
         end
       end else begin
         next_s1 = 8'd0;
@@ -539,6 +517,16 @@ module arith_decoder (
           ad_consume = own_bits;
         end
       end
+    end
+
+    // Renormalize a bound value within two bits in the decision that reaches rS1 = 254,
+    // and count a bin of the pair that follows it
+    if (bound_reach) begin
+      next_s1 = {7'd0, bound_after};
+      next_gap = bound_shift - {7'd0, bound_after};
+      next_value = {2'b00, bound_value};
+      next_value_bound = 1'b0;
+      ad_consume = bound_shift[5:0];
     end
   end
 
