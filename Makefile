@@ -245,12 +245,16 @@ picture-final: $(BUILD)/final/$(TOP).gds
 # sign-off run and the layout check, and the own checks seen to fail on bad inputs
 LAYOUT_CHECK = python3 scripts/check_layout.py --config flow/config.mk \
   --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_LEFS)
-TEST_STEPS := test-rtl test-place test-prove test-early test-layout test-layout-fails test-memory-fails \
-  test-resets test-resets-fails own-no-x own-no-x-fails
+TEST_STEPS := test-rtl test-engine test-place test-prove test-early test-layout test-layout-fails \
+  test-memory-fails test-resets test-resets-fails own-no-x own-no-x-fails
 .PHONY: $(TEST_STEPS)
 
 test-rtl: $(BENCH_DESIGN)
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD)/signoff-rtl
+# the engine unit bench: the decoder against the model, one cycle for every slot of a
+# slice in the block, and its checks on bad inputs
+test-engine:
+	BUILD=$(abspath $(BUILD))/engine bash tests/unit/engine/run.sh
 test-place: place
 test-prove: prove
 test-early: place $(BENCH_DESIGN)
