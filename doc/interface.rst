@@ -1064,6 +1064,23 @@ Liberty files of the release are also committed in ``views/``, and ``make
 views-update`` renews them after a change of the layout. How each view is made is
 described in Implementation, Hand-off views.
 
+Release 2.6
+~~~~~~~~~~~
+
+Release 2.6 is a new layout of the mended RTL, made by the whole flow with the
+settings, outline, macro places, pins and grid of 2.2, like 2.5. ``make views`` writes
+its views into ``build/flow/avignon_aec/views``, and the abstract and Liberty files are
+committed in ``views/``. The comparison with the views of 2.5 (``python3
+scripts/compare_views.py``) finds the same 413 pins and the same obstructions, and
+other shapes or antenna areas on 380 pins, since every net is routed anew. No timing
+arc is added or removed, but most tables change. At the slow corner the clock tree
+paths grow by 197 to 359 ps, so the hold arcs grow (median +285 ps) and the setup
+arcs shrink (median −285 ps), and the minimum period of ``clk`` grows by 51 ps. The
+largest changes are the setup of ``binreq_ctx[0]``, 1.28 ns smaller, and that of
+``rst_n``, up to 1.00 ns larger, both at the slow corner. The ports and their budgets
+are unchanged, but a top level timed with the views of 2.5 must be timed again with
+those of 2.6.
+
 Release 2.5
 ~~~~~~~~~~~
 
