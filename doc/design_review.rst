@@ -150,8 +150,10 @@ Second review
        taken by the next slice's CTUs.
      - serious
      - ``col_tag`` carries the picture parity and CTU address, and words are dropped
-       until the tag matches the CTU needed.
-     - ``errors`` run
+       until the tag matches the CTU needed. From release 2.6 the block also counts
+       the parity runs of the stream and discards the words of earlier runs as they
+       arrive, so two damaged slices in a row leave no words for a later picture.
+     - ``errors`` run; two aborted slices in a row in ``derived`` (run fix_02)
    * - S4
      - Truncation, abort or core reset during a grant left the coefficient parser
        waiting or out of step.
