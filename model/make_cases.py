@@ -58,12 +58,13 @@ class SliceSpec:
     """One slice of a case and how to produce it."""
 
     def __init__(self, params, ctu_count, mix=None, forced=None, cut=None, abort=False,
-                 col_edit=None, min_grants=0, tight=False):
+                 col_edit=None, min_grants=0, tight=False, run_cut=None):
         self.params = params
         self.ctu_count = ctu_count
         self.mix = mix
         self.forced = forced
         self.cut = cut
+        self.run_cut = run_cut
         self.abort = abort
         self.col_edit = col_edit
         self.min_grants = min_grants
@@ -78,6 +79,38 @@ def truncation_point(params, data, residual, rng, in_grant):
         if walk.end_reason == syntax.END_TRUNCATED and (walk.in_grant is not None) == in_grant:
             return length
     raise RuntimeError("no truncation point found")
+
+
+def zero_run_cut(params, data, residual, distance, after):
+    """Return a byte count that cuts the slice at least distance bits after an LPS of
+    its first grant, inside the zero run behind it.
+
+    after is the index in the grant of the request after the LPS. That request must be
+    the one that truncates, and every bit from the decoder's position after the LPS to
+    the cut must be 0.
+    """
+    def truncated_after_lps(length):
+        walk = syntax.decode_slice(params, data[:length], residual)
+        cut_here = (walk.end_reason == syntax.END_TRUNCATED and len(walk.grants) == 1
+                    and walk.grants[0]["truncated"]
+                    and len(walk.grants[0]["ops"]) == after + 1)
+        return cut_here, walk.coder.engine.decoder.position
+
+    # Find the decoder's position after the LPS from the shortest such cut
+    for length in range(1, len(data)):
+        cut_here, position = truncated_after_lps(length)
+        if cut_here:
+            break
+    else:
+        raise RuntimeError("no cut after the LPS of the first grant")
+
+    length = (position + distance + 7) // 8
+    cut_here, _ = truncated_after_lps(length)
+    bits = int.from_bytes(data[:length], "big") & ((1 << (8 * length - position)) - 1)
+    if not cut_here or bits != 0:
+        raise RuntimeError(f"the cut {distance} bits after the LPS is not inside its zero run")
+    print(f"  cut {8 * length - position} bits after the LPS, at bit {position} of the slice")
+    return length
 
 
 def tight_end(params, data, residual):
@@ -127,6 +160,8 @@ class CaseWriter:
         if spec.cut is not None:
             data = data[:truncation_point(params, data, residual, self.rng,
                                           spec.cut == "grant")]
+        if spec.run_cut is not None:
+            data = data[:zero_run_cut(params, data, residual, *spec.run_cut)]
         if spec.tight:
             data = tight_end(params, data, residual)
         ctus = range(params["slice_ctu"], written.ctu + 1)
@@ -634,6 +669,25 @@ def zero_runs_in_requests(turn):
     return ops + [(syntax.OP_RELEASE, 0, 0, 0)]
 
 
+def lps_then_zeros(lps, lead):
+    """The ops lps that end with an LPS, the request lead and 320 bypass zeros, then
+    more requests.
+
+    The first grant holds them, so the request after the LPS normalizes into a zero
+    run of more than 300 bits. Later grants are random.
+    """
+    def pattern(turn):
+        if turn > 0:
+            return None
+        ops = lps + [lead]
+        ops += bypass_run(40, 0, 320)
+        ops += [(syntax.OP_BYPASS, 40, 8, 0xA5), (syntax.OP_DECODE, 41, 0, 1),
+                (syntax.OP_UNARY, 42, 255, 3)]
+        return ops + [(syntax.OP_RELEASE, 0, 0, 0)]
+
+    return pattern
+
+
 def drop_word(words, ctu_index):
     """Remove the last word of one CTU and mark the word before it last."""
     position = 16 * ctu_index + 15
@@ -995,6 +1049,33 @@ def build_cases():
         case.specs = [SliceSpec(params_for(PIC_I, 0, **narrow), 1, mix={"residual": 1.0},
                                 forced=bound_forced(case.rng, pattern))]
         cases.append(case)
+
+    # I slices of one CTU cut 100 to 230 bits into the zero run after an LPS of their
+    # first grant, whose next request is a DECODE, a BYPASS of 8 or 2 or a UNARY of 255
+    # that answer 0, then a clean slice. The LPS is a bypass bin, or once a DECODE.
+    bypass_lps = [(syntax.OP_BYPASS, 40, 1, 1)]
+    decode = (syntax.OP_DECODE, 44, 0, 0)
+    bypass = (syntax.OP_BYPASS, 44, 8, 0)
+    pair = (syntax.OP_BYPASS, 44, 2, 0)
+    unary = (syntax.OP_UNARY, 44, 255, 0)
+    variants = (
+        (bypass_lps, decode, 100),
+        (bypass_lps, decode, 150),
+        (bypass_lps, decode, 230),
+        (ones_then_lps(40), (syntax.OP_DECODE, 40, 0, 1), 230),
+        (bypass_lps, bypass, 150),
+        (bypass_lps, bypass, 230),
+        (bypass_lps, pair, 230),
+        (bypass_lps, unary, 150),
+        (bypass_lps, unary, 230),
+    )
+    case = CaseWriter("truncated_runs", 2701)
+    case.specs = [SliceSpec(params_for(PIC_I, 0, **narrow), 1, mix={"residual": 1.0},
+                            forced=bound_forced(case.rng, lps_then_zeros(lps, lead)),
+                            run_cut=(bits, len(lps)))
+                  for lps, lead, bits in variants]
+    case.specs.append(SliceSpec(params_for(PIC_I, 1, **narrow), 1, mix={"residual": 1.0}))
+    cases.append(case)
     return cases
 
 
