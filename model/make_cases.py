@@ -1050,7 +1050,7 @@ def build_cases():
                                 forced=bound_forced(case.rng, pattern))]
         cases.append(case)
 
-    # I slices of one CTU cut 100 to 230 bits into the zero run after an LPS of their
+    # I slices of one CTU cut 100 to 250 bits into the zero run after an LPS of their
     # first grant, whose next request is a DECODE, a BYPASS of 8 or 2 or a UNARY of 255
     # that answer 0, then a clean slice. The LPS is a bypass bin, or once a DECODE.
     bypass_lps = [(syntax.OP_BYPASS, 40, 1, 1)]
@@ -1065,6 +1065,7 @@ def build_cases():
         (ones_then_lps(40), (syntax.OP_DECODE, 40, 0, 1), 230),
         (bypass_lps, bypass, 150),
         (bypass_lps, bypass, 230),
+        (bypass_lps, bypass, 250),
         (bypass_lps, pair, 230),
         (bypass_lps, unary, 150),
         (bypass_lps, unary, 230),
