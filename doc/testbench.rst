@@ -198,8 +198,8 @@ Runs
      - R10
      - 0.1
    * - ``+test=errors``
-     - ``truncated``, ``col_mismatch``, ``abort``
-     - Truncation in the parser's syntax and in a grant, collocated counts of 15 and 17, an abort early in a slice, one during a grant and one written right behind GO, an abort while idle.
+     - ``truncated``, ``truncated_runs``, ``col_mismatch``, ``abort``
+     - Truncation in the parser's syntax and in a grant, truncation inside the zero run after an LPS, collocated counts of 15 and 17, an abort early in a slice, one during a grant and one written right behind GO, an abort while idle.
      - R8, S3, S4
      - 0.2
    * - ``+test=edges``
@@ -907,6 +907,78 @@ BYPASS of 8 after the UNARY that reached the valueS bound           8        28
 The 91 include the pair whose first bin meets rS1 at the bound. The DECODE requests
 right after an LPS with runs of 42 to 98 bits, and the DECODE and the BYPASS of 1 at
 which rS1 reaches the bound, answer within the bound.
+
+Truncation inside a zero run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The decoder decides bins during a long normalization only when the slice holds the
+bits that the normalization can still read, or a one with 8 bits of the slice after
+it ("Avignon-AEC specification", section Arithmetic decoder). The case
+``truncated_runs`` holds the other side of that rule. A slice whose data ends inside
+the zero run after an LPS must truncate at the next decision, as the standard does,
+and that request must get no response.
+
+The case holds ten I slices of one CTU in a picture of 24 by 8 blocks, followed by a
+clean I slice. The first grant of each cut slice holds an LPS, the request after it,
+320 bypass zeros and three more requests. The encoder codes the zeros as a run of
+zero bits, and ``model/make_cases.py`` cuts the slice at the first byte boundary at
+least 100, 150, 230 or 250 bits after the decoder's position behind the LPS. Every bit
+from that position to the cut is 0, and the normalization of the request after the
+LPS reads up to 254 bits, so it runs past the end of the slice:
+
+=====  ===================================  ================  ==========
+Slice  LPS                                  Request after it  Cut (bits)
+=====  ===================================  ================  ==========
+0      BYPASS of 1                          DECODE            100
+1      BYPASS of 1                          DECODE            155
+2      BYPASS of 1                          DECODE            232
+3      DECODE of 0 after eight of 1         DECODE            235
+4      BYPASS of 1                          BYPASS of 8       156
+5      BYPASS of 1                          BYPASS of 8       235
+6      BYPASS of 1                          BYPASS of 8       251
+7      BYPASS of 1                          BYPASS of 2       231
+8      BYPASS of 1                          UNARY of 255      151
+9      BYPASS of 1                          UNARY of 255      234
+=====  ===================================  ================  ==========
+
+As in ``truncated``, the cut grant lists the requests that have responses, then the
+request that gets none, then its RELEASE. The block must report TRUNCATED and revoke
+the grant while that request is outstanding, and the next slice must decode in full.
+The ``errors`` run plays the case after ``truncated``, with the counters cleared
+before it and checked after it, and holds it to two more checks:
+
+==============  ===================================================================
+Check           Rule
+==============  ===================================================================
+No response     a response to the last request before the RELEASE of the last grant
+                of a slice whose END reports a truncation fails the run
+Revokes         the case gives one revoke for every slice whose END reports a
+                truncation
+==============  ===================================================================
+
+Both checks assume that every truncated slice is cut inside its last grant, so they
+apply to this case alone. You can play it alone with ``+test=truncated_runs``, for
+example with ``scripts/bench_levels.sh shipped OUT +test=truncated_runs``, which
+takes about 0.4 seconds. It adds about 3,100 cycles and 0.3 seconds to the ``errors``
+run, which takes about 12 seconds.
+
+To see the checks fail, copy the repository, tie ``buffer_one`` to 1 in the copy's
+``rtl/bit_aligner.sv`` for the case in which the slice's last word is not yet in the
+aligner (line 57, ``... : 1'b1;``), and run the copy's ``scripts/bench_levels.sh
+shipped OUT``. The decoder then takes a slice whose last word is outside the
+aligner as holding a one ahead, decides the request after the LPS during the
+normalization and answers it. The ``errors``
+run fails first with::
+
+   ERROR run=errors cycle=5230 case truncated_runs: response 00 to the request of grant 56 (000030d0) op 0 ctx 44 arg 0 that the truncation leaves without one, slice 4 of the run
+
+This is slice 1 of the case. Slices 2, 3 and 6 to 9 fail in the same way, and the
+run then fails on ``PERF_COEF_BINS`` (615 against 592) and on 3 revokes for 10 cut
+slices. The other eleven runs pass on that copy, and so do slices 0, 4 and 5. The
+first slot of a request comes three cycles after the request is taken, and the
+decoder reads 32 bits a cycle in between. In slice 0 the aligner therefore holds the
+slice's last word by that slot, and in slices 4 and 5 by the last of the four slots
+of the BYPASS of 8, so the faulty copy truncates where the model does.
 
 Limits
 ------
