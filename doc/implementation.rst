@@ -985,6 +985,14 @@ The exceptions are handled as follows.
   the wrapper's absolute output delay contains. The wrapper therefore bounds each
   of the 10 outputs that these inputs reach with its own ``set_max_delay -from
   -to``, set so that the required time equals the block's.
+* The view's setup arcs from these inputs to the registers count from the clock
+  pin, so the view cannot carry a bound that leaves the capture latency out. The
+  block session therefore times their paths to the registers with the capture
+  latency (``set_max_delay -from -to`` the registers' data pins, without
+  ``-ignore_clock_latency``), and the bound itself is left to sign-off. In release
+  2.6 the bound's worst path from ``rst_n`` ends at a register of the context unit
+  through the test-mode bypass (5.64 ns at the slow corner), where the view shows
+  5.90 ns (run route_22).
 * ``set_false_path -hold`` from the same inputs is copied, so none of the three
   has a hold slack on either side. Their input delays have no early value.
 * The derates are left out of the wrapper, because the view carries them.

@@ -1079,7 +1079,11 @@ arcs shrink (median −285 ps), and the minimum period of ``clk`` grows by 51 ps
 largest changes are the setup of ``binreq_ctx[0]``, 1.28 ns smaller, and that of
 ``rst_n``, up to 1.00 ns larger, both at the slow corner. The ports and their budgets
 are unchanged, but a top level timed with the views of 2.5 must be timed again with
-those of 2.6.
+those of 2.6. The setup arcs of ``rst_n``, ``axi_rst_n`` and ``test_mode`` count
+from the clock pin like every arc of the views. The block's own bound on these
+inputs, one ``axi_clk`` period without the capture latency, is met with 5.64 ns of
+slack at the slow corner (``rst_n`` through the test-mode bypass) and is not carried
+by the views, so apply your own bound to the resets at the chip.
 
 Release 2.5
 ~~~~~~~~~~~

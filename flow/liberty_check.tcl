@@ -211,6 +211,16 @@ if {$::env(SESSION) eq "block"} {
   read_spef $::env(SPEF_FILE)
   report_parasitic_annotation
 
+  # A view's setup arcs count from its clock pin, so it cannot carry a bound that
+  # ignores the capture latency. Time the bounded inputs' paths to the registers
+  # with that latency, as the view does; their paths to the outputs keep the bound.
+  foreach command [sdc_commands $::env(SDC_FILE)] {
+    if {[regexp {^set_max_delay -ignore_clock_latency -from (.*) (\S+)$} $command -> from bound]} {
+      set_max_delay -from [subst $from] -to [all_registers -data_pins] $bound
+      puts "liberty check: block $corner, bounded inputs timed to the registers with the capture latency"
+    }
+  }
+
   set ports [signal_ports]
   puts "liberty check: block $corner, [llength $ports] signal ports"
   write_slacks $slack_file $ports
