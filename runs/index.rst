@@ -62,7 +62,11 @@ fix_01      RTL, tests           -           -         -          -         -   
 route_19    GDS, three layouts   +0.261      0         +0.088     0         0    -           new run from the RTL closes; one open net once
 route_20    views, --record      +0.261      0         +0.088     0         0    1.29        21 figures of 2.5; gating compare on 2.2's RTL
 route_21    GDS, whole sign-off  +0.261      0         +0.088     0         0    1.29        2.5 (c3dfc0b): SIGNOFF PASS, own checks pass
+fix_02      RTL, tests           -           -         -          -         -    -           two faults: tests fail on 2.5, pass on 2.6
+route_22    GDS, views, --record +0.211      0         +0.073     89 adj    0    1.32        21 figures of 2.6; Liberty check mended
 ==========  ===================  ==========  ========  =========  ========  ===  ==========  =============================================
 
 "est" marks an estimate: the synthesis tool's of the layout, or in clock_01 the flow's after the tree. The global-route overflow
-is zero in every routed run, and the router's checker found no violation.
+is zero in every routed run up to route_21; in route_22 89 tracks stand above the
+router's adjusted capacity on 76 gcell edges, none short of tracks, and the router's
+checker found no violation in any run.

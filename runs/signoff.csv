@@ -6,20 +6,20 @@ avignon_aec,bench_cmd_latency,11
 avignon_aec,bench_cycles,17863
 avignon_aec,bench_short_slices_bin_rate,0.9688
 avignon_aec,bench_wide_skip_bin_rate,0.2184
-avignon_aec,cell_area_um2,1.29481e+06
+avignon_aec,cell_area_um2,1.31945e+06
 avignon_aec,core_area_um2,4.17153e+06
 avignon_aec,die_area_um2,4.26017e+06
-avignon_aec,excepted_endpoints,25928
+avignon_aec,excepted_endpoints,27528
 avignon_aec,exceptions,8
-avignon_aec,hold_slack_ns,0.088071
+avignon_aec,hold_slack_ns,0.073368
 avignon_aec,max_delays_ns,57.39
 avignon_aec,outline_aspect,1.6
 avignon_aec,period_ns,8.695
-avignon_aec,power_mw,24.7777
-avignon_aec,setup_slack_ns,0.26122
-avignon_aec,synth_cells,70102
-avignon_aec,timed_endpoints,57899
-avignon_aec,wire_length_um,4.92885e+06
+avignon_aec,power_mw,25.0286
+avignon_aec,setup_slack_ns,0.210563
+avignon_aec,synth_cells,72071
+avignon_aec,timed_endpoints,58301
+avignon_aec,wire_length_um,5.02732e+06
 avignon_aec_2.4,bench_bin_latency,5
 avignon_aec_2.4,bench_bin_rate,1.0468
 avignon_aec_2.4,bench_bin_rate_all,0.7404
