@@ -8,53 +8,50 @@ and collocated motion, and issues 64-bit CTU, CU and PU commands to reconstructi
 Between CUs it lends the decoder to the coefficient parser over a bin port. The block
 is one flat level, `avignon_aec`, on IHP SG13G2 at 115 MHz, with ten SRAM macros.
 
-![Routed layout of avignon_aec, release 2.5](doc/images/avignon_aec_routed.png)
+![Routed layout of avignon_aec, release 2.6](doc/images/avignon_aec_routed.png)
 
-The picture shows the routed block of release 2.5, drawn by `make picture-final`: the
+The picture shows the routed block of release 2.6, drawn by `make picture-final`: the
 bitstream buffer, context banks and CU store in the north row, the motion line store
 and the command FIFO halves in the wall and the south row, the two logic bands between
 them, and the vertical TopMetal1 supply straps. Outline, macros, pins and straps are
-those of releases 1.1 to 2.4.
+those of releases 1.1 to 2.5.
 
-## Release 2.5
+## Release 2.6
 
-Release 2.5 is a new layout from the RTL that mends seven faults of release 2.4 at the
-ports (run fix_01), with `ID` reading `0x41454334`:
+Release 2.6 is a new layout from the RTL that mends two faults of release 2.5 at the
+ports (run fix_02), with `ID` reading `0x41454335`:
 
-- An MVD component of +16384 decoded as 0.
-- A reference distance of 0 was used as 0, not 1, where it was the target of a scaling.
-- A slice could use the collocated words that a slice of another picture with the same
-  parity had used. The block now drops the CTU in use when the core takes GO, and after
-  a truncated or aborted slice the next picture takes the other parity (document
-  "Avignon-AEC interface", Collocated port, Tag rule and realignment).
-- An ABORT dropped a CU whose grant had already ended with its RELEASE, so its residual
-  had no CU in the prefix (Command port, Where an aborted slice ends).
-- A BYPASS after a pair of two LPS bins, and a request after a long run of zero bits,
-  answered beyond the bin latency bound of 5.
-- SLICE_DONE was lost when the END command was taken at the last edge before a core
-  reset.
+- After two truncated or aborted slices in a row, a slice could take the collocated
+  words that the first of them left in the stream, when its picture had the same
+  parity. The block now counts the parity runs between the head of the collocated
+  stream and the latest slice and discards the words of earlier runs as they arrive.
+  The source must send every word of every P, F or B slice that the core starts
+  (document "Avignon-AEC interface", Collocated port, Tag rule and realignment).
+- A request after an LPS whose normalization read a long run of zero bits, or a
+  BYPASS in the valueS bound state, answered beyond the bin latency bound of 5. The
+  decoder now decides bins during the normalization once their values cannot change,
+  and every request of a slice in the block answers within the bound (Latency of a
+  request). The row `bin_latency_bound` leaves `signoff/pending`.
 
-The mends add registers and search logic to the decoder, the predictor, the collocated
-input and the register file, so 2.5 is a whole run of the flow from the RTL, not a
-metal-only ECO, with the settings, floorplan, pins and grid of 2.2 (run route_19).
-`rtl/` holds the RTL that ships, the changes of 2.3 and 2.4 included, and
+2.6 is a whole run of the flow from the RTL with the settings, floorplan, pins and
+grid of 2.2, like 2.5 (run route_22). `rtl/` holds the RTL that ships and
 `tb/avignon_aec_tb.patch` the project's changes to the locked testbench, which make
 applies to a copy under `build/bench`. The metal-only ECO stages of 2.3 and 2.4, their
 patches in `eco/`, `flow/eco.mk`, `flow/masks.mk`, `flow/eco_metal.tcl` and their
 sign-off configurations stay in the tree outside the build and CI; they run at commit
-340fbcd, the release commit of 2.4 (`make release-build RELEASE=2.4`). The release note,
-document "Avignon-AEC release 2.5", gives the checksums of the views.
+340fbcd, the release commit of 2.4 (`make release-build RELEASE=2.4`). The release
+note, document "Avignon-AEC release 2.6", gives the checksums of the views.
 
 | Run | Commit | What was run | Verdict |
 |---|---|---|---|
-| route_21 | c3dfc0b | clean clone beside the project, empty home: plain `make signoff`, which builds the whole flow from the RTL, the views, the sign-off run and every own check | SIGNOFF PASS, 31 passed, lock compared, record 23 of 23, DRC with the kit's extra rules 0 markers; every own check passes; views and DEF equal the release note; status 0 |
-| route_20 | development checkout, the files of c3dfc0b | `make views`, the own checks on the views' extraction, and `signoff run --record` with `--only` on the checks that give the main figures | 21 figures recorded, 20 checks passed; every own check passes once the gating comparison takes the RTL of 2.2 |
-| route_19 | development checkout | three layouts from the RTL of 2.4 and of the mends, timed on sign-off's extraction | +0.316, +0.376 and +0.261 ns setup; one net open in the second layout's extraction, none in the third |
-| CI | 24a7c16, e7424d9 | `.ci/run` on a clean clone, empty home | 11 passed, 0 failed, 12 minutes each; the RTL checks ran on the RTL of 2.5 with its testbench |
-| fix_01 | development checkout | the new tests on the RTL of 2.4 and of 2.5, and sign-off's RTL checks (lock, design, bench, coverage, mutants) on f8987f5 | each test fails on 2.4 and passes on 2.5; the RTL checks pass |
+| route_22 | development checkout | `make gds` and `make views` from the final RTL, the own checks on the views' extraction, and `signoff run --record` with `--only` on the checks that give the main figures | 21 figures recorded, 20 checks passed; every own check passes once the Liberty check times the reset inputs' register paths with the capture latency |
+| fix_02 | development checkout | the new tests on the RTL of 2.5 and of 2.6, the engine unit test, and sign-off's RTL checks (lock, design, bench, coverage, mutants) | each new test fails on 2.5 and passes on 2.6; every slot of a slice in the block takes one cycle; the RTL checks pass once the locked case list is kept |
 
 ## Earlier releases
 
+Release 2.5 (commit c3dfc0b) mended seven faults of 2.4 at the ports in a new layout
+of the RTL, among them an MVD of +16384, a distance of 0 as a scaling target, the
+collocated CTU in use across pictures and a released CU dropped at an ABORT.
 Release 2.4 (commit 340fbcd) ended an aborted slice only at a CTU or CU boundary and
 gave `ID` a revision, and release 2.3 (commit 8ca824f) let an ABORT withdraw a GO that
 the core had not taken. Both were metal-only ECOs on the layout of 2.2, with spare
@@ -63,41 +60,41 @@ sign-off's extraction, release 2.1 (commit f3c8daa) built the clock tree of 2.0 
 release 2.0 (commit 4745042) gated the clocks of the motion units and added scan
 capture and spare cells, and releases 1.1 (commit 1cae620) and 1.0 (commit 574ce48)
 came first. The release notes in `doc/` give each one's changes, runs and checksums.
-`make release-build RELEASE=2.4` (or `2.3`, `2.2`, `2.1`, `2.0`, `1.1`, `1.0`) exports
+`make release-build RELEASE=2.5` (or `2.4`, `2.3`, `2.2`, `2.1`, `2.0`, `1.1`, `1.0`) exports
 a release commit into `build/release/` and rebuilds it there. The views of 2.4 are in
-`views/2.4/` and those of 2.3 in `views/2.3/`; those of earlier releases are in
-`views/` of their release commits (1.1 in `views/eco1/` of 1cae620).
+`views/2.4/` and those of 2.3 in `views/2.3/`; those of 2.5 and earlier releases are
+in `views/` of their release commits (1.1 in `views/eco1/` of 1cae620).
 
 ## Targets and results
 
-Every figure of 2.5 is from run route_20, the sign-off run with `--record` on the
-layout that run route_21 rebuilt with the same DEF checksum and signed off with the
-same figures, unless the row names another run. The figures of 2.4 (run release_05) are given beside where they moved.
+Every figure of 2.6 is from run route_22, the sign-off run with `--record` on the
+final layout, unless the row names another run. The figures of 2.5 (run route_20) are
+given beside where they moved.
 
-| Target | Specification | Measured, 2.5 | 2.4, where it moved |
+| Target | Specification | Measured, 2.6 | 2.5, where it moved |
 |---|---|---|---|
-| Core clock, setup at the slow corner (1.08 V, 125 C), 5% OCV, 260 ps uncertainty | slack at least 0 at 8.695 ns | +0.261 ns, from the motion line store's SRAM to a predictor load register | +0.180 ns |
-| Hold at the slow and fast corners, 50 ps | slack at least 0 | slow +0.288 ns, fast +0.088 ns | slow +0.296 ns, fast +0.081 ns |
+| Core clock, setup at the slow corner (1.08 V, 125 C), 5% OCV, 260 ps uncertainty | slack at least 0 at 8.695 ns | +0.211 ns, from a candidate register of the syntax parser to a context bank SRAM | +0.261 ns |
+| Hold at the slow and fast corners, 50 ps | slack at least 0 | slow +0.307 ns, fast +0.074 ns | slow +0.288 ns, fast +0.088 ns |
 | AXI4-Lite clock 57.5 MHz, synchronous to the core | timed with the core | in the slack above | |
-| Scan shift and capture at 25 MHz | slack at least 0 | setup +26.589 ns (a port path), hold +0.089 ns | +26.978 ns, +0.083 ns |
+| Scan shift and capture at 25 MHz | slack at least 0 | setup +26.116 ns (a port path), hold +0.073 ns | +26.589 ns, +0.089 ns |
 | Port budgets, drivers and loads | as the limits give them, and the capture mode's in the configuration | sdc check pass | |
-| Clock skew at the registers (own check) | core_clk within 250 ps slow, 150 ps fast; the two trees within 150 ps | core_clk 145 ps slow, 68 ps fast; trees 106 ps apart slow, 47 ps fast | 214 and 97 ps; 75 and 32 ps |
+| Clock skew at the registers (own check) | core_clk within 250 ps slow, 150 ps fast; the two trees within 150 ps | core_clk 188 ps slow, 105 ps fast; trees 56 ps apart slow, 11 ps fast | 145 and 68 ps; 106 and 47 ps |
 | Outline | 1.6:1, 1.584 to 1.616; die area goal 4,259,000 to 4,261,500 um2 | 1.600, die 2,610.80 x 1,631.75 um, kept from 1.1 | |
-| Utilization at the first placement | 52% for the kept outline | 52.2% | 52.1% |
-| Static IR drop per rail | at most 2% | 0.06% (0.71 mV), the block's own | 1.11 mV |
+| Utilization at the first placement | 52% for the kept outline | 51.4% | 52.2% |
+| Static IR drop per rail | at most 2% | 0.09% (1.07 mV), the block's own | 0.71 mV |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | routing check pass, nothing on TopMetal2 | |
-| Cells | about 31,000 | 70,102 in synthesis (goal at most 75,000), 86,319 placed with spares (miss against the estimate, pending) | 69,728 in synthesis |
-| Flops behind a clock gate (own check) | goal at least 90% | 91.5% of the final netlist's flops | 91.6% |
-| Bin rate, workload | at least 0.85 | 1.053: the parser's own bins over the cycles in which the decoder is not granted; 0.746 over every cycle with a slice open | 1.047, 0.740 |
+| Cells | about 31,000 | 72,071 in synthesis (goal at most 75,000), 88,071 placed with spares (miss against the estimate, pending) | 70,102 in synthesis |
+| Flops behind a clock gate (own check) | goal at least 90% | 91.4% of the final netlist's flops | 91.5% |
+| Bin rate, workload | at least 0.85 | 1.053: the parser's own bins over the cycles in which the decoder is not granted; 0.746 over every cycle with a slice open | |
 | Command latency | at most 13 cycles | 11 | |
-| Bin latency to an idle decoder | at most 5 cycles, design target 4 | 4 for every request of every run; beyond 5 for the long normalizations that `bin_latency_bound` lists (pending, run fix_01) | 5, 62 of 1,333 requests at 5 |
-| DRC and LVS | clean | drc pass (0 markers) with the kit's main decks and extra rules, density not checked; lvs pass (run route_21) | |
-| Coverage | 90% of lines and branches | 97.7% of lines and 97.2% of branches (run fix_01) | 97.9%, 97.2% |
-| Mutants | 85% of 30 and 70% of 20 | 96.7% (29 of 30) and 95.0% (19 of 20), survivors 3 and 111 as since 2.0 (run fix_01) | |
-| Power, workload, typical corner | goal at most 27.0 mW (run power_01) | 24.78 mW: clock network 6.93, registers 8.33, logic 2.97, macros 6.54 | 24.70 mW |
+| Bin latency to an idle decoder | at most 5 cycles, design target 4 | 4 for every request of every run, the zero runs up to the valueS bound included (run fix_02) | 4, beyond 5 after long zero runs |
+| DRC and LVS | clean | to come from the clean-clone run route_23 | drc pass (0 markers), lvs pass (run route_21) |
+| Coverage | 90% of lines and branches | 97.5% of lines and 97.1% of branches (run fix_02) | 97.7%, 97.2% |
+| Mutants | 85% of 30 and 70% of 20 | 93.3% (28 of 30) and 95.0% (19 of 20) before the case `truncated_runs`, survivors 3, 21 and 101 (run fix_02) | 29 of 30, 19 of 20 |
+| Power, workload, typical corner | goal at most 27.0 mW (run power_01) | 25.03 mW: clock network 7.11, registers 8.42, logic 2.96, macros 6.54 | 24.78 mW |
 | Power, fast corner, and peak estimate | none | 31.1 mW at the workload, 478 mW at the peak, for the layout of 2.1 (run grid_01), not measured again | |
-| Spare cells | about 1% of the placed cells | 68 groups of 13 cells, 884 cells, 1.02% of the placed cells, all free | 526 gates and 67 flops free |
-| Hand-off views (own checks) | abstract, Liberty, SPEF, SDC of three modes, netlists | Liberty and SPEF from sign-off's extraction; test-views pass; Liberty check pass at three corners, largest difference -5.9 ps (slow), -1.9 ps (typical), +1.5 ps (fast); 413 pins with the shapes of 2.0 | -6.2, -2.1, -1.5 ps |
+| Spare cells | about 1% of the placed cells | 68 groups of 13 cells, 884 cells, 1.00% of the placed cells, all free | 1.02% |
+| Hand-off views (own checks) | abstract, Liberty, SPEF, SDC of three modes, netlists | Liberty and SPEF from sign-off's extraction; test-views pass; Liberty check pass at three corners, largest difference -7.0 ps (slow), -2.0 ps (typical), -1.3 ps (fast); 413 pins, 380 with other shapes or antenna areas than 2.5 | -5.9, -1.9, +1.5 ps |
 
 The static IR drop is the block's own share, with every TopMetal1 pin held as an
 ideal source, so the chip's drop to the straps and along them comes on top
@@ -105,43 +102,39 @@ ideal source, so the chip's drop to the straps and along them comes on top
 
 ## What is closed and what is open
 
-Closed in 2.5: the seven faults of run fix_01 and the design target of 4 cycles of bin
-latency at the workload. Each fault has a test in the project's testbench that fails on
-the RTL of 2.4 and passes on 2.5. The waiting abort's flop, on a spare flop outside the
-scan chains in 2.4, is a scan flop of the new layout. The interface and specification
-state eleven timing and reset rules that they left open or misstated, among them the
-end of a slice truncated at its start, the cycle in which the parser takes an abort,
-and the waiting abort's clear at the second reset edge.
+Closed in 2.6: the two faults of run fix_02, with the bin latency bound met by every
+request of a slice in the block. Each fault has tests in the project's testbench that
+fail on the RTL of 2.5 and pass on 2.6. The engine unit bench builds again and runs
+in CI.
 
-Open, listed in `signoff/pending` under the project's own keys:
+Open, listed in `signoff/pending` under the project's own key:
 
-- `cells`: 70,102 cells in synthesis, 2.3 times the estimate of about 31,000, because
+- `cells`: 72,071 cells in synthesis, 2.3 times the estimate of about 31,000, because
   about half of the motion units hold state that the function needs.
-- `bin_latency_bound`: a DECODE, TERMINATE or UNARY after a normalization of up to 254
-  bits answers beyond the bound (10 edges against 5 for a DECODE), and so does a
-  BYPASS once valueS has reached its bound (11 against 8 for 8 bins). The decoder
-  reads 32 bits a cycle from a buffer that gives one word a cycle. These figures come
-  from a directed probe of the decoder, not from the testbench, and no case of the
-  testbench reaches them. A zero run within the last 9 buffered words of a slice also
-  waits, and no case reaches it either.
 
 Also known and not checked:
 
 - After a truncated or aborted slice, software must give the next picture the other
-  parity or reset the core, since the words of the CTUs that the slice did not reach
-  carry its tags (Avignon-AEC interface, Tag rule and realignment).
-- The END of an aborted slice can wait for the collocated words of a released temporal
-  CU, so the source must keep sending the slice's words until its END has left.
+  parity, and the source must send every word of every P, F or B slice that the core
+  starts (Avignon-AEC interface, Tag rule and realignment). A fourth parity run
+  behind the latest slice makes the core wait with GO; no case reaches it.
+- The bin latency bound excuses a stall for bits that have not arrived, and the
+  decoder then waits for the bits of a long zero run as before.
+- Mutant 101 of the sign-off draw (the byte queue of the stream buffer) survives: its
+  change shows only when no word is written after a beat is taken onto 4 queued
+  bytes, which the ready rule prevents, and no test reaches it. Mutant 3 survives
+  since 2.0 (run fix_02).
+- The views do not carry the reset inputs' own bound, one `axi_clk` period without
+  the capture latency; sign-off checks it on the block, and the interface says so.
 - The reference model sends a CTU's two commands before the END of a slice truncated
   within the decoder's first 9 bits when SAO and ALF are off, where the RTL sends the
   END alone if the slice's data is already in the aligner; no case truncates there.
 - The gating comparison holds the gated motion units to 1.1 on the RTL of 2.2. The
-  registers that 2.3 to 2.5 added to the predictor and the collocated input are not
-  compared, and mutant 111, in the collocated input, is caught by that comparison on
-  the RTL of 2.2 only.
-- The engine unit bench (`tests/unit/engine/run.sh`) fails its lint and build of
-  `context_unit` and `stream_buffer`, because its SRAM models lack the `scan_en` pin.
-  It is not part of CI or the own checks.
+  registers that 2.3 to 2.6 added to the predictor and the collocated input are not
+  compared, and mutant 111 of the 2.5 draw, in the collocated input, was caught by
+  that comparison on the RTL of 2.2 only.
+- The leading-zero search of the decoder and that of its normalizer share a loop
+  shape in two modules.
 - From the design review: BUSY of an aborted slice waits for a stalled command sink and
   no case sees it (R33); the testbench checks that every CU whose grant ended with a
   RELEASE is in the prefix, but not how a revoked CU's residual pairs with it (R30); an
@@ -179,7 +172,7 @@ Python 3 and the machine's `signoff` command, which is the project's sign-off.
 
 | Command | What it does |
 |---|---|
-| `make test` | what CI runs: the RTL checks of `signoff` (lock, design, bench, coverage, mutants) on `rtl/` with the project's testbench, the flow through global placement, the equivalence proof of the placed netlist, `signoff --early` on the placed DEF, and the floorplan, scan and synchronous-reset checks with their failing inputs |
+| `make test` | what CI runs: the RTL checks of `signoff` (lock, design, bench, coverage, mutants) on `rtl/` with the project's testbench, the engine unit bench, the flow through global placement, the equivalence proof of the placed netlist, `signoff --early` on the placed DEF, and the floorplan, scan and synchronous-reset checks with their failing inputs |
 | `make gds` | the whole flow to GDS, each stage saved and redone only when its inputs change |
 | `make timing`, `make timing-repaired` | the slow-corner timing of the first placement, raw and after setup repair at the placement |
 | `make views` | GDS, LEF, Liberty and SPEF for each corner, netlists and SDC by mode for hand-off |
@@ -207,7 +200,7 @@ your own if you want the results outside the checkout.
 | `flow/`, `scripts/` | the flow settings, floorplan, grid, scan and clock-tree scripts, and the checks |
 | `eco/` | the metal-only ECOs of releases 2.3 and 2.4 (in `eco/2.4/`): RTL and testbench patches and spare gates, outside the build, run at commit 340fbcd |
 | `tools/` | everything that names the team's tools, with their versions |
-| `views/` | the committed LEF abstract and Liberty views of release 2.5, generated by `make views`; in `views/2.3/` and `views/2.4/` those of releases 2.3 and 2.4, generated at commit 340fbcd |
+| `views/` | the committed LEF abstract and Liberty views of release 2.6, generated by `make views`; in `views/2.3/` and `views/2.4/` those of releases 2.3 and 2.4, generated at commit 340fbcd |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list; `avignon_aec_eco.toml` and `avignon_aec_2.4.toml` are those of releases 2.3 and 2.4, run at commit 340fbcd |
 | `doc/` | the specification, the interface, the memory plan, the review table, the implementation, testbench and clock-gating notes |
 | `runs/` | the table of runs and a record of each run that decided something |
