@@ -1283,10 +1283,11 @@ Measured results
 ~~~~~~~~~~~~~~~~
 
 The top-level testbench at ``MV_SCALERS`` = 4 gives these figures in the runs named
-in the table (sign-off's bench check on the RTL of release 2.5, runs fix_01 and
-route_20). Every one of the 1,333 bin requests of the workload run took 4 cycles, and
+in the table (sign-off's bench check on the RTL of release 2.6, runs fix_02 and
+route_22). Every one of the 1,333 bin requests of the workload run took 4 cycles, and
 every run holds each request taken with all of its slice's beats in the block to the
-bound of 5. The testbench does not separate the cycles that decoder stalls add.
+bound of 5, the 18,145 of ``short_slices`` with its zero runs up to the valueS bound
+included, and none took more than 4. The testbench does not separate the cycles that decoder stalls add.
 
 ==============================  ==========================  ========  ===========
 Run                             Figure                      Measured  Bound

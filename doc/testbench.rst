@@ -466,7 +466,7 @@ Cut CU        an END with reason 2 where a PU command is due fails as a CU cut s
               the slice is taken as ended there
 CTU           the END names the CTU in bits 8:0 of the line, or the next one when bit 9 is
               set
-ID            every read of ``ID`` returns ``0x41454334``, the value of release 2.5
+ID            every read of ``ID`` returns ``0x41454335``, the value of release 2.6
 ============  ==========================================================================
 
 The locked testbench keeps ``0x41454331`` and its own prefix check.
@@ -701,7 +701,7 @@ Release 2.5 checks
 
 The patch also holds the checks below, which hold release 2.5 to rules of
 "Avignon-AEC interface" that release 2.4 breaks, and every read of ``ID`` must
-return ``0x41454334``. The cases ``decoder_bounds``, ``abort_released`` and
+return ``0x41454335`` (release 2.6). The cases ``decoder_bounds``, ``abort_released`` and
 ``reset_end`` come from ``model/make_cases.py`` with fixed seeds. Each run ends with
 two lines, one with the requests that it held to the bin latency bound and one with
 the grants that it checked against the prefixes of aborted slices.
