@@ -536,7 +536,7 @@ kept-pins:
 
 # Releases rebuilt from their commits in a folder of build/, with their files
 # compared to the checksums of their release notes: make release-build RELEASE=1.1
-# (or 1.0, 2.0, 2.1, 2.2, 2.3, 2.4, 2.5)
+# (or 1.0, 2.0, 2.1, 2.2, 2.3, 2.4, 2.5, 2.6)
 RELEASE ?= 1.1
 RELEASE_DIR = build/release/$(RELEASE)
 RELEASE_COMMIT_1.0 := 574ce48
@@ -563,9 +563,12 @@ RELEASE_FILES_2.4 := build/eco24/views build/eco24/final/$(TOP).def
 RELEASE_COMMIT_2.5 := c3dfc0b
 RELEASE_TARGET_2.5 := views
 RELEASE_FILES_2.5 := build/flow/$(TOP)/views build/flow/$(TOP)/final/$(TOP).def
+RELEASE_COMMIT_2.6 := 13e44b3
+RELEASE_TARGET_2.6 := views
+RELEASE_FILES_2.6 := build/flow/$(TOP)/views build/flow/$(TOP)/final/$(TOP).def
 .PHONY: release-build
 release-build:
-	@test -n "$(RELEASE_COMMIT_$(RELEASE))" || { echo "release-build: RELEASE must be 1.0, 1.1, 2.0, 2.1, 2.2, 2.3, 2.4 or 2.5"; exit 1; }
+	@test -n "$(RELEASE_COMMIT_$(RELEASE))" || { echo "release-build: RELEASE must be 1.0, 1.1, 2.0, 2.1, 2.2, 2.3, 2.4, 2.5 or 2.6"; exit 1; }
 	rm -rf $(RELEASE_DIR) && mkdir -p $(RELEASE_DIR)
 	git archive $(RELEASE_COMMIT_$(RELEASE)) | tar -x -C $(RELEASE_DIR)
 	$(MAKE) -C $(RELEASE_DIR) $(RELEASE_TARGET_$(RELEASE)) > $(RELEASE_DIR)/build.log 2>&1 \

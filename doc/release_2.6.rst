@@ -1,7 +1,7 @@
 Avignon-AEC release 2.6
 =======================
 
-Release 2.6 of ``avignon_aec`` is a new layout of the RTL that mends two faults of
+Release 2.6 of ``avignon_aec`` is commit 13e44b3, a new layout of the RTL that mends two faults of
 release 2.5 at the ports (run fix_02). It is a whole run of the flow with the
 settings, outline, macro places, pins and supply grid of 2.2, so every cell and wire
 is placed and routed anew, and ``ID`` reads ``0x41454335``.
@@ -44,6 +44,10 @@ fix_02         the new tests on the RTL of 2.5 and of 2.6, the engine unit      
 route_22       ``make gds``, ``make views``, the own checks, and ``signoff      21 figures recorded;
                run --record`` with ``--only`` on the checks that give the       own checks pass
                main figures
+route_23       clean clone of the release commit: plain ``make signoff``        SIGNOFF PASS, 31
+               with every own check                                             passed; own checks
+                                                                                pass; status 0
+CI             ``.ci/run`` on a clean clone of 13e44b3, empty home              12 passed, 0 failed
 =============  ===============================================================  ====================
 
 The records of these runs are in ``runs/``.
@@ -55,7 +59,9 @@ Views
 the GDS, the abstract, Liberty and SPEF at three corners from sign-off's extraction,
 the netlists and the SDC of the functional, shift and capture modes. The abstract and
 the Liberty files are also committed in ``views/``, and the ``rebuilt`` check of
-sign-off finds them equal to those of a fresh build. Their SHA-256 checksums:
+sign-off finds them equal to those of a fresh build. Their SHA-256 checksums, as
+``python3 scripts/release_checksums.py 13e44b3 views`` reads them from the release
+commit:
 
 ===================================  ====================================================================
 File                                 SHA-256
@@ -67,7 +73,7 @@ File                                 SHA-256
 ===================================  ====================================================================
 
 The routed DEF of the release has the SHA-256 checksum
-``d8dcf8d3677f6b6a1a689dd2c83ea3d5908d7cc66b378157255e7b8c7e3f8fcc`` in the development build.
+``d8dcf8d3677f6b6a1a689dd2c83ea3d5908d7cc66b378157255e7b8c7e3f8fcc`` in the development build and in the clean clone of route_23.
 The pins, their shapes and the obstructions of the abstract are those of 2.5, and the
 shapes or antenna areas of 380 pins differ. Avignon-AEC interface, Integration notes,
 Release 2.6, says how the timing views move. The views of 2.5 are in ``views/`` of

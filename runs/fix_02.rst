@@ -102,8 +102,8 @@ caught. The survivors:
   zero run after an LPS, in the ``errors`` run) answers it: on a copy of the RTL with
   that change the ``errors`` run fails at ``case truncated_runs: response 00 to the
   request of grant 56 (000030d0) op 0 ctx 44 arg 0 that the truncation leaves without
-  one``, and on the RTL it passes. The clean-clone run route_23 draws the mutants
-  again with it.
+  one``, and on the RTL it passes. In CI and in the clean-clone run route_23 the
+  ``errors`` run catches mutant 21 (29 of 30 and 19 of 20 caught).
 * 101 (control draw) turns the condition that clears bytes 8 to 11 of the stream
   buffer's byte queue into its inverse, so those bytes are cleared whenever no word
   is written. They hold data only after a beat is accepted onto 4 queued bytes, and

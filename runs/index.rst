@@ -64,6 +64,7 @@ route_20    views, --record      +0.261      0         +0.088     0         0   
 route_21    GDS, whole sign-off  +0.261      0         +0.088     0         0    1.29        2.5 (c3dfc0b): SIGNOFF PASS, own checks pass
 fix_02      RTL, tests           -           -         -          -         -    -           two faults: tests fail on 2.5, pass on 2.6
 route_22    GDS, views, --record +0.211      0         +0.073     89 adj    0    1.32        21 figures of 2.6; Liberty check mended
+route_23    GDS, whole sign-off  +0.211      0         +0.073     89 adj    0    1.32        2.6 (13e44b3): SIGNOFF PASS, own checks pass
 ==========  ===================  ==========  ========  =========  ========  ===  ==========  =============================================
 
 "est" marks an estimate: the synthesis tool's of the layout, or in clock_01 the flow's after the tree. The global-route overflow

@@ -18,7 +18,7 @@ those of releases 1.1 to 2.5.
 
 ## Release 2.6
 
-Release 2.6 is a new layout from the RTL that mends two faults of release 2.5 at the
+Release 2.6 is commit 13e44b3, a new layout from the RTL that mends two faults of release 2.5 at the
 ports (run fix_02), with `ID` reading `0x41454335`:
 
 - After two truncated or aborted slices in a row, a slice could take the collocated
@@ -44,6 +44,8 @@ note, document "Avignon-AEC release 2.6", gives the checksums of the views.
 
 | Run | Commit | What was run | Verdict |
 |---|---|---|---|
+| route_23 | 13e44b3 | clean clone beside the project, empty home: plain `make signoff`, which builds the whole flow from the RTL, the views, the sign-off run and every own check | SIGNOFF PASS, 31 passed, lock compared, record 23 of 23, DRC 0 markers, LVS clean; every own check passes, and fails on its bad input; views and DEF equal the release note; status 0 |
+| CI | 13e44b3 | `.ci/run` on a clean clone, empty home | 12 passed, 0 failed, 15 minutes; mutant 21 caught by the `errors` run |
 | route_22 | development checkout | `make gds` and `make views` from the final RTL, the own checks on the views' extraction, and `signoff run --record` with `--only` on the checks that give the main figures | 21 figures recorded, 20 checks passed; every own check passes once the Liberty check times the reset inputs' register paths with the capture latency |
 | fix_02 | development checkout | the new tests on the RTL of 2.5 and of 2.6, the engine unit test, and sign-off's RTL checks (lock, design, bench, coverage, mutants) | each new test fails on 2.5 and passes on 2.6; every slot of a slice in the block takes one cycle; the RTL checks pass once the locked case list is kept |
 
@@ -60,7 +62,7 @@ sign-off's extraction, release 2.1 (commit f3c8daa) built the clock tree of 2.0 
 release 2.0 (commit 4745042) gated the clocks of the motion units and added scan
 capture and spare cells, and releases 1.1 (commit 1cae620) and 1.0 (commit 574ce48)
 came first. The release notes in `doc/` give each one's changes, runs and checksums.
-`make release-build RELEASE=2.5` (or `2.4`, `2.3`, `2.2`, `2.1`, `2.0`, `1.1`, `1.0`) exports
+`make release-build RELEASE=2.6` (or `2.5`, `2.4`, `2.3`, `2.2`, `2.1`, `2.0`, `1.1`, `1.0`) exports
 a release commit into `build/release/` and rebuilds it there. The views of 2.4 are in
 `views/2.4/` and those of 2.3 in `views/2.3/`; those of 2.5 and earlier releases are
 in `views/` of their release commits (1.1 in `views/eco1/` of 1cae620).
@@ -88,9 +90,9 @@ given beside where they moved.
 | Bin rate, workload | at least 0.85 | 1.053: the parser's own bins over the cycles in which the decoder is not granted; 0.746 over every cycle with a slice open | |
 | Command latency | at most 13 cycles | 11 | |
 | Bin latency to an idle decoder | at most 5 cycles, design target 4 | 4 for every request of every run, the zero runs up to the valueS bound included (run fix_02) | 4, beyond 5 after long zero runs |
-| DRC and LVS | clean | to come from the clean-clone run route_23 | drc pass (0 markers), lvs pass (run route_21) |
-| Coverage | 90% of lines and branches | 97.5% of lines and 97.1% of branches (run fix_02) | 97.7%, 97.2% |
-| Mutants | 85% of 30 and 70% of 20 | 93.3% (28 of 30) and 95.0% (19 of 20) before the case `truncated_runs`, survivors 3, 21 and 101 (run fix_02) | 29 of 30, 19 of 20 |
+| DRC and LVS | clean | drc pass (0 markers) with the kit's 862 rules, density not checked; lvs pass, 261,814 instances (run route_23) | |
+| Coverage | 90% of lines and branches | 97.5% of lines and 97.1% of branches (run route_23) | 97.7%, 97.2% |
+| Mutants | 85% of 30 and 70% of 20 | 96.7% (29 of 30) and 95.0% (19 of 20), survivors 3 and 101 (run route_23; 21 survived until the case `truncated_runs`, run fix_02) | |
 | Power, workload, typical corner | goal at most 27.0 mW (run power_01) | 25.03 mW: clock network 7.11, registers 8.42, logic 2.96, macros 6.54 | 24.78 mW |
 | Power, fast corner, and peak estimate | none | 31.1 mW at the workload, 478 mW at the peak, for the layout of 2.1 (run grid_01), not measured again | |
 | Spare cells | about 1% of the placed cells | 68 groups of 13 cells, 884 cells, 1.00% of the placed cells, all free | 1.02% |
@@ -182,7 +184,7 @@ Python 3 and the machine's `signoff` command, which is the project's sign-off.
 | `scripts/bench_levels.sh shipped OUT` | the testbench's default runs on `rtl/`, four at a time; with a git revision in place of `shipped`, on that revision's RTL |
 | `make clock-trace`, `make capture-paths` | the clock paths to the earliest and latest flops stage by stage on the estimates and on sign-off's extraction; the worst register paths of capture mode (after `make signoff`) |
 | `make gating-compare` | every register of the gated motion units of the RTL of 2.2 against the ungated RTL of release 1.1, in the twelve runs of the testbench |
-| `make release-build RELEASE=2.5` | exports a release commit (1.0, 1.1, 2.0, 2.1, 2.2, 2.3, 2.4 or 2.5) into `build/release/` and rebuilds it, then compares its DEF, LEF and Liberty files with the checksums of its release note |
+| `make release-build RELEASE=2.6` | exports a release commit (1.0, 1.1, 2.0, 2.1, 2.2, 2.3, 2.4, 2.5 or 2.6) into `build/release/` and rebuilds it, then compares its DEF, LEF and Liberty files with the checksums of its release note |
 | `python3 model/make_cases.py` | writes the test cases of `tests/cases/` from the reference model |
 
 `build/` holds every result and is never committed. Make it a link to a folder of
