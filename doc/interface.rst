@@ -207,8 +207,8 @@ the latest slice:
 
 A slice therefore never takes the words that an earlier slice of its parity left
 behind, however many truncated or aborted slices came between. While three runs are
-behind the latest slice, the core does not take GO (Slice control) until the source
-has sent the words of the oldest. After a core reset the source restarts at a slice
+behind the latest slice, the core does not take GO (Slice control) until the first
+word of the next run has arrived. After a core reset the source restarts at a slice
 boundary and the count starts again.
 
 Command port

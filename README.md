@@ -118,8 +118,8 @@ Also known and not checked:
 
 - After a truncated or aborted slice, software must give the next picture the other
   parity, and the source must send every word of every P, F or B slice that the core
-  starts (Avignon-AEC interface, Tag rule and realignment). A fourth parity run
-  behind the latest slice makes the core wait with GO; no case reaches it.
+  starts (Avignon-AEC interface, Tag rule and realignment). Three parity runs
+  behind the latest slice make the core wait with GO; no case reaches it.
 - The bin latency bound excuses a stall for bits that have not arrived, and the
   decoder then waits for the bits of a long zero run as before.
 - Mutant 101 of the sign-off draw (the byte queue of the stream buffer) survives: its
